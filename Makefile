@@ -21,7 +21,7 @@ PNR_DIR   := $(BUILD)/pnr-$(NBANDS)-seed$(SEED)
 export PYTHONPATH := $(CURDIR)/model:$(PYTHONPATH)
 
 .PHONY: all test checks ci lint model-test check-selftest tb synth tmr-check pack pins \
-        mutants synth-checks pack-run ooc-pred pnr bitstream release full-segment model clean
+        mutants synth-checks pack-run ooc-pred pnr pnr-seeds bitstream release full-segment coverage model smoke clean
 
 all: test
 
@@ -98,6 +98,17 @@ pnr: synth
 	mkdir -p $(PNR_DIR)
 	flow/pnr.sh $(SYNTH_DIR)/hsi_top.json $(PNR_DIR) $(SEED)
 
+# Seeds run side by side because nextpnr uses one core. The committed seed
+# and at least one other must meet every check.
+SEEDS ?= 1 2 3 4
+
+pnr-seeds: synth
+	for seed in $(SEEDS); do \
+	  $(MAKE) --no-print-directory pnr SEED=$$seed > $(BUILD)/pnr-$(NBANDS)-seed$$seed.out 2>&1 & \
+	done; wait
+	$(PYTHON) scripts/report_seeds.py --committed $(SEED) \
+	  $(foreach seed,$(SEEDS),$(BUILD)/pnr-$(NBANDS)-seed$(seed))
+
 bitstream: pnr
 	ecppack --compress $(PNR_DIR)/hsi_top.config $(PNR_DIR)/hsi_top.bit
 
@@ -106,6 +117,21 @@ release:
 
 full-segment:
 	$(PYTHON) tb/run.py full
+
+# Line coverage of every unit bench and top-level scenario, in a build folder
+# of its own because the binaries differ
+coverage:
+	rm -rf $(BUILD)/coverage && mkdir -p $(BUILD)/coverage
+	-HSI_COVERAGE=1 HSI_TB_BUILD=$(BUILD)/coverage/tb $(PYTHON) tb/run.py \
+	  unit-secded unit-predictor unit-coder top --scenario all --jobs 4 \
+	  > $(BUILD)/coverage/runs.txt 2>&1
+	tail -3 $(BUILD)/coverage/runs.txt
+	$(PYTHON) scripts/report_coverage.py $(BUILD)/coverage/tb > $(BUILD)/coverage/report.txt; \
+	  status=$$?; cat $(BUILD)/coverage/report.txt; exit $$status
+
+# Lossless top-level scenario on a netlist synthesized with SEG_LINES 4
+smoke:
+	RTL="$(RTL)" $(PYTHON) tb/netlist/smoke.py --out $(BUILD)/smoke --nbands $(NBANDS)
 
 # Packet protocol model check, outside CI (Debian package rumur)
 model:

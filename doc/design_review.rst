@@ -41,8 +41,10 @@ The findings of the first review are below.
      - Full-length runs at the line rate, ``tb/run.py full`` (scenarios
        lossless, raw and incompressible, 64-line segments) and the same with
        ``--nbands 176``. A lane that loses the rate truncates its segments,
-       which the downlink check rejects. The lane as built issues 2 samples
-       per 7 cycles (specification, section 14, point 1).
+       which the downlink check rejects. The lane issues a sample every 3
+       cycles from a two-word read-ahead of the input FIFO, and the three
+       160-band scenarios pass without truncation (runs/full-segment.md).
+       The 176-band runs were not made.
    * - 2
      - A 36-bit output FIFO leaves 29 data bits per word, so a lane is read at
        2.175 Gb/s against the 2.39 Gb/s that raw mode needs with framing.
@@ -430,5 +432,6 @@ and the frame count), with the results below.
        made on that commit.
      - minor
      - Remove the shortfall from section 1.2 and from finding 1, and state
-       the read-ahead as built in finding 1.
-     - Open: ``tb/run.py full`` at 160 bands and with ``--nbands 176``.
+       the read-ahead as built in finding 1. Done in both.
+     - ``tb/run.py full`` at 160 bands passes without truncation
+       (runs/full-segment.md). Open with ``--nbands 176``.

@@ -30,7 +30,7 @@ def region(name, x0, y0, x1, y1):
 
 
 def columns(path):
-    if re.search(r"(^|[/.])rx", path):
+    if re.search(r"(^|[/.])(rx|receiver)\b", path):
         return RX_COLUMNS
     lane = re.search(r"lane\w*\[(\d)\]|lane_?(\d)\b", path)
     if lane:

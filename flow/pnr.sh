@@ -31,4 +31,5 @@ python3 scripts/check_hold.py "$out/hold.json" > "$out/hold.txt" 2>&1 || status=
 python3 scripts/check_lpf.py constraints/hsi.lpf "$json" \
   /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json > "$out/pins.txt" 2>&1 || status=${status:-1}
 cat "$out/summary.txt"
+echo "${status:-0}" > "$out/status"
 exit "${status:-0}"

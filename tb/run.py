@@ -31,6 +31,12 @@ VERILATOR_FLAGS = ["--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint",
                    "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD",
                    "--x-assign", "unique", "--x-initial", "unique"]
 
+# Line coverage for make coverage, which gives these runs a build folder of
+# their own
+COVERAGE = bool(os.environ.get("HSI_COVERAGE"))
+if COVERAGE:
+    VERILATOR_FLAGS.append("--coverage-line")
+
 
 class BenchError(Exception):
     pass
@@ -100,7 +106,11 @@ def verilate(name, top, sources, parameters=None, defines=None, extra=None):
 
 
 def simulate(binary, plusargs, log, timeout=3600, cwd=None):
-    return simulate_command([str(binary)] + ["+" + p for p in plusargs], log, timeout, cwd)
+    command = [str(binary)] + ["+" + p for p in plusargs]
+    if COVERAGE:
+        data = Path(log).with_name(Path(log).stem + ".coverage.dat")
+        command.append("+verilator+coverage+file+%s" % data)
+    return simulate_command(command, log, timeout, cwd)
 
 
 def simulate_command(command, log, timeout=3600, cwd=None):

@@ -407,7 +407,7 @@ def run_four_state(args, runner):
         netlist.unlink()
     datdir = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True).stdout.strip()
     script = "read_slang -D SYNTHESIS -v %s/ecp5/cells_bb.v --top hsi_top -G NBANDS=%d -G SEG_LINES=4 %s; " \
-             "proc; opt_clean; write_verilog -noattr %s" % (datdir, NBANDS, " ".join(str(s) for s in sources), netlist)
+             "proc; bwmuxmap; opt_clean; write_verilog -noattr %s" % (datdir, NBANDS, " ".join(str(s) for s in sources), netlist)
     yosys = subprocess.run(["yosys", "-q", "-l", str(folder / "elaborate.log"), "-p", script],
                            capture_output=True, text=True)
     if yosys.returncode != 0 or not netlist.is_file():
