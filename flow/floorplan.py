@@ -70,22 +70,35 @@ for (parent, group), copies in sorted(groups.items()):
 
 # Cells made by the packer
 # Carry chains split by the packer get new names outside the hierarchy. Such a
-# cell follows its neighbours when all of them sit in one region.
-for name, cell in all_cells.items():
-    if name in cell_region or not name.startswith("$nextpnr"):
-        continue
+# cell follows the chain it is linked to by its carry ports. Only those ports
+# are followed, because the constant nets touch cells of every region. A
+# feed-in cell may link only to another new cell, so the walk repeats until
+# it settles.
+def region_of_neighbours(cell):
     neighbours = set()
     for port in list(cell.ports):
         net = port.second.net
-        if net is None:
+        if net is None or str(port.first) not in ("FCI", "FCO"):
             continue
         driver = net.driver.cell
         if driver is not None:
-            neighbours.add(cell_region.get(driver.name))
+            neighbours.add(cell_region.get(str(driver.name)))
         for user in list(net.users):
-            neighbours.add(cell_region.get(user.cell.name))
+            neighbours.add(cell_region.get(str(user.cell.name)))
     neighbours.discard(None)
-    if len(neighbours) == 1:
-        ctx.constrainCellToRegion(name, neighbours.pop())
+    return neighbours.pop() if len(neighbours) == 1 else None
+
+
+added = 1
+while added:
+    added = 0
+    for name, cell in all_cells.items():
+        if name in cell_region or not name.startswith("$nextpnr"):
+            continue
+        found = region_of_neighbours(cell)
+        if found:
+            ctx.constrainCellToRegion(name, found)
+            cell_region[name] = found
+            added += 1
 
 print(f"floorplan: {len(groups)} triplicated groups, {len(cell_region)} cells constrained")

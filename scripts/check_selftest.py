@@ -27,6 +27,7 @@ RUNS = [
     (f"python3 scripts/report_seeds.py --committed 1 {CASES}/seeds/run-seed1 {CASES}/seeds/run-seed2", False),
     (f"python3 scripts/report_seeds.py --committed 2 {CASES}/seeds/run-seed2 {CASES}/seeds/run-seed3", False),
     (f"python3 scripts/report_seeds.py --committed 1 {CASES}/seeds/run-seed1 {CASES}/no_run", False),
+    ("python3 scripts/check_floorplan_selftest.py", True),
     ("python3 scripts/check_tmr_selftest.py", True),
     ("python3 model/reciprocal.py", True),
     ("python3 model/reciprocal.py --wrong-r 37", False),

@@ -1,0 +1,76 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# check_floorplan_selftest.py
+# Floorplan script and check on a small design
+# ---------------------------------------------------------------------------
+"""Places three kept copies with and without flow/floorplan.py.
+
+Usage: check_floorplan_selftest.py [FLOORPLAN_SCRIPT]
+
+With the floorplan the placement must succeed, every cell of the copies,
+the packer's carry cells included, must be constrained, and
+check_floorplan.py must pass. Without it check_floorplan.py must fail,
+because the placer puts the copies side by side.
+"""
+import json
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+OUT = ROOT / "build" / "floorplan-selftest"
+DEVICE = ["--85k", "--package", "CABGA554", "--speed", "7", "--out-of-context"]
+
+
+def run(command, log):
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=600)
+    (OUT / log).write_text(result.stdout + result.stderr)
+    return result.returncode, result.stdout + result.stderr
+
+
+def main():
+    floorplan = sys.argv[1] if len(sys.argv) > 1 else "flow/floorplan.py"
+    OUT.mkdir(parents=True, exist_ok=True)
+    netlist = OUT / "copies.json"
+    code, _ = run(["yosys", "-q", "-p", "read_slang --keep-hierarchy tests/cases/floorplan/copies.sv "
+                   f"--top copies; synth_ecp5 -nowidelut -top copies -json {netlist}"], "synth.log")
+    if code != 0:
+        sys.exit("check_floorplan_selftest: synthesis failed")
+
+    failures = []
+    placed = OUT / "placed-floorplan.json"
+    code, text = run(["nextpnr-ecp5"] + DEVICE + ["--json", str(netlist), "--pre-place", floorplan,
+                      "--write", str(placed)], "pnr-floorplan.log")
+    constrained = re.search(r"floorplan: (\d+) triplicated groups, (\d+) cells constrained", text)
+    if code != 0 or not constrained or not placed.is_file():
+        failures.append("placement with the floorplan failed (pnr-floorplan.log)")
+    else:
+        # cells of the copies and carry cells that the packer made for them
+        names = next(iter(json.loads(placed.read_text())["modules"].values()))["cells"]
+        copy_cells = sum(1 for name in names
+                         if name.startswith("accumulator_") or name.startswith("$nextpnr_CCU2C"))
+        if int(constrained.group(2)) != copy_cells:
+            failures.append(f"{constrained.group(2)} cells constrained, {copy_cells} in the copies")
+        code, _ = run([sys.executable, "scripts/check_floorplan.py", str(netlist), str(placed)], "check-floorplan.log")
+        if code != 0:
+            failures.append("check_floorplan fails on the floorplanned placement")
+
+    placed = OUT / "placed-free.json"
+    code, _ = run(["nextpnr-ecp5"] + DEVICE + ["--json", str(netlist), "--write", str(placed)], "pnr-free.log")
+    if code != 0:
+        failures.append("placement without the floorplan failed (pnr-free.log)")
+    else:
+        code, _ = run([sys.executable, "scripts/check_floorplan.py", str(netlist), str(placed)], "check-free.log")
+        if code == 0:
+            failures.append("check_floorplan passes copies placed without the floorplan")
+
+    for failure in failures:
+        print(failure)
+    if failures:
+        sys.exit(1)
+    print("floorplan selftest: constrained placement passes, free placement fails the check")
+
+
+if __name__ == "__main__":
+    main()
