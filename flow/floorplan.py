@@ -62,7 +62,7 @@ for (parent, group), copies in sorted(groups.items()):
     x0, x1 = columns(parent + "/" + group)
     for index, names in copies.items():
         y0 = TOP + index * (HEIGHT + SPACING)
-        name = region(f"tmr_{x0}_{index}", x0, y0, x1, y0 + HEIGHT - 1)
+        name = region(f"tmr_{x0}_{x1}_{index}", x0, y0, x1, y0 + HEIGHT - 1)
         for cell in names:
             if cell in all_cells:
                 ctx.constrainCellToRegion(cell, name)

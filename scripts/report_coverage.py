@@ -9,7 +9,7 @@ Usage: report_coverage.py FOLDER [--info FILE] [--goal PERCENT]
 
 FOLDER is searched for *.coverage.dat files (written by tb/run.py under
 HSI_COVERAGE), or FOLDER is an lcov info file that is read directly. Only
-files under rtl/ count. A file of rtl/ with procedural code that has no
+files under rtl/ count. A file of rtl/ with procedural blocks that has no
 coverage points at all fails the check, as do missing data and a total below
 the goal.
 """
@@ -76,12 +76,18 @@ def main():
         raise SystemExit(f"report_coverage: no RTL file in {info}")
 
     # Files without coverage points
+    # Verilator counts lines of procedural blocks only, so a file of
+    # continuous assignments and instances has none and is listed apart.
     status = 0
     for path in sorted((ROOT / "rtl").rglob("*.sv")):
         relative = str(path.relative_to(ROOT))
-        if relative not in per_file and re.search(r"\b(always\w*|assign)\b", path.read_text()):
+        if relative in per_file:
+            continue
+        if re.search(r"\balways\w*\b", path.read_text()):
             print(f"{relative:45s} no coverage points")
             status = 1
+        else:
+            print(f"{relative:45s} no procedural lines, not counted")
 
     # Report
     covered = total = 0
