@@ -30,7 +30,7 @@ module hsi_predictor #(parameter int NBANDS = 160) (
 
   localparam int PAIRS     = NBANDS / 2;
   localparam int ROW_WORDS = NCOLS * PAIRS;
-  localparam int ROW_BITS  = ROW_WORDS > 512 ? $clog2(ROW_WORDS) : 10;
+  localparam int ROW_BITS  = ROW_WORDS > 1024 ? $clog2(ROW_WORDS) : 11;
   localparam int BAND_BITS = $clog2(NBANDS);
   localparam int STAGES    = 23;
 
@@ -80,6 +80,7 @@ module hsi_predictor #(parameter int NBANDS = 160) (
     logic               right;       // x = NX - 1
     logic               full;        // s = 16383
     logic [7:0]         band;
+    logic [1:0]         depth;       // min(z, 3)
     logic [6:0]         column;
     logic [5:0]         row;
     logic [ROW_BITS-1:0] row_addr;
@@ -97,13 +98,20 @@ module hsi_predictor #(parameter int NBANDS = 160) (
     logic [5:0]         quant_limit;
     logic [17:0]        quant_recip;
     logic [2:0]         quant_exponent;
+    logic [14:0]        west_sum;
     logic [16:0]        sigma;
-    logic signed [31:0] sigma_term;
-    logic signed [31:0] const_neg;
-    logic signed [31:0] const_sgn;
-    logic signed [31:0] const_pos;
+    logic [18:0]        sigma_term;
+    logic [16:0]        offset_neg;
+    logic [16:0]        offset_sgn;
+    logic [16:0]        offset_pos;
+    logic [16:0]        high_neg;
+    logic [16:0]        high_sgn;
+    logic [16:0]        high_pos;
     logic [13:0]        quot_high;
     logic [13:0]        quot_low;
+    logic signed [17:0] diff_2;
+    logic signed [17:0] diff_3;
+    logic signed [17:0] diff_1;
     logic signed [31:0] sum_a;
     logic signed [31:0] sum_b;
     logic signed [31:0] acc_x2;
@@ -141,6 +149,7 @@ module hsi_predictor #(parameter int NBANDS = 160) (
     entry.right  = column == 7'(NCOLS - 1);
     entry.full   = sample == 14'd16383;
     entry.band   = band;
+    entry.depth  = |band[7:2] ? 2'd3 : band[1:0];
     entry.column = column;
     entry.row    = row;
   end
@@ -182,10 +191,10 @@ module hsi_predictor #(parameter int NBANDS = 160) (
 
   // row buffer of sample representatives, two bands a word
   // Every block RAM is its own bank with a fabric register after it. The
-  // register of a bank that was not read is cleared, so an OR of the banks
-  // replaces a 13-way multiplexer.
-  localparam int BANKS     = (ROW_WORDS + 511) / 512;
-  localparam int BANK_BITS = ROW_BITS - 9;
+  // register of a bank that was not read is cleared, so an OR of the seven
+  // banks replaces a multiplexer.
+  localparam int BANKS     = (ROW_WORDS + 1023) / 1024;
+  localparam int BANK_BITS = ROW_BITS - 10;
 
   logic [BANKS-1:0][34:0] bank_hold;
   logic [BANKS-1:0]       bank_read;
@@ -198,18 +207,18 @@ module hsi_predictor #(parameter int NBANDS = 160) (
   logic                   row_we;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_row_bank
-    logic [34:0] mem [512];
+    (* no_rw_check *) logic [34:0] mem [1024];
     logic [34:0] rdata;
 
     always_ff @(posedge clk) begin
-      if (row_we && row_waddr[ROW_BITS-1:9] == BANK_BITS'(b))
-        mem[row_waddr[8:0]] <= row_wdata;
+      if (row_we && row_waddr[ROW_BITS-1:10] == BANK_BITS'(b))
+        mem[row_waddr[9:0]] <= row_wdata;
       if (row_re)
-        rdata <= mem[row_raddr[8:0]];
+        rdata <= mem[row_raddr[9:0]];
     end
 
     always_ff @(posedge clk) begin
-      bank_read[b] <= row_raddr[ROW_BITS-1:9] == BANK_BITS'(b);
+      bank_read[b] <= row_raddr[ROW_BITS-1:10] == BANK_BITS'(b);
       bank_hold[b] <= bank_read[b] ? rdata : '0;
     end
   end
@@ -219,7 +228,7 @@ module hsi_predictor #(parameter int NBANDS = 160) (
   // coded like a row-buffer word. It is read in cycle 1 and joins the row
   // buffer in front of its last register, so that the row decoder serves it
   // in cycle 3, which no row read of any sample uses.
-  (* ram_style = "block" *) logic [34:0] neighbour_mem [2**BAND_BITS];
+  (* ram_style = "block", no_rw_check *) logic [34:0] neighbour_mem [2**BAND_BITS];
   logic [34:0]          neighbour_out;
   logic [34:0]          neighbour_wdata;
   logic [BAND_BITS-1:0] neighbour_waddr;
@@ -246,7 +255,7 @@ module hsi_predictor #(parameter int NBANDS = 160) (
     row_rdata <= neighbour_check[1] ? neighbour_out : row_any;
 
   // band state, two beats a band
-  logic [71:0] state_mem [512];
+  (* no_rw_check *) logic [71:0] state_mem [512];
   logic [71:0] state_out;
   logic [71:0] state_hold;
   logic [71:0] state_rdata;
@@ -266,7 +275,19 @@ module hsi_predictor #(parameter int NBANDS = 160) (
   end
 
   // central local differences of the last four bands
-  logic signed [17:0] diff_mem [4];
+  // One copy for each read of a sample, in cycles 10, 13 and 17. They start
+  // at zero so that the products they meet under a zero weight in the first
+  // samples are defined in a four-state simulation.
+  (* ram_style = "distributed" *) logic signed [17:0] diff_back_3 [4];
+  (* ram_style = "distributed" *) logic signed [17:0] diff_back_2 [4];
+  (* ram_style = "distributed" *) logic signed [17:0] diff_back_1 [4];
+
+  initial
+    for (int i = 0; i < 4; i++) begin
+      diff_back_3[i] = '0;
+      diff_back_2[i] = '0;
+      diff_back_1[i] = '0;
+    end
 
   // ===========================================================================
   // Memory decoders
@@ -296,9 +317,21 @@ module hsi_predictor #(parameter int NBANDS = 160) (
   );
 
   // The band state is decoded a cycle ahead and registered, because its decoder
-  // is seven LUT levels deep and feeds the multiplier input registers.
+  // is seven LUT levels deep and feeds the multiplier input registers. The
+  // register also clears the weights that a sample must not use, in beat 0 for
+  // a sample in cycle 6 and otherwise in beat 1 for the one in cycle 7. The
+  // limit and reciprocal in the upper half of beat 1 are never cleared.
+  logic [3:0] weight_clear;
+
+  always_comb
+    if (valid[6])
+      weight_clear = {ctx[6].first || ctx[6].depth == 0, {3{ctx[6].first}}};
+    else
+      weight_clear = {2'b00, ctx[7].first || ctx[7].depth != 2'd3, ctx[7].first || ctx[7].depth[1] == 1'b0};
+
   always_ff @(posedge clk) begin
-    state_fixed    <= state_data;
+    for (int i = 0; i < 4; i++)
+      state_fixed[16*i +: 16] <= weight_clear[i] ? '0 : state_data[16*i +: 16];
     state_single_q <= (state_check_0[3] || state_check_1[3]) && state_single;
     state_double_q <= (state_check_0[3] || state_check_1[3]) && state_double;
   end
@@ -328,12 +361,22 @@ module hsi_predictor #(parameter int NBANDS = 160) (
     return sum;
   endfunction
 
-  logic [12:0] time_index;
   logic        init_hold;
   logic [7:0]  init_band_q;
   logic [5:0]  init_limit_q;
 
-  assign time_index = scale(13'(ctx[1].row), NCOLS) + 13'(ctx[1].column);
+  // t = y NX + x below a constant, in gates rather than a carry chain
+  function automatic logic below(logic [7:0] value, int limit);
+    logic result;
+    result = 1'b0;
+    for (int i = 0; i < 8; i++)
+      result = ((limit >> i) & 1) != 0 ? !value[i] || result : !value[i] && result;
+    return result;
+  endfunction
+
+  function automatic logic precedes(logic [5:0] y, logic [6:0] x, int limit);
+    return below(8'(y), limit / NCOLS) || (8'(y) == 8'(limit / NCOLS) && below(8'(x), limit % NCOLS));
+  endfunction
 
   // row buffer in cycles 1 and 2, band state in cycles 3 and 4
   always_comb begin
@@ -412,8 +455,25 @@ module hsi_predictor #(parameter int NBANDS = 160) (
     end
   end
 
+  // The word is registered ahead of the encoder as well, so that the selection
+  // above does not spread into the parity trees.
+  logic [63:0] state_word_q;
+  logic [8:0]  state_waddr_q;
+  logic        state_we_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      state_we_q <= 1'b0;
+    else
+      state_we_q <= state_we_next;
+
+  always_ff @(posedge clk) begin
+    state_word_q  <= state_word;
+    state_waddr_q <= state_waddr_next;
+  end
+
   hsi_secded_enc #(.DATA(64)) u_state_enc (
-    .data (state_word),
+    .data (state_word_q),
     .word (state_code)
   );
 
@@ -422,10 +482,10 @@ module hsi_predictor #(parameter int NBANDS = 160) (
     if (rst)
       state_we <= 1'b0;
     else
-      state_we <= state_we_next;
+      state_we <= state_we_q;
 
   always_ff @(posedge clk) begin
-    state_waddr <= state_waddr_next;
+    state_waddr <= state_waddr_q;
     state_wdata <= state_code;
   end
 
@@ -433,10 +493,16 @@ module hsi_predictor #(parameter int NBANDS = 160) (
   // Weight update arithmetic
   // ===========================================================================
 
-  function automatic logic signed [15:0] weight_step(logic signed [17:0] diff,
+  // The difference arrives complemented for a negative error, so that the
+  // carry-in completes its negation.
+  function automatic logic signed [15:0] weight_step(logic signed [17:0] flipped,
                                                      logic negative, logic [2:0] rho);
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [20:0]        sum;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic signed [19:0] scaled;
-    scaled = (negative ? -20'(diff) : 20'(diff)) + (20'sd1 <<< rho);
+    sum     = {20'(flipped), 1'b1} + {20'd1 << rho, negative};
+    scaled  = sum[20:1];
     return 16'(scaled >>> (rho + 3'd1));
   endfunction
 
@@ -470,6 +536,8 @@ module hsi_predictor #(parameter int NBANDS = 160) (
   logic signed [7:0]  loop_width;
   logic [13:0]        theta_now;
   logic [13:0]        theta_b_quot;
+  logic [13:0]        theta_quot;
+  logic [2:0]         theta_exponent;
   logic [31:0]        theta_prod;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [35:0]        theta_full;
@@ -488,31 +556,35 @@ module hsi_predictor #(parameter int NBANDS = 160) (
 
   logic [13:0]        sample_read;
   logic [13:0]        sample_12;
-  logic [5:0]         limit_12;
-  logic [17:0]        recip_12;
-  logic [2:0]         exponent_12;
-  logic [14:0]        n_high_12, n_low_12;
+  logic [5:0]         limit_11, limit_12;
+  logic [17:0]        recip_11;
+  logic [2:0]         exponent_11;
+  logic [14:0]        n_low_11, n_high_12;
 
+  logic [15:0]        north_sum;
+
+  assign north_sum   = 16'(ctx[6].north) + 16'(ctx[6].right ? ctx[6].north : ctx[6].north_east);
   assign row_pick_n  = ctx[4].band[0] ? row_data[27:14] : row_data[13:0];
   assign row_pick_ne = ctx[5].band[0] ? row_data[27:14] : row_data[13:0];
 
   // quantizer limit of a sample, none at t = 0
   // The sample of band z - 1 is the one issued just before, still in the slot
-  // behind, and is read in cycle 10 only for t = 0. Reads in cycles 10 and 12
+  // behind, and is read in cycle 10 only for t = 0. Reads in cycles 10 and 11
   // of two samples never coincide.
-  assign sample_read = slot_sample[valid[10] ? ctx[10].tag - 3'd1 : ctx[12].tag];
-  assign sample_12   = sample_read;
-  assign n_high_12 = 15'd16383 - 15'(sample_12) + 15'(limit_12);
-  assign n_low_12  = 15'(sample_12) + 15'(limit_12);
+  assign sample_read = slot_sample[valid[10] ? ctx[10].tag - 3'd1 : ctx[11].tag];
   always_comb begin
-    {limit_12, recip_12, exponent_12} = {ctx[12].limit, ctx[12].recip, ctx[12].exponent};
-    if (ctx[12].first) begin
-      limit_12    = '0;
-      recip_12    = 18'd32768;
-      exponent_12 = '0;
+    {limit_11, recip_11, exponent_11} = {ctx[11].limit, ctx[11].recip, ctx[11].exponent};
+    if (ctx[11].first) begin
+      limit_11    = '0;
+      recip_11    = 18'd32768;
+      exponent_11 = '0;
     end
   end
 
+  assign sample_12 = ctx[12].sample;
+  assign limit_12  = ctx[12].quant_limit;
+  assign n_low_11  = 15'(sample_read) + 15'(limit_11);
+  assign n_high_12 = 15'd16383 - 15'(sample_12) + 15'(limit_12);
 
   // ===========================================================================
   // Multipliers
@@ -524,10 +596,10 @@ module hsi_predictor #(parameter int NBANDS = 160) (
   logic signed [17:0] d_north_7, d_west_7, d_north_west_7;
 
   always_comb begin
-    w_north_7      = ctx[7].first ? '0 : state_fixed[15:0];
-    w_west_7       = ctx[7].first ? '0 : state_fixed[31:16];
-    w_north_west_7 = ctx[7].first ? '0 : state_fixed[47:32];
-    w_1_7          = ctx[7].first || ctx[7].band == 0 ? '0 : state_fixed[63:48];
+    w_north_7      = state_fixed[15:0];
+    w_west_7       = state_fixed[31:16];
+    w_north_west_7 = state_fixed[47:32];
+    w_1_7          = state_fixed[63:48];
     if (ctx[7].top) begin
       d_north_7      = '0;
       d_west_7       = '0;
@@ -570,27 +642,38 @@ module hsi_predictor #(parameter int NBANDS = 160) (
     .clk (clk), .reset (1'b0), .enable (1'b1), .a (18'(w_1_7)), .b ({1'b0, sigma_last}), .p (prod_sigma_full)
   );
 
+  // differences of bands z - 3, z - 2 and z - 1
+  // Band z - k has written its entry by cycle 18 - 3k of band z, and band
+  // z + 4 - k overwrites it in cycle 30 - 3k or later, so the reads in cycles
+  // 10, 13 and 17 are safe at any issue spacing. The values then ride in the
+  // context to the weight update.
+  logic signed [17:0] diff_3_10, diff_2_13, diff_1_17;
+
+  assign diff_3_10 = diff_back_3[ctx[10].band[1:0] - 2'd3];
+  assign diff_2_13 = diff_back_2[ctx[13].band[1:0] - 2'd2];
+  assign diff_1_17 = diff_back_1[ctx[17].band[1:0] - 2'd1];
+
   // cycles 11 and 13: spectral products
   // Band z - 3 has its difference by cycle 10 and band z - 2 only in cycle 13,
   // so the second product has no input registers.
   hsi_pred_mult #(.REG_A(1'b1), .REG_B(1'b1)) u_mult_3 (
     .clk (clk), .reset (1'b0), .enable (1'b1), .a (18'(ctx[10].w_3)),
-    .b (diff_mem[ctx[10].band[1:0] - 2'd3]), .p (prod_3_full)
+    .b (diff_3_10), .p (prod_3_full)
   );
 
   hsi_pred_mult u_mult_2 (
     .clk (clk), .reset (1'b0), .enable (1'b1), .a (18'(ctx[13].w_2)),
-    .b (diff_mem[ctx[13].band[1:0] - 2'd2]), .p (prod_2_full)
+    .b (diff_2_13), .p (prod_2_full)
   );
 
-  // cycle 13: quantizer indices for a prediction clipped high or low
+  // cycles 12 and 13: quantizer indices for a prediction clipped low or high
   hsi_pred_mult #(.SIGNED_A(1'b0), .SIGNED_B(1'b0), .REG_A(1'b1), .REG_B(1'b1)) u_mult_high (
-    .clk (clk), .reset (1'b0), .enable (1'b1), .a (18'(n_high_12)), .b (recip_12),
+    .clk (clk), .reset (1'b0), .enable (1'b1), .a (18'(n_high_12)), .b (ctx[12].quant_recip),
     .p (high_full)
   );
 
   hsi_pred_mult #(.SIGNED_A(1'b0), .SIGNED_B(1'b0), .REG_A(1'b1), .REG_B(1'b1)) u_mult_low (
-    .clk (clk), .reset (1'b0), .enable (1'b1), .a (18'(n_low_12)), .b (recip_12), .p (low_full)
+    .clk (clk), .reset (1'b0), .enable (1'b1), .a (18'(n_low_11)), .b (recip_11), .p (low_full)
   );
 
   // loop stage 1
@@ -630,6 +713,37 @@ module hsi_predictor #(parameter int NBANDS = 160) (
   assign quot_prod_neg   = quot_neg_full[31:0];
   assign offset          = offset_full[16:0];
 
+  // one shift by k_m serves both clipped quotients, in cycles 13 and 14
+  logic [31:0] clip_prod;
+  logic [2:0]  clip_exponent;
+  logic [13:0] clip_quot;
+
+  assign clip_prod     = valid[13] ? low_prod : high_prod;
+  assign clip_exponent = valid[13] ? ctx[13].quant_exponent : ctx[14].quant_exponent;
+  assign clip_quot     = 14'(clip_prod >> (5'd15 + 5'(clip_exponent)));
+
+  // cycle 14: one low half and its carry for all four accumulators
+  // A 1-bit carry enters each upper sum as the lowest bit of both operands.
+  logic [15:0] low_sum;
+  logic [14:0] low_next;
+  logic        low_carry;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [17:0] high_x2_sum, high_neg_sum, high_sgn_sum, high_pos_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [16:0] high_x2_next, high_neg_next, high_sgn_next, high_pos_next;
+
+  assign low_sum       = {1'b0, ctx[14].acc_x2[14:0]} + {1'b0, prod_2[14:0]};
+  assign low_next      = low_sum[14:0];
+  assign low_carry     = low_sum[15];
+  assign high_x2_sum   = {ctx[14].acc_x2[31:15], low_carry} + {prod_2[31:15], low_carry};
+  assign high_neg_sum  = {ctx[14].high_neg, low_carry} + {prod_2[31:15], low_carry};
+  assign high_sgn_sum  = {ctx[14].high_sgn, low_carry} + {prod_2[31:15], low_carry};
+  assign high_pos_sum  = {ctx[14].high_pos, 1'b0} - {prod_2[31:15], low_carry};
+  assign high_x2_next  = high_x2_sum[17:1];
+  assign high_neg_next = high_neg_sum[17:1];
+  assign high_sgn_next = high_sgn_sum[17:1];
+  assign high_pos_next = high_pos_sum[17:1];
+
   always_ff @(posedge clk) begin
     for (int k = 1; k < STAGES; k++)
       ctx[k+1] <= ctx[k];
@@ -648,16 +762,14 @@ module hsi_predictor #(parameter int NBANDS = 160) (
     // cycle 5: north-east
     ctx[6].north_east <= row_pick_ne;
 
-    // cycle 6: local sum
+    // cycles 4 to 6: local sum
+    ctx[5].west_sum <= 15'(ctx[4].west) + 15'(ctx[4].north_west);
     if (ctx[6].top)
       ctx[7].sigma <= {1'b0, ctx[6].west, 2'b0};
     else if (ctx[6].left)
-      ctx[7].sigma <= (17'(ctx[6].north) + 17'(ctx[6].north_east)) << 1;
-    else if (ctx[6].right)
-      ctx[7].sigma <= 17'(ctx[6].west) + 17'(ctx[6].north_west) + (17'(ctx[6].north) << 1);
+      ctx[7].sigma <= {north_sum, 1'b0};
     else
-      ctx[7].sigma <= 17'(ctx[6].west) + 17'(ctx[6].north_west)
-                    + 17'(ctx[6].north) + 17'(ctx[6].north_east);
+      ctx[7].sigma <= 17'(ctx[6].west_sum) + 17'(north_sum);
     if (ctx[6].first)
       ctx[7].sigma <= '0;
 
@@ -666,43 +778,56 @@ module hsi_predictor #(parameter int NBANDS = 160) (
     // write. Their flip-flops cost fewer logic cells than slot RAMs, which
     // would need a second copy for every second read.
     ctx[8].w_1 <= w_1_7;
-    ctx[9].w_2 <= ctx[8].first || ctx[8].band < 2 ? '0 : state_fixed[15:0];
-    ctx[9].w_3 <= ctx[8].first || ctx[8].band < 3 ? '0 : state_fixed[31:16];
+    ctx[9].w_2 <= state_fixed[15:0];
+    ctx[9].w_3 <= state_fixed[31:16];
     {ctx[9].limit, ctx[9].recip, ctx[9].exponent} <= {state_fixed[37:32], state_fixed[55:38], state_fixed[58:56]};
 
-    // cycle 7: local sum term of the prediction
-    ctx[8].sigma_term <= (32'(ctx[7].sigma) - 32'sd32768) <<< 13;
+    // cycle 7: local sum term of the prediction, bits 31 to 13
+    // The term also carries the 2^14 of the rounding, so that the sum leaves
+    // cycle 12 as the double-resolution accumulator.
+    ctx[8].sigma_term <= 19'(ctx[7].sigma) - 19'd32766;
 
-    // cycles 9, 10: partial sums
+    // cycles 9 to 11: partial sums
+    // At t = 0 the local sum is zero, so the term added in cycle 11 is the
+    // constant that the sample of band z - 1 needs there.
     ctx[10].sum_a <= prod_north + prod_west;
-    ctx[10].sum_b <= prod_north_west - prod_sigma + ctx[9].sigma_term;
+    ctx[10].sum_b <= prod_north_west - prod_sigma;
     if (ctx[10].first)
-      ctx[11].sum_a <= $signed({3'b0, ctx[10].band == 0 ? 14'd8192 : sample_read, 15'b0}) - 32'sd268435456;
+      ctx[11].sum_a <= $signed({3'b0, ctx[10].depth == 0 ? 14'd8192 : sample_read, 15'b0});
     else
       ctx[11].sum_a <= ctx[10].sum_a + ctx[10].sum_b;
+    ctx[12].sum_a <= {ctx[11].sum_a[31:13] + ctx[11].sigma_term, ctx[11].sum_a[12:0]};
 
-    // cycles 12 to 14: spectral terms, constants of the residual and
-    // quantizer indices for a prediction clipped high or low
-    ctx[13].sample         <= sample_12;
+    // cycles 11 to 14: spectral terms, offsets of the residual and
+    // quantizer indices for a prediction clipped low or high
+    ctx[12].sample         <= sample_read;
+    ctx[12].quant_limit    <= limit_11;
+    ctx[12].quant_recip    <= recip_11;
+    ctx[12].quant_exponent <= exponent_11;
     ctx[13].sum_a          <= ctx[12].sum_a + prod_3;
-    ctx[13].quant_limit    <= limit_12;
-    ctx[13].quant_recip    <= recip_12;
-    ctx[13].quant_exponent <= exponent_12;
-    ctx[13].const_neg      <= 32'sd16384 + ((32'sd8192 - 32'(sample_12) + 32'(limit_12)) <<< 15);
-    ctx[13].const_sgn      <= 32'sd16384 - ((32'(sample_12) - 32'sd8191) <<< 15);
-    ctx[13].const_pos      <= ((32'(sample_12) + 32'(limit_12) - 32'sd8192) <<< 15) + 32'sd16383;
+    ctx[13].offset_neg     <= 17'd8192 - 17'(sample_12) + 17'(limit_12);
+    ctx[13].offset_sgn     <= 17'd8191 - 17'(sample_12);
+    ctx[13].offset_pos     <= 17'(sample_12) + 17'(limit_12) - 17'd8192;
 
-    ctx[14].acc_x2    <= ctx[13].sum_a + 32'sd16384;
-    ctx[14].acc_neg   <= ctx[13].sum_a + ctx[13].const_neg;
-    ctx[14].acc_sgn   <= ctx[13].sum_a + ctx[13].const_sgn;
-    ctx[14].acc_pos   <= ctx[13].const_pos - ctx[13].sum_a;
+    // The four accumulators differ only above bit 14, where the offsets of
+    // the residual enter, and the low half of acc_pos is the complement of
+    // the common one. Only the upper halves are added apart.
+    ctx[14].acc_x2    <= ctx[13].sum_a;
+    ctx[14].high_neg  <= ctx[13].sum_a[31:15] + ctx[13].offset_neg;
+    ctx[14].high_sgn  <= ctx[13].sum_a[31:15] + ctx[13].offset_sgn;
+    ctx[14].high_pos  <= ctx[13].offset_pos - ctx[13].sum_a[31:15];
 
-    ctx[15].acc_x2    <= ctx[14].acc_x2 + prod_2;
-    ctx[15].acc_neg   <= ctx[14].acc_neg + prod_2;
-    ctx[15].acc_sgn   <= ctx[14].acc_sgn + prod_2;
-    ctx[15].acc_pos   <= ctx[14].acc_pos - prod_2;
-    ctx[15].quot_high <= 14'(high_prod >> (5'd15 + 5'(ctx[14].quant_exponent)));
-    ctx[15].quot_low  <= 14'(low_prod >> (5'd15 + 5'(ctx[14].quant_exponent)));
+    ctx[15].acc_x2    <= {high_x2_next, low_next};
+    ctx[15].acc_neg   <= {high_neg_next, low_next};
+    ctx[15].acc_sgn   <= {high_sgn_next, low_next};
+    ctx[15].acc_pos   <= {high_pos_next, ~low_next};
+    ctx[14].quot_low  <= clip_quot;
+    ctx[15].quot_high <= clip_quot;
+
+    // cycles 10, 13 and 17: spectral differences for the weight update
+    ctx[11].diff_3 <= ctx[10].depth != 2'd3 ? '0 : diff_3_10;
+    ctx[14].diff_2 <= ctx[13].depth[1] == 1'b0 ? '0 : diff_2_13;
+    ctx[18].diff_1 <= ctx[17].depth == 2'd0 ? '0 : diff_1_17;
 
     // -------------------------------------------------------------------------
     // loop stage 2: prediction, clip and selects for stage 3
@@ -730,7 +855,7 @@ module hsi_predictor #(parameter int NBANDS = 160) (
       ctx[18].pred_double <= {ctx[17].pred, 1'b0};
 
     // cycle 18: quotient of the first bound
-    ctx[19].theta_quot_a <= 14'(theta_prod >> (5'd15 + 5'(ctx[18].quant_exponent)));
+    ctx[19].theta_quot_a <= theta_quot;
 
     // cycle 19: mapping bound
     ctx[20].theta <= theta_now;
@@ -752,27 +877,26 @@ module hsi_predictor #(parameter int NBANDS = 160) (
   logic [53:0]        diff_pick;
   logic [47:0]        weight_pick;
 
-  // central differences of bands z - 1 to z - 3, none below band 0
-  function automatic logic signed [17:0] spectral_diff(logic [7:0] z, logic [1:0] back);
-    return z >= 8'(back) ? diff_mem[z[1:0] - back] : '0;
-  endfunction
-
   assign diff_pick   = slot_diff[valid[18] ? ctx[18].tag : ctx[19].tag];
   assign weight_pick = slot_w_dir[valid[19] ? ctx[19].tag : ctx[20].tag];
 
   // cycles 18 to 20: differences and error sign into the step units
+  logic error_negative;
+
+  assign error_negative = valid[18] ? {ctx[18].rep, 1'b0} < ctx[18].pred_double : step_negative;
+
   always_ff @(posedge clk) begin
     if (valid[18]) begin
-      step_diff[0]  <= diff_pick[53:36];
-      step_diff[1]  <= diff_pick[35:18];
-      step_negative <= {ctx[18].rep, 1'b0} < ctx[18].pred_double;
+      step_diff[0]  <= diff_pick[53:36] ^ {18{error_negative}};
+      step_diff[1]  <= diff_pick[35:18] ^ {18{error_negative}};
+      step_negative <= error_negative;
       step_rho      <= slot_rho[ctx[18].tag];
     end else if (valid[19]) begin
-      step_diff[0] <= diff_pick[17:0];
-      step_diff[1] <= spectral_diff(ctx[19].band, 2'd1);
+      step_diff[0] <= diff_pick[17:0] ^ {18{error_negative}};
+      step_diff[1] <= ctx[19].diff_1 ^ {18{error_negative}};
     end else begin
-      step_diff[0] <= spectral_diff(ctx[20].band, 2'd2);
-      step_diff[1] <= spectral_diff(ctx[20].band, 2'd3);
+      step_diff[0] <= ctx[20].diff_2 ^ {18{error_negative}};
+      step_diff[1] <= ctx[20].diff_3 ^ {18{error_negative}};
     end
 
     // cycles 19 to 21: increments
@@ -819,16 +943,10 @@ module hsi_predictor #(parameter int NBANDS = 160) (
       slot_sample[issue_tag] <= sample;
     end
     if (valid[1]) begin
-      if (time_index < 13'd144)
-        slot_rho[ctx[1].tag] <= 3'd0;
-      else if (time_index < 13'd208)
-        slot_rho[ctx[1].tag] <= 3'd1;
-      else if (time_index < 13'd272)
-        slot_rho[ctx[1].tag] <= 3'd2;
-      else if (time_index < 13'd336)
-        slot_rho[ctx[1].tag] <= 3'd3;
-      else
-        slot_rho[ctx[1].tag] <= 3'd4;
+      slot_rho[ctx[1].tag] <= 3'(precedes(ctx[1].row, ctx[1].column, 144) ? 0
+                                : precedes(ctx[1].row, ctx[1].column, 208) ? 1
+                                : precedes(ctx[1].row, ctx[1].column, 272) ? 2
+                                : precedes(ctx[1].row, ctx[1].column, 336) ? 3 : 4);
     end
     if (valid[2])
       slot_row_addr[ctx[2].tag] <= ctx[2].row_addr;
@@ -843,19 +961,25 @@ module hsi_predictor #(parameter int NBANDS = 160) (
     end
   end
 
-  // sigma of the band ahead, and the difference history
-  // These start at zero so that the products they meet under a zero weight
-  // in the first samples are defined in a four-state simulation.
+  // sigma of the band ahead
+  // It starts at zero so that the product it meets under a zero weight in the
+  // first samples is defined in a four-state simulation.
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+    if (rst)
       sigma_last <= '0;
-      for (int i = 0; i < 4; i++)
-        diff_mem[i] <= '0;
-    end else begin
-      if (valid[7])
-        sigma_last <= ctx[7].sigma;
-      if (valid[18] && !ctx[18].raw)
-        diff_mem[ctx[18].band[1:0]] <= 18'({ctx[18].rep, 2'b0}) - 18'(slot_sigma[ctx[18].tag]);
+    else if (valid[7])
+      sigma_last <= ctx[7].sigma;
+
+  // difference history
+  logic signed [17:0] diff_new;
+
+  assign diff_new = 18'({ctx[18].rep, 2'b0}) - 18'(slot_sigma[ctx[18].tag]);
+
+  always_ff @(posedge clk)
+    if (valid[18] && !ctx[18].raw) begin
+      diff_back_3[ctx[18].band[1:0]] <= diff_new;
+      diff_back_2[ctx[18].band[1:0]] <= diff_new;
+      diff_back_1[ctx[18].band[1:0]] <= diff_new;
     end
 
   // ===========================================================================
@@ -942,7 +1066,10 @@ module hsi_predictor #(parameter int NBANDS = 160) (
 
   assign theta_prod = theta_full[31:0];
 
-  assign theta_b_quot = 14'(theta_prod >> (5'd15 + 5'(ctx[19].quant_exponent)));
+  // one shift by k_m serves both quotients, in cycles 18 and 19
+  assign theta_exponent = valid[18] ? ctx[18].quant_exponent : ctx[19].quant_exponent;
+  assign theta_quot     = 14'(theta_prod >> (5'd15 + 5'(theta_exponent)));
+  assign theta_b_quot   = theta_quot;
   assign theta_now    = ctx[19].theta_quot_a < theta_b_quot ? ctx[19].theta_quot_a : theta_b_quot;
 
   // row buffer and neighbour writes
@@ -1016,5 +1143,18 @@ module hsi_predictor #(parameter int NBANDS = 160) (
     mapped      <= ctx[20].raw ? {2'b0, ctx[20].sample} : delta;
     mapped_band <= ctx[20].band;
   end
+
+`ifndef SYNTHESIS
+  // The memories are built without collision logic, so no read may meet a
+  // write of the same word.
+  always_ff @(posedge clk) begin
+    if (row_re && row_we && row_raddr == row_waddr)
+      $error("hsi_predictor: row buffer read and write collide");
+    if (neighbour_re && neighbour_we && ctx[1].band[BAND_BITS-1:0] == neighbour_waddr)
+      $error("hsi_predictor: neighbour read and write collide");
+    if (state_re && state_we && state_raddr == state_waddr)
+      $error("hsi_predictor: band state read and write collide");
+  end
+`endif
 
 endmodule
