@@ -212,21 +212,28 @@ module hsi_coder #(
   assign at_limit   = limit_hit || words == limit_words;
   assign fifo_write = word_valid && !at_limit && !fifo_full;
 
+  // The word count is cleared at every start before it is compared, so it
+  // has a synchronous clear only.
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      words <= '0;
+    end else begin
+      if (fifo_write)
+        words <= words + 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      words     <= '0;
       limit_hit <= 1'b0;
       overflow  <= 1'b0;
       seg_done  <= 1'b0;
       seg_words <= '0;
     end else if (restart) begin
-      words     <= '0;
       limit_hit <= 1'b0;
       overflow  <= 1'b0;
       seg_done  <= 1'b0;
     end else begin
-      if (fifo_write)
-        words <= words + 1'b1;
       if (word_valid && at_limit)
         limit_hit <= 1'b1;
       overflow <= word_valid && !at_limit && fifo_full;

@@ -92,29 +92,83 @@ module hsi_coder_adapt #(
   end
 
   // ---------------------------------------------------------------------------
+  // Scrubber
+  // ---------------------------------------------------------------------------
+
+  // Coding reads and rewrites every band once per pixel, which is its scrub.
+  // The walk sends one band per free cycle down the coder pipeline with a
+  // zero delta and no rescaling, so a corrected word returns through the
+  // functional write. It starts a band only while no coded sample is in
+  // stages 1 to 5 or arriving, as in raw mode or between lines and segments.
+  // A coded sample that arrives cancels the write-backs still in flight, so
+  // they never meet its read or write. Errors found by the walk are corrected
+  // but not reported.
+
+  logic                 scrub_read;
+  logic                 scrub_quiet;
+  logic                 coded_arrival;
+  logic [ADDR_BITS-1:0] scrub_address;
+
+  // Walk events, observed only by testbenches
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                 scrub_pass;
+  logic                 scrub_corrected;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic s1_valid, s2_valid, s3_valid, s4_valid, s5_valid;
+  logic s1_plain, s2_plain, s3_plain, s4_plain;
+  logic s1_scrub, s2_scrub, s3_scrub, s4_scrub;
+  logic s5_write, s5_fix;
+
+  assign coded_arrival = in_valid && !raw;
+  assign scrub_quiet   = !(s1_valid && !s1_plain) && !(s2_valid && !s2_plain)
+                         && !(s3_valid && !s3_plain) && !(s4_valid && !s4_plain)
+                         && !s5_write;
+  assign scrub_read    = !in_valid && scrub_quiet && !restart;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      scrub_address <= '0;
+      scrub_pass    <= 1'b0;
+    end else begin
+      scrub_pass <= 1'b0;
+      if (scrub_read) begin
+        scrub_address <= (scrub_address == ADDR_BITS'(NBANDS - 1)) ? '0 : scrub_address + 1'b1;
+        scrub_pass    <= scrub_address == ADDR_BITS'(NBANDS - 1);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Stage 1: input register, accumulator read
   // ---------------------------------------------------------------------------
 
-  logic                 s1_valid;
   logic [13:0]          s1_delta;
   logic [ADDR_BITS-1:0] s1_band;
-  logic                 s1_plain;
   logic                 s1_fresh;
   logic [5:0]           s1_count;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+    if (rst) begin
       s1_valid <= 1'b0;
-    else
+      s1_scrub <= 1'b0;
+    end else begin
       s1_valid <= in_valid && !restart;
+      s1_scrub <= scrub_read;
+    end
   end
 
   always_ff @(posedge clk) begin
-    s1_delta <= in_delta;
-    s1_band  <= ADDR_BITS'(in_band);
+    s1_band  <= scrub_read ? scrub_address : ADDR_BITS'(in_band);
     s1_plain <= raw || in_first;
     s1_fresh <= fresh_next;
-    s1_count <= count_next;
+    if (scrub_read) begin
+      s1_delta <= '0;
+      s1_count <= '0;
+    end else begin
+      s1_delta <= in_delta;
+      s1_count <= count_next;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -132,15 +186,11 @@ module hsi_coder_adapt #(
   logic [ADDR_BITS-1:0] ram_write_addr;
   logic [29:0]          ram_write_word;
 
-  assign ram_read = s1_valid && !s1_plain && !s1_fresh;
-
-  // Scrubber ports
-  logic                 scrub_read;
-  logic [ADDR_BITS-1:0] scrub_address;
+  assign ram_read = s1_scrub || (s1_valid && !s1_plain && !s1_fresh);
 
   always_ff @(posedge clk) begin
-    if (ram_read || scrub_read)
-      ram_q <= ram[scrub_read ? scrub_address : s1_band];
+    if (ram_read)
+      ram_q <= ram[s1_band];
     if (ram_write)
       ram[ram_write_addr] <= ram_write_word;
   end
@@ -149,18 +199,19 @@ module hsi_coder_adapt #(
   // Stage 2: RAM output
   // ---------------------------------------------------------------------------
 
-  logic                 s2_valid;
   logic                 s2_read;
   logic [13:0]          s2_delta;
   logic [ADDR_BITS-1:0] s2_band;
-  logic                 s2_plain;
   logic [5:0]           s2_count;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+    if (rst) begin
       s2_valid <= 1'b0;
-    else
+      s2_scrub <= 1'b0;
+    end else begin
       s2_valid <= s1_valid && !restart;
+      s2_scrub <= s1_scrub && !coded_arrival && !restart;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -175,18 +226,19 @@ module hsi_coder_adapt #(
   // Stage 3: RAM word register
   // ---------------------------------------------------------------------------
 
-  logic                 s3_valid;
   logic                 s3_read;
   logic [13:0]          s3_delta;
   logic [ADDR_BITS-1:0] s3_band;
-  logic                 s3_plain;
   logic [5:0]           s3_count;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+    if (rst) begin
       s3_valid <= 1'b0;
-    else
+      s3_scrub <= 1'b0;
+    end else begin
       s3_valid <= s2_valid && !restart;
+      s3_scrub <= s2_scrub && !coded_arrival && !restart;
+    end
   end
 
   // The RAM output is registered once more in the fabric before the decoder,
@@ -207,7 +259,9 @@ module hsi_coder_adapt #(
   // Stage 4: correct the stored accumulator
   // ---------------------------------------------------------------------------
 
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [ACC_BITS-1:0] stored_sigma;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                stored_single;
   logic                stored_double;
 
@@ -218,20 +272,20 @@ module hsi_coder_adapt #(
     .double (stored_double)
   );
 
-  logic                 s4_valid;
   logic [SUM_BITS-1:0]  s4_sigma;
   logic [13:0]          s4_delta;
   logic [ADDR_BITS-1:0] s4_band;
-  logic                 s4_plain;
   logic [5:0]           s4_count;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       s4_valid   <= 1'b0;
+      s4_scrub   <= 1'b0;
       ecc_single <= 1'b0;
       ecc_double <= 1'b0;
     end else begin
       s4_valid   <= s3_valid && !restart;
+      s4_scrub   <= s3_scrub && stored_single && !coded_arrival && !restart;
       ecc_single <= s3_valid && s3_read && stored_single;
       ecc_double <= s3_valid && s3_read && stored_double;
     end
@@ -251,20 +305,21 @@ module hsi_coder_adapt #(
 
   // Sigma never exceeds count (2^D - 1), and sigma + delta stays below
   // 64 (2^D - 1) < 2^20, so the arithmetic is 20 bits wide and the upper
-  // bits of the stored word are zero.
+  // bits of the stored word are zero. The rounding one of the rescaled sum
+  // enters as the carry.
 
-  logic [SUM_BITS-1:0] sigma_sum;
+  logic                rescale;
+  logic [SUM_BITS:0]   sigma_sum;
   logic [SUM_BITS-1:0] sigma_next;
   logic [SUM_BITS-1:0] sigma_bias;
   logic [11:0]         count_scaled;
 
-  assign sigma_sum    = s4_sigma + SUM_BITS'(s4_delta);
-  assign sigma_next   = (s4_count == COUNT_LAST) ? (sigma_sum + 1'b1) >> 1 : sigma_sum;
+  assign rescale      = s4_count == COUNT_LAST;
+  assign sigma_sum    = (SUM_BITS+1)'(s4_sigma) + (SUM_BITS+1)'(s4_delta) + (SUM_BITS+1)'(rescale);
+  assign sigma_next   = rescale ? sigma_sum[SUM_BITS:1] : sigma_sum[SUM_BITS-1:0];
   assign count_scaled = (12'(s4_count) << 5) + (12'(s4_count) << 4) + 12'(s4_count);
   assign sigma_bias   = s4_sigma + SUM_BITS'(count_scaled >> 7);
 
-  logic                 s5_valid;
-  logic                 s5_write;
   logic [SUM_BITS-1:0]  s5_sigma;
   logic [ADDR_BITS-1:0] s5_band;
   logic [SUM_BITS-1:0]  s5_bias;
@@ -276,9 +331,11 @@ module hsi_coder_adapt #(
     if (rst) begin
       s5_valid <= 1'b0;
       s5_write <= 1'b0;
+      s5_fix   <= 1'b0;
     end else begin
       s5_valid <= s4_valid && !restart;
       s5_write <= s4_valid && !s4_plain && !restart;
+      s5_fix   <= s4_scrub && !coded_arrival && !restart;
     end
   end
 
@@ -295,107 +352,27 @@ module hsi_coder_adapt #(
   // Accumulator write
   // ---------------------------------------------------------------------------
 
-  // The walk borrows the encoder in its write-back step, which only runs
-  // without a sample in stage 5.
-  logic                scrub_encode;
-  logic [ACC_BITS-1:0] scrub_data;
-  logic [29:0]         code_word;
+  logic [29:0] code_word;
 
   hsi_secded_enc #(.DATA(ACC_BITS)) acc_enc (
-    .data (scrub_encode ? scrub_data : ACC_BITS'(s5_sigma)),
+    .data (ACC_BITS'(s5_sigma)),
     .word (code_word)
   );
 
-  logic scrub_write;
-  logic functional_write;
-
-  assign functional_write = s5_write && !restart;
-
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)
-      ram_write <= 1'b0;
-    else
-      ram_write <= functional_write || scrub_write;
+    if (rst) begin
+      ram_write       <= 1'b0;
+      scrub_corrected <= 1'b0;
+    end else begin
+      ram_write       <= (s5_write || (s5_fix && !coded_arrival)) && !restart;
+      scrub_corrected <= s5_fix && !coded_arrival && !restart;
+    end
   end
 
   always_ff @(posedge clk) begin
-    ram_write_addr <= scrub_write ? scrub_address : s5_band;
+    ram_write_addr <= s5_band;
     ram_write_word <= code_word;
   end
-
-  // ---------------------------------------------------------------------------
-  // Scrubber
-  // ---------------------------------------------------------------------------
-
-  // Coding reads and rewrites every band once per pixel, which is its scrub.
-  // The walk runs only while no coded sample is in stages 1 to 5 or arriving,
-  // as in raw mode or between segments. A coded sample that arrives before
-  // the write-back cancels it, so the write-back never meets a functional
-  // read or write. Its words are dead until coding rewrites them, so errors
-  // found by the walk are corrected but never reported.
-
-  localparam logic [2:0] SCRUB_IDLE   = 3'd0;
-  localparam logic [2:0] SCRUB_FETCH  = 3'd1;
-  localparam logic [2:0] SCRUB_HOLD   = 3'd2;
-  localparam logic [2:0] SCRUB_CHECK  = 3'd3;
-  localparam logic [2:0] SCRUB_ENCODE = 3'd4;
-
-  logic [2:0]          scrub_step;
-  logic                scrub_quiet;
-  logic                scrub_cancel;
-  logic                scrub_fix;
-  logic                scrub_single;
-
-  // Walk events, observed only by testbenches
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic                scrub_pass;
-  logic                scrub_corrected;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign scrub_quiet  = !(in_valid && !raw)
-                        && !(s1_valid && !s1_plain) && !(s2_valid && !s2_plain)
-                        && !(s3_valid && !s3_plain) && !(s4_valid && !s4_plain)
-                        && !s5_write && !ram_write;
-  assign scrub_read   = scrub_step == SCRUB_IDLE && scrub_quiet;
-  assign scrub_fix    = scrub_single && !scrub_cancel && scrub_quiet;
-  assign scrub_write  = scrub_step == SCRUB_ENCODE && !scrub_cancel && scrub_quiet;
-  assign scrub_encode = scrub_step == SCRUB_ENCODE && !s5_write;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      scrub_step      <= SCRUB_IDLE;
-      scrub_address   <= '0;
-      scrub_cancel    <= 1'b0;
-      scrub_pass      <= 1'b0;
-      scrub_corrected <= 1'b0;
-    end else begin
-      scrub_pass      <= 1'b0;
-      scrub_corrected <= scrub_write;
-      if (scrub_read)
-        scrub_cancel <= 1'b0;
-      else if (!scrub_quiet)
-        scrub_cancel <= 1'b1;
-      if ((scrub_step == SCRUB_CHECK && !scrub_fix) || scrub_step == SCRUB_ENCODE) begin
-        scrub_step    <= SCRUB_IDLE;
-        scrub_address <= (scrub_address == ADDR_BITS'(NBANDS - 1)) ? '0 : scrub_address + 1'b1;
-        scrub_pass    <= scrub_address == ADDR_BITS'(NBANDS - 1);
-      end else begin
-        case (scrub_step)
-          SCRUB_IDLE:  if (scrub_read) scrub_step <= SCRUB_FETCH;
-          SCRUB_FETCH: scrub_step <= SCRUB_HOLD;
-          SCRUB_HOLD:  scrub_step <= SCRUB_CHECK;
-          SCRUB_CHECK: scrub_step <= SCRUB_ENCODE;
-          default:     ;
-        endcase
-      end
-    end
-  end
-
-  always_ff @(posedge clk)
-    if (scrub_step == SCRUB_HOLD) begin
-      scrub_data   <= stored_sigma;
-      scrub_single <= stored_single;
-    end
 
   // ---------------------------------------------------------------------------
   // Stage 6: code parameter k
@@ -418,6 +395,7 @@ module hsi_coder_adapt #(
 
   logic        s6_valid;
   logic [3:0]  s6_k;
+  logic [D-3:0] s6_pass;
   logic [13:0] s6_delta;
   logic        s6_plain;
 
@@ -430,6 +408,7 @@ module hsi_coder_adapt #(
 
   always_ff @(posedge clk) begin
     s6_k     <= k_value;
+    s6_pass  <= pass;
     s6_delta <= s5_delta;
     s6_plain <= s5_plain;
   end
@@ -439,26 +418,29 @@ module hsi_coder_adapt #(
   // ---------------------------------------------------------------------------
 
   // Codewords are right-aligned with implicit leading zeros, so the value is
-  // at most D bits wide while the length goes up to U_MAX + D.
+  // at most D bits wide while the length goes up to U_MAX + D. The k tests
+  // form a thermometer (k_at_least[i] is k >= i), which gives the remainder
+  // mask and the marker bit without decoding k.
 
   logic [13:0] quotient;
-  logic [13:0] low_mask;
+  logic [14:0] k_at_least;
+  logic        escape;
   logic [13:0] code_value;
   logic [5:0]  code_length;
 
+  assign quotient   = s6_delta >> s6_k;
+  assign k_at_least = {2'b00, s6_pass, 1'b1};
+  assign escape     = s6_plain || quotient >= 14'(U_MAX);
+
   always_comb begin
-    quotient = s6_delta >> s6_k;
-    low_mask = ~(14'h3FFF << s6_k);
-    if (s6_plain) begin
-      code_value  = s6_delta;
+    for (int i = 0; i < 14; i++)
+      code_value[i] = (escape || k_at_least[i+1]) ? s6_delta[i] : k_at_least[i];
+    if (s6_plain)
       code_length = 6'(D);
-    end else if (quotient < 14'(U_MAX)) begin
-      code_value  = (s6_delta & low_mask) | (14'd1 << s6_k);
-      code_length = 6'(quotient) + 6'(s6_k) + 6'd1;
-    end else begin
-      code_value  = s6_delta;
+    else if (escape)
       code_length = 6'(U_MAX + D);
-    end
+    else
+      code_length = 6'(quotient) + 6'(s6_k) + 6'd1;
   end
 
   always_ff @(posedge clk or posedge rst) begin

@@ -30,14 +30,14 @@ module hsi_coder_fifo (
   logic [9:0] write_pointer;
   logic [9:0] committed_pointer;
   logic [9:0] read_pointer;
-  logic [9:0] stored;
   logic [9:0] readable;
   logic       read_issue;
 
-  assign stored   = write_pointer - read_pointer;
+  // Adding 512 modulo 1024 flips bit 9, so the free count takes a single
+  // subtraction and full is a compare.
   assign readable = committed_pointer - read_pointer;
-  assign full     = stored[9];
-  assign free     = 10'd512 - stored;
+  assign full     = (write_pointer ^ read_pointer) == 10'h200;
+  assign free     = (read_pointer ^ 10'h200) - write_pointer;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -69,11 +69,12 @@ module hsi_coder_fifo (
   logic [8:0]  store_address;
   logic [63:0] store_data;
   logic [71:0] scrub_raw;
+  logic [63:0] scrub_flip;
 
   // The word is encoded after its register, so the walk can use the encoder
   // in every cycle without a store.
   hsi_secded_enc #(.DATA(64)) encoder (
-    .data (store ? store_data : scrub_raw[63:0]),
+    .data (store ? store_data : scrub_raw[63:0] ^ scrub_flip),
     .word (encoded)
   );
 
@@ -93,6 +94,7 @@ module hsi_coder_fifo (
   logic        scrub_read;
   logic        scrub_write;
   logic [8:0]  scrub_address;
+  logic        scrub_issued;
 
   // The write select is the registered store, and the read select is the
   // read issue that already drives the read enable.
@@ -142,19 +144,33 @@ module hsi_coder_fifo (
     .double (corrected_double)
   );
 
+  // A walk write-back repairs a live word, so it counts as a corrected error
+  // one cycle later. A read issue of the word in the write-back cycle takes
+  // the old word, which is counted on its way out instead. A walk count that
+  // meets an output correction waits a cycle.
+  logic repair_count;
+  logic repair_waiting;
+  logic repair_single;
+
+  assign repair_single = (repair_count && !scrub_issued) || repair_waiting;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      ram_valid  <= 1'b0;
-      raw_valid  <= 1'b0;
-      out_valid  <= 1'b0;
-      ecc_single <= 1'b0;
-      ecc_double <= 1'b0;
+      ram_valid      <= 1'b0;
+      raw_valid      <= 1'b0;
+      out_valid      <= 1'b0;
+      ecc_single     <= 1'b0;
+      ecc_double     <= 1'b0;
+      repair_count   <= 1'b0;
+      repair_waiting <= 1'b0;
     end else begin
-      ram_valid  <= read_issue || (ram_valid && !raw_load);
-      raw_valid  <= raw_load || (raw_valid && !out_load);
-      out_valid  <= out_load || (out_valid && !pop);
-      ecc_single <= out_load && corrected_single;
-      ecc_double <= out_load && corrected_double;
+      ram_valid      <= read_issue || (ram_valid && !raw_load);
+      raw_valid      <= raw_load || (raw_valid && !out_load);
+      out_valid      <= out_load || (out_valid && !pop);
+      ecc_single     <= (out_load && corrected_single) || repair_single;
+      ecc_double     <= out_load && corrected_double;
+      repair_count   <= scrub_write;
+      repair_waiting <= repair_single && out_load && corrected_single;
     end
   end
 
@@ -197,20 +213,22 @@ module hsi_coder_fifo (
   localparam logic [2:0] SCRUB_ENCODE   = 3'd2;
   localparam logic [2:0] SCRUB_SYNDROME = 3'd3;
   localparam logic [2:0] SCRUB_CHECK    = 3'd4;
-  localparam logic [2:0] SCRUB_WRITE    = 3'd5;
+  localparam logic [2:0] SCRUB_SEEK     = 3'd5;
+  localparam logic [2:0] SCRUB_WRITE    = 3'd6;
 
   logic [2:0]  scrub_step;
   logic        scrub_occupied;
   logic        scrub_cancel;
   logic        scrub_hit;
-  logic        scrub_issued;
   logic        scrub_fix;
   logic        scrub_done;
   logic        scrub_single;
+  logic        scrub_data_error;
   logic [7:0]  scrub_recheck;
   logic [6:0]  scrub_syndrome;
   logic        scrub_odd;
-  logic [63:0] scrub_flip;
+  logic [6:0]  scrub_position;
+  logic        scrub_skip;
 
   // Walk and write-back events, observed only by testbenches
   /* verilator lint_off UNUSEDSIGNAL */
@@ -232,24 +250,14 @@ module hsi_coder_fifo (
                        || (scrub_step == SCRUB_WRITE && scrub_cancel)
                        || scrub_write;
 
-  // Correction in register stages instead of a second decoder, because the
-  // walk has time to spare and a full decoder here set the unit's critical
-  // path. The check bits are recomputed by the write encoder, the syndrome is
-  // formed, and the data bits are corrected in place. The write-back encodes
-  // them again, which also restores a flipped check or parity bit.
-  assign scrub_single = scrub_odd && 32'(scrub_syndrome) <= 71;
-
-  always_comb begin
-    int index;
-    scrub_flip = '0;
-    index      = 0;
-    for (int position = 1; position <= 71; position++) begin
-      if ((position & (position - 1)) != 0) begin
-        scrub_flip[index] = scrub_odd && 32'(scrub_syndrome) == position;
-        index++;
-      end
-    end
-  end
+  // The check bits are recomputed by the write encoder and the syndrome is
+  // formed in register stages. A data bit in error is then found by walking
+  // a single one up a shift register, one codeword position per cycle, and
+  // the write-back flips it on its way into the encoder. This trades up to
+  // 70 cycles in a step with a write-back for a 64-way syndrome decoder.
+  assign scrub_single     = scrub_odd && 32'(scrub_syndrome) <= 71;
+  assign scrub_data_error = (scrub_syndrome & (scrub_syndrome - 7'd1)) != '0;
+  assign scrub_skip       = ((scrub_position + 7'd1) & scrub_position) == '0;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -270,7 +278,8 @@ module hsi_coder_fifo (
           SCRUB_FETCH:    scrub_step <= SCRUB_ENCODE;
           SCRUB_ENCODE:   if (!store) scrub_step <= SCRUB_SYNDROME;
           SCRUB_SYNDROME: scrub_step <= SCRUB_CHECK;
-          SCRUB_CHECK:    scrub_step <= SCRUB_WRITE;
+          SCRUB_CHECK:    scrub_step <= scrub_data_error ? SCRUB_SEEK : SCRUB_WRITE;
+          SCRUB_SEEK:     if (scrub_position == scrub_syndrome) scrub_step <= SCRUB_WRITE;
           default:        ;
         endcase
       end
@@ -292,8 +301,21 @@ module hsi_coder_fifo (
       scrub_syndrome <= scrub_raw[70:64] ^ scrub_recheck[6:0];
       scrub_odd      <= ^{scrub_raw[71:64], scrub_recheck};
     end
-    if (scrub_step == SCRUB_CHECK)
-      scrub_raw[63:0] <= scrub_raw[63:0] ^ scrub_flip;
+  end
+
+  // Position 3 holds data bit 0, and positions 4, 8, 16, 32 and 64 hold check
+  // bits, so the one stays put when the position reaches one of them.
+  always_ff @(posedge clk) begin
+    if (scrub_step == SCRUB_IDLE) begin
+      scrub_flip     <= '0;
+      scrub_position <= 7'd3;
+    end else if (scrub_step == SCRUB_CHECK) begin
+      scrub_flip[0]  <= scrub_data_error;
+    end else if (scrub_step == SCRUB_SEEK && scrub_position != scrub_syndrome) begin
+      scrub_position <= scrub_position + 7'd1;
+      if (!scrub_skip)
+        scrub_flip <= {scrub_flip[62:0], 1'b0};
+    end
   end
 
 `ifndef SYNTHESIS

@@ -113,8 +113,24 @@ module hsi_coder_header #(
     SUFFIX_PADDED'(SUFFIX) << (SUFFIX_PADDED - SUFFIX_BITS);
   localparam int TAP_SHIFT = CHUNK - 8;
 
-  function automatic logic [5:0] chunk_length(int index, int chunks, int bits);
-    return (index == chunks - 1) ? 6'(bits - CHUNK * (chunks - 1)) : 6'(CHUNK);
+  localparam int CHUNKS = PREFIX_CHUNKS + SUFFIX_CHUNKS;
+
+  // Chunk i of the constant fields, suffix after prefix
+  function automatic logic [19:0] chunk_entry(int index);
+    logic [13:0] value;
+    logic [5:0]  length;
+    if (index < PREFIX_CHUNKS) begin
+      value  = PREFIX_ALIGNED[PREFIX_PADDED - 1 - CHUNK * index -: CHUNK]
+               >> ((index == PREFIX_CHUNKS - 1) ? PREFIX_PADDED - PREFIX_BITS : 0);
+      length = (index == PREFIX_CHUNKS - 1) ? 6'(PREFIX_BITS - CHUNK * (PREFIX_CHUNKS - 1))
+                                            : 6'(CHUNK);
+    end else begin
+      value  = SUFFIX_ALIGNED[SUFFIX_PADDED - 1 - CHUNK * (index - PREFIX_CHUNKS) -: CHUNK]
+               >> ((index == CHUNKS - 1) ? SUFFIX_PADDED - SUFFIX_BITS : 0);
+      length = (index == CHUNKS - 1) ? 6'(SUFFIX_BITS - CHUNK * (SUFFIX_CHUNKS - 1))
+                                     : 6'(CHUNK);
+    end
+    return {length, value};
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -123,34 +139,39 @@ module hsi_coder_header #(
 
   // Limits can start to arrive in the cycle after the segment opens, while
   // the prefix is still being written, so they wait here in pairs. The
-  // backlog never exceeds half the prefix length in chunks.
+  // backlog never exceeds half the prefix length in chunks. Only an odd band
+  // count leaves a single limit in the last entry.
 
   localparam int QUEUE_DEPTH = 8;
   localparam int COUNT_BITS  = $clog2(NBANDS + 1);
   localparam int ENTRIES     = (NBANDS + 1) / 2;
+  localparam bit ODD         = NBANDS % 2 != 0;
 
   logic [12:0]           queue [QUEUE_DEPTH];
-  logic [2:0]            queue_write;
-  logic [2:0]            queue_read;
-  logic [3:0]            queue_count;
+  logic [3:0]            queue_write;
+  logic [3:0]            queue_read;
   logic                  queue_push;
   logic                  queue_pop;
   logic [12:0]           queue_entry;
+  logic [12:0]           queue_head;
   logic [COUNT_BITS-1:0] limits_in;
   logic [COUNT_BITS-1:0] entries_out;
   logic                  pair_held;
   logic [5:0]            pair_first;
   logic                  limit_take;
   logic                  limit_final;
+  logic                  pair_single;
 
   assign limit_take  = init_valid && limits_in != COUNT_BITS'(NBANDS) && !closing;
   assign limit_final = limits_in == COUNT_BITS'(NBANDS - 1);
-  assign queue_push  = limit_take && (pair_held || limit_final);
-  assign queue_entry = pair_held ? {1'b0, pair_first, init_limit} : {1'b1, init_limit, 6'd0};
+  assign queue_push  = limit_take && (pair_held || (ODD && limit_final));
+  assign queue_entry = (ODD && !pair_held) ? {1'b1, init_limit, 6'd0} : {1'b0, pair_first, init_limit};
+  assign queue_head  = queue[queue_read[2:0]];
+  assign pair_single = ODD && queue_head[12];
 
   always_ff @(posedge clk) begin
     if (queue_push)
-      queue[queue_write] <= queue_entry;
+      queue[queue_write[2:0]] <= queue_entry;
     if (limit_take)
       pair_first <= init_limit;
   end
@@ -161,13 +182,11 @@ module hsi_coder_header #(
       pair_held   <= 1'b0;
       queue_write <= '0;
       queue_read  <= '0;
-      queue_count <= '0;
     end else if (begin_header || abandon) begin
       limits_in   <= '0;
       pair_held   <= 1'b0;
       queue_write <= '0;
       queue_read  <= '0;
-      queue_count <= '0;
     end else begin
       if (limit_take) begin
         limits_in <= limits_in + 1'b1;
@@ -177,7 +196,6 @@ module hsi_coder_header #(
         queue_write <= queue_write + 1'b1;
       if (queue_pop)
         queue_read <= queue_read + 1'b1;
-      queue_count <= queue_count + 4'(queue_push) - 4'(queue_pop);
     end
   end
 
@@ -185,19 +203,16 @@ module hsi_coder_header #(
   // Sequencer
   // ---------------------------------------------------------------------------
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     IDLE,
-    PREFIX_PART,
-    LIMIT_PART,
-    SUFFIX_PART
+    FIELD_PART,
+    LIMIT_PART
   } phase_t;
 
   phase_t     phase;
-  logic [4:0] chunk;
-  logic       pair_single;
+  logic [3:0] chunk;
 
-  assign queue_pop   = phase == LIMIT_PART && queue_count != '0;
-  assign pair_single = queue[queue_read][12];
+  assign queue_pop = phase == LIMIT_PART && queue_write != queue_read;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -207,31 +222,26 @@ module hsi_coder_header #(
     end else if (abandon) begin
       phase <= IDLE;
     end else if (begin_header) begin
-      phase       <= PREFIX_PART;
+      phase       <= FIELD_PART;
       chunk       <= '0;
       entries_out <= '0;
     end else begin
       case (phase)
-        PREFIX_PART: begin
+        FIELD_PART: begin
           chunk <= chunk + 1'b1;
-          if (chunk == 5'(PREFIX_CHUNKS - 1))
+          if (chunk == 4'(PREFIX_CHUNKS - 1))
             phase <= LIMIT_PART;
+          if (chunk == 4'(CHUNKS - 1))
+            phase <= IDLE;
         end
         LIMIT_PART: begin
           if (queue_pop) begin
             entries_out <= entries_out + 1'b1;
-            if (entries_out == COUNT_BITS'(ENTRIES - 1)) begin
-              phase <= SUFFIX_PART;
-              chunk <= '0;
-            end
+            if (entries_out == COUNT_BITS'(ENTRIES - 1))
+              phase <= FIELD_PART;
           end else if (closing) begin
             phase <= IDLE;
           end
-        end
-        SUFFIX_PART: begin
-          chunk <= chunk + 1'b1;
-          if (chunk == 5'(SUFFIX_CHUNKS - 1))
-            phase <= IDLE;
         end
         default: ;
       endcase
@@ -242,38 +252,27 @@ module hsi_coder_header #(
   // Output
   // ---------------------------------------------------------------------------
 
+  logic [19:0] field;
+
   always_comb begin
-    out_valid  = 1'b0;
-    out_value  = '0;
-    out_length = '0;
-    case (phase)
-      PREFIX_PART: begin
-        out_valid = 1'b1;
-        for (int i = 0; i < PREFIX_CHUNKS; i++)
-          if (chunk == 5'(i)) begin
-            out_value  = PREFIX_ALIGNED[PREFIX_PADDED - 1 - CHUNK * i -: CHUNK]
-                         >> ((i == PREFIX_CHUNKS - 1) ? PREFIX_PADDED - PREFIX_BITS : 0);
-            out_length = chunk_length(i, PREFIX_CHUNKS, PREFIX_BITS);
-          end
-        if (chunk == '0)
-          out_value = out_value | (14'(tap) << TAP_SHIFT);
-      end
-      LIMIT_PART: begin
-        out_valid  = queue_pop;
-        out_value  = pair_single ? 14'(queue[queue_read][11:6]) : 14'(queue[queue_read][11:0]);
-        out_length = pair_single ? 6'd6 : 6'd12;
-      end
-      SUFFIX_PART: begin
-        out_valid = 1'b1;
-        for (int i = 0; i < SUFFIX_CHUNKS; i++)
-          if (chunk == 5'(i)) begin
-            out_value  = SUFFIX_ALIGNED[SUFFIX_PADDED - 1 - CHUNK * i -: CHUNK]
-                         >> ((i == SUFFIX_CHUNKS - 1) ? SUFFIX_PADDED - SUFFIX_BITS : 0);
-            out_length = chunk_length(i, SUFFIX_CHUNKS, SUFFIX_BITS);
-          end
-      end
-      default: ;
-    endcase
+    field = '0;
+    for (int i = 0; i < CHUNKS; i++)
+      if (chunk == 4'(i))
+        field = chunk_entry(i);
+  end
+
+  always_comb begin
+    if (phase == LIMIT_PART) begin
+      out_valid  = queue_pop;
+      out_value  = pair_single ? 14'(queue_head[11:6]) : 14'(queue_head[11:0]);
+      out_length = pair_single ? 6'd6 : 6'd12;
+    end else begin
+      out_valid  = phase == FIELD_PART;
+      out_value  = field[13:0];
+      out_length = field[19:14];
+      if (chunk == '0)
+        out_value = out_value | (14'(tap) << TAP_SHIFT);
+    end
   end
 
   assign busy = phase != IDLE;
