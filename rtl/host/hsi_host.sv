@@ -54,6 +54,7 @@ module hsi_host #(
   regs_t             state_1;
   regs_t             state_2;
   regs_t             voted;
+  bank_t             bank;
   logic [2:0]        event_seen;
   logic              event_voted;
   logic [TABLE_WORD-1:0] word_a [3];
@@ -78,6 +79,10 @@ module hsi_host #(
   logic [63:0]       corrected;
   logic              request_valid;
   logic [25:0]       request_frame;
+  logic              write;
+  logic [15:0]       register_address;
+  logic              frame_match;
+  logic              frame_step;
 
   // ------------------------------------------------------------------------
   // SPI framing
@@ -133,33 +138,30 @@ module hsi_host #(
 
   (* keep *) hsi_regs_copy #(.NBANDS(NBANDS)) copy_0 (
     .clk (core_clk), .por (core_por), .rst (core_rst),
-    .voted (voted), .state (state_0),
+    .voted (voted), .bank (bank), .state (state_0),
     .command_toggle, .command_tag, .command_write, .command_address, .command_data,
     .event_seen (event_seen[0]), .event_voted (event_voted),
-    .read_value, .time_upper (time_stamp[63:32]),
-    .request_valid, .request_frame, .segment_sent, .fault_cause, .ecc_corrected,
+    .request_valid, .request_frame, .frame_match,
     .word_a (word_a[0]), .word_b (word_b[0]),
     .data_a, .data_b, .mismatch_b
   );
 
   (* keep *) hsi_regs_copy #(.NBANDS(NBANDS)) copy_1 (
     .clk (core_clk), .por (core_por), .rst (core_rst),
-    .voted (voted), .state (state_1),
+    .voted (voted), .bank (bank), .state (state_1),
     .command_toggle, .command_tag, .command_write, .command_address, .command_data,
     .event_seen (event_seen[1]), .event_voted (event_voted),
-    .read_value, .time_upper (time_stamp[63:32]),
-    .request_valid, .request_frame, .segment_sent, .fault_cause, .ecc_corrected,
+    .request_valid, .request_frame, .frame_match,
     .word_a (word_a[1]), .word_b (word_b[1]),
     .data_a, .data_b, .mismatch_b
   );
 
   (* keep *) hsi_regs_copy #(.NBANDS(NBANDS)) copy_2 (
     .clk (core_clk), .por (core_por), .rst (core_rst),
-    .voted (voted), .state (state_2),
+    .voted (voted), .bank (bank), .state (state_2),
     .command_toggle, .command_tag, .command_write, .command_address, .command_data,
     .event_seen (event_seen[2]), .event_voted (event_voted),
-    .read_value, .time_upper (time_stamp[63:32]),
-    .request_valid, .request_frame, .segment_sent, .fault_cause, .ecc_corrected,
+    .request_valid, .request_frame, .frame_match,
     .word_a (word_a[2]), .word_b (word_b[2]),
     .data_a, .data_b, .mismatch_b
   );
@@ -198,8 +200,8 @@ module hsi_host #(
 
   // A word that no copy can restore is left for the host to rewrite, so an
   // uncorrectable word never gets fresh check bits.
-  assign mismatch_b = !double_b && (single_b || word_b[0] != voted_b || word_b[1] != voted_b
-                                    || word_b[2] != voted_b);
+  assign mismatch_b = !double_b
+                      && (single_b || (word_b[0] ^ word_b[1] | word_b[1] ^ word_b[2]) != '0);
 
   // ------------------------------------------------------------------------
   // Read multiplexer
@@ -240,6 +242,72 @@ module hsi_host #(
         ADDR_PPS_HI:      read_value = pps_time[63:32];
         default:          read_value = '0;
       endcase
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Register bank
+  // ------------------------------------------------------------------------
+
+  // Register contents are only loaded, counted or selected, so their next
+  // values are formed once from the vote and loaded by all three copies. A
+  // flip-flop upset in one copy is still outvoted and overwritten on the
+  // next clock, but a fault in this logic reaches every copy, as one in the
+  // voters does.
+  assign write            = event_voted && command_write;
+  assign register_address = {command_address[15:2], 2'b00};
+  assign frame_match      = voted.active_valid && voted.request_frame == voted.active_frame;
+  assign frame_step       = voted.request_valid && !voted.clear_busy && !frame_match;
+
+  always_comb begin
+    bank.mode_staging = voted.mode_staging;
+    bank.size_staging = voted.size_staging;
+    bank.mode_active  = voted.mode_active;
+    bank.size_active  = voted.size_active;
+    bank.active_frame = voted.active_frame;
+    bank.fault        = voted.fault;
+    bank.time_high    = voted.time_high;
+    bank.read_data    = voted.read_data;
+
+    if (write) begin
+      case (register_address)
+        ADDR_CAMERA_MODE: bank.mode_staging = command_data[7:0];
+        ADDR_SIZE_LIMIT:  bank.size_staging = command_data[23:0];
+        ADDR_FAULT:       bank.fault        = voted.fault & ~command_data[7:0];
+        default: ;
+      endcase
+    end
+
+    for (int i = 0; i < 8; i++)
+      bank.fault = bank.fault | fault_cause[8*i +: 8];
+
+    // settings of the segment that the next frame number opens
+    if (frame_step) begin
+      bank.mode_active  = voted.mode_staging;
+      bank.size_active  = voted.size_staging;
+      bank.active_frame = voted.request_frame;
+    end
+
+    if (voted.read_pending2) begin
+      bank.read_data = read_value;
+      if (register_address == ADDR_TIME_LO)
+        bank.time_high = time_stamp[63:32];
+    end
+  end
+
+  // lane delays and counters
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      bank.lane_delay[7*i +: 7] = voted.lane_delay[7*i +: 7];
+      if (write && command_address[15:5] == ADDR_LANE_DELAY[15:5] && lane == 3'(i))
+        bank.lane_delay[7*i +: 7] = command_data[6:0];
+
+      // The event is the addend, so that no multiplexer follows the adder.
+      bank.segments[16*i +: 16] = segments[16*i +: 16] + 16'(segment_sent[i]);
+      bank.faults[8*i +: 8]     = faults[8*i +: 8]
+                                  + 8'(fault_cause[8*i +: 8] != '0 && faults[8*i +: 8] != 8'hFF);
+      bank.corrected[8*i +: 8]  = corrected[8*i +: 8]
+                                  + 8'(ecc_corrected[i] && corrected[8*i +: 8] != 8'hFF);
     end
   end
 

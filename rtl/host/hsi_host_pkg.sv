@@ -102,6 +102,25 @@ package hsi_host_pkg;
   } regs_t;
 
   // ------------------------------------------------------------------------
+  // Next values of the register bank, formed once from the vote
+  // ------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic [7:0]   mode_staging;
+    logic [23:0]  size_staging;
+    logic [7:0]   mode_active;
+    logic [23:0]  size_active;
+    logic [25:0]  active_frame;
+    logic [55:0]  lane_delay;
+    logic [7:0]   fault;
+    logic [127:0] segments;
+    logic [63:0]  faults;
+    logic [63:0]  corrected;
+    logic [31:0]  time_high;
+    logic [31:0]  read_data;
+  } bank_t;
+
+  // ------------------------------------------------------------------------
   // Supervisor state, one copy (osc domain)
   // ------------------------------------------------------------------------
 

@@ -11,6 +11,7 @@ module hsi_regs_copy #(
   input  logic                  por,
   input  logic                  rst,
   input  hsi_host_pkg::regs_t   voted,
+  input  hsi_host_pkg::bank_t   bank,
   output hsi_host_pkg::regs_t   state,
 
   input  logic                  command_toggle,
@@ -21,14 +22,9 @@ module hsi_regs_copy #(
   output logic                  event_seen,
   input  logic                  event_voted,
 
-  input  logic [31:0]           read_value,
-  input  logic [31:0]           time_upper,
-
   input  logic                  request_valid,
   input  logic [25:0]           request_frame,
-  input  logic [7:0]            segment_sent,
-  input  logic [8*8-1:0]        fault_cause,
-  input  logic [7:0]            ecc_corrected,
+  input  logic                  frame_match,
 
   output logic [hsi_host_pkg::TABLE_WORD-1:0] word_a,
   output logic [hsi_host_pkg::TABLE_WORD-1:0] word_b,
@@ -48,21 +44,22 @@ module hsi_regs_copy #(
   logic                   band_access;
   logic [7:0]             band;
   logic                   band_valid;
-  logic [2:0]             lane;
   logic                   host_b_write;
   logic                   host_b_read;
   logic                   park_now;
   logic                   park_write;
+  logic                   host_b;
+  logic                   park_ready;
+  logic                   writeback_ready;
+  logic                   other_write;
+  logic [8:0]             other_address;
+  logic [7:0]             other_data;
   logic                   copy_write;
   logic                   writeback;
   logic                   b_write;
   logic [8:0]             b_address;
   logic [7:0]             b_data;
   logic [8:0]             a_address;
-  logic [55:0]            lane_delay;
-  logic [127:0]           segments;
-  logic [63:0]            faults;
-  logic [63:0]            corrected;
   logic [TABLE_WORD-1:0]  b_word;
   logic [TABLE_WORD-1:0]  word_a_raw;
   logic [TABLE_WORD-1:0]  word_b_raw;
@@ -88,7 +85,6 @@ module hsi_regs_copy #(
   assign band_access = command_address[15:10] == ADDR_BAND_LIMIT[15:10];
   assign band        = command_address[9:2];
   assign band_valid  = band_access && band <= LAST_BAND;
-  assign lane        = command_address[4:2];
 
   // ------------------------------------------------------------------------
   // Port B arbitration
@@ -99,45 +95,58 @@ module hsi_regs_copy #(
   assign host_b_write = write && band_valid && !v.copy_busy && !v.clear_busy;
   assign park_now     = write && band_valid && v.copy_busy;
   assign host_b_read  = read && band_access;
-  assign park_write   = v.park_valid && !v.copy_busy && !host_b_write && !host_b_read;
-  assign copy_write   = v.copy_valid && !host_b_write && !host_b_read;
+  assign host_b       = host_b_write || host_b_read;
+  assign park_write   = park_ready && !host_b;
+  assign copy_write   = v.copy_valid && !host_b;
+  assign writeback    = writeback_ready && !host_b;
 
-  // A write-back never hits the word that port A reads in the same cycle.
-  assign writeback    = v.writeback_valid && !host_b_write && !host_b_read && !copy_write
-                        && !park_write && !v.clear_busy && !v.copy_busy
-                        && !(v.writeback_address[8] && v.writeback_address[7:0] == v.broadcast_band);
+  // The requests behind the host are arbitrated without the command event,
+  // which selects last, so that the event stays off the long path into the
+  // table. A write-back never hits the word that port A reads in the same
+  // cycle.
+  assign park_ready      = v.park_valid && !v.copy_busy;
+  assign writeback_ready = v.writeback_valid && !v.copy_valid && !park_ready && !v.clear_busy
+                           && !v.copy_busy
+                           && !(v.writeback_address[8] && v.writeback_address[7:0] == v.broadcast_band);
 
   always_comb begin
-    b_write   = 1'b0;
-    b_address = v.scrub_address;
-    b_data    = '0;
+    other_write   = 1'b0;
+    other_address = v.scrub_address;
+    other_data    = '0;
+    if (park_ready) begin
+      other_write   = 1'b1;
+      other_address = {1'b0, v.park_band};
+      other_data    = {2'b00, v.park_limit};
+    end else if (v.copy_valid) begin
+      other_write   = 1'b1;
+      other_address = {1'b1, v.copy_target};
+      other_data    = {2'b00, v.copy_limit};
+    end else if (writeback_ready) begin
+      other_write   = 1'b1;
+      other_address = v.writeback_address;
+      other_data    = v.writeback_data;
+    end
+  end
+
+  always_comb begin
+    b_write   = other_write;
+    b_address = other_address;
+    b_data    = other_data;
     if (v.clear_busy) begin
       b_write   = 1'b1;
-    end else if (host_b_write) begin
-      b_write   = 1'b1;
+      b_address = v.scrub_address;
+      b_data    = '0;
+    end else if (host_b) begin
+      b_write   = host_b_write;
       b_address = {1'b0, band};
       b_data    = {2'b00, command_data[5:0]};
-    end else if (host_b_read) begin
-      b_address = {1'b0, band};
-    end else if (park_write) begin
-      b_write   = 1'b1;
-      b_address = {1'b0, v.park_band};
-      b_data    = {2'b00, v.park_limit};
-    end else if (copy_write) begin
-      b_write   = 1'b1;
-      b_address = {1'b1, v.copy_target};
-      b_data    = {2'b00, v.copy_limit};
-    end else if (writeback) begin
-      b_write   = 1'b1;
-      b_address = v.writeback_address;
-      b_data    = v.writeback_data;
     end
   end
 
   assign a_address = (v.copy_busy && v.copy_band < 9'(NBANDS)) ? {1'b0, v.copy_band[7:0]}
                                                                 : {1'b1, v.broadcast_band};
 
-  assign unused = &{1'b0, command_address[1:0], command_data[31:24], data_a[7:6]};
+  assign unused = &{1'b0, command_address[1:0], command_data[31:6], data_a[7:6]};
 
   // ------------------------------------------------------------------------
   // Band table memory
@@ -222,13 +231,10 @@ module hsi_regs_copy #(
     n.request_lane  = v.grant_lane;
     n.request_frame = request_frame;
     if (v.request_valid && !v.clear_busy) begin
-      if (v.active_valid && v.request_frame == v.active_frame) begin
+      if (frame_match) begin
         n.grant = v.copy_busy ? 8'd0 : 8'd1 << v.request_lane;
       end else begin
-        n.active_frame = v.request_frame;
         n.active_valid = 1'b1;
-        n.mode_active  = v.mode_staging;
-        n.size_active  = v.size_staging;
         if (v.commit_pending) begin
           n.commit_pending = 1'b0;
           n.copy_busy      = 1'b1;
@@ -274,57 +280,33 @@ module hsi_regs_copy #(
     end
 
     // host commands
-    n.done_pending = 1'b0;
+    n.done_pending  = v.read_pending2;
     n.read_pending  = read;
     n.read_pending2 = v.read_pending;
-    if (v.read_pending2) begin
-      n.read_data    = read_value;
-      n.done_pending = 1'b1;
-      if ({command_address[15:2], 2'b00} == ADDR_TIME_LO)
-        n.time_high = time_upper;
-    end
     if (v.done_pending || write)
       n.done_tag = command_tag;
 
-    n.lane_delay = lane_delay;
-    n.segments   = segments;
-    n.faults     = faults;
-    n.corrected  = corrected;
-
     if (write) begin
       case ({command_address[15:2], 2'b00})
-        ADDR_CAMERA_MODE: n.mode_staging = command_data[7:0];
-        ADDR_SIZE_LIMIT:  n.size_staging = command_data[23:0];
         ADDR_RESET_CMD:   n.reset_toggle = v.reset_toggle ^ command_data[2:0];
         ADDR_BAND_COMMIT: if (command_data[0]) n.commit_pending = 1'b1;
-        ADDR_FAULT:       n.fault = v.fault & ~command_data[7:0];
         default: ;
       endcase
     end
 
-    for (int i = 0; i < 8; i++)
-      n.fault = n.fault | fault_cause[8*i +: 8];
-  end
-
-  // ------------------------------------------------------------------------
-  // Lane delays and lane counters
-  // ------------------------------------------------------------------------
-
-  always_comb begin
-    lane_delay = v.lane_delay;
-    segments   = v.segments;
-    faults     = v.faults;
-    corrected  = v.corrected;
-    for (int i = 0; i < 8; i++) begin
-      if (write && command_address[15:5] == ADDR_LANE_DELAY[15:5] && lane == 3'(i))
-        lane_delay[7*i +: 7] = command_data[6:0];
-      // The event is the addend, so that no multiplexer follows the adder.
-      segments[16*i +: 16]  = segments[16*i +: 16] + 16'(segment_sent[i]);
-      faults[8*i +: 8]      = faults[8*i +: 8]
-                              + 8'(fault_cause[8*i +: 8] != '0 && faults[8*i +: 8] != 8'hFF);
-      corrected[8*i +: 8]   = corrected[8*i +: 8]
-                              + 8'(ecc_corrected[i] && corrected[8*i +: 8] != 8'hFF);
-    end
+    // register bank
+    n.mode_staging = bank.mode_staging;
+    n.size_staging = bank.size_staging;
+    n.mode_active  = bank.mode_active;
+    n.size_active  = bank.size_active;
+    n.active_frame = bank.active_frame;
+    n.lane_delay   = bank.lane_delay;
+    n.fault        = bank.fault;
+    n.segments     = bank.segments;
+    n.faults       = bank.faults;
+    n.corrected    = bank.corrected;
+    n.time_high    = bank.time_high;
+    n.read_data    = bank.read_data;
   end
 
   // ------------------------------------------------------------------------

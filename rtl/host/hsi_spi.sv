@@ -30,7 +30,9 @@ module hsi_spi (
   logic [30:0] shift;
   logic [23:0] header;
   logic [7:0]  status;
-  logic [31:0] out;
+  logic [7:0]  status_out;
+  logic [31:0] data_out;
+  logic        data_phase;
   logic        reading;
   logic        last_write;
   logic        write_dropped;
@@ -130,16 +132,22 @@ module hsi_spi (
   // Transmit shift on the falling edge
   // ------------------------------------------------------------------------
 
+  // Status byte and read data have a shift register each, so that neither
+  // needs a second load path.
   always_ff @(negedge spi_sck or posedge spi_cs_n)
-    if (spi_cs_n)
-      out <= '0;
-    else if (reading && count == 7'd24)
-      out <= {status, 24'h0};
-    else if (reading && count == 7'd32)
-      out <= (!status[7] && done_synced == command_tag) ? read_data : 32'h0;
-    else
-      out <= {out[30:0], 1'b0};
+    if (spi_cs_n) begin
+      status_out <= '0;
+      data_out   <= '0;
+      data_phase <= 1'b0;
+    end else begin
+      status_out <= (reading && count == 7'd24) ? status : {status_out[6:0], 1'b0};
+      data_out   <= {data_out[30:0], 1'b0};
+      if (reading && count == 7'd32) begin
+        data_out   <= (!status[7] && done_synced == command_tag) ? read_data : 32'h0;
+        data_phase <= 1'b1;
+      end
+    end
 
-  assign spi_miso = out[31];
+  assign spi_miso = data_phase ? data_out[31] : status_out[7];
 
 endmodule

@@ -60,20 +60,20 @@ module hsi_supervisor_copy #(
   always_comb begin
     n = v;
 
-    // PLL lock, filtered on the way in and dropped at once
-    if (!pll_lock)
-      n.lock_count = '0;
-    else if (v.lock_count != 4'hF)
-      n.lock_count = v.lock_count + 4'd1;
-    n.pll_ok = pll_lock && v.lock_count == 4'hF;
+    // The counters below take their enable as the addend, so that no hold
+    // multiplexer follows the adder.
 
-    // tx edge clock alignment, core and tx resets
-    if (v.tx_phase != PHASE_RUN || v.tx_timer != 4'hF)
-      n.tx_timer = v.tx_timer + 4'd1;
+    // PLL lock, filtered on the way in and dropped at once
+    n.lock_count = pll_lock ? v.lock_count + 4'(v.lock_count != 4'hF) : '0;
+    n.pll_ok     = pll_lock && v.lock_count == 4'hF;
+
+    // tx edge clock alignment, core and tx resets. The timer wraps to zero
+    // at each phase change.
+    n.tx_timer = v.tx_timer + 4'(v.tx_phase != PHASE_RUN || v.tx_timer != 4'hF);
     case (v.tx_phase)
       PHASE_HOLD:  begin n.tx_phase = PHASE_RESET; n.tx_timer = '0; end
-      PHASE_RESET: if (v.tx_timer == 4'hF) begin n.tx_phase = PHASE_STOP; n.tx_timer = '0; end
-      PHASE_STOP:  if (v.tx_timer == 4'hF) begin n.tx_phase = PHASE_RUN;  n.tx_timer = '0; end
+      PHASE_RESET: if (v.tx_timer == 4'hF) n.tx_phase = PHASE_STOP;
+      PHASE_STOP:  if (v.tx_timer == 4'hF) n.tx_phase = PHASE_RUN;
       default: ;
     endcase
     if ((tx_request || tx_lost) && v.tx_phase == PHASE_RUN) begin
@@ -92,8 +92,8 @@ module hsi_supervisor_copy #(
       n.core_wait = 1'b0;
       if (!v.first_lock)
         n.core_timer = '1;
-      else if (v.core_timer != '0)
-        n.core_timer = v.core_timer - 9'd1;
+      else
+        n.core_timer = v.core_timer - 9'(v.core_timer != '0);
       n.first_lock = 1'b1;
     end
     if (core_request && v.core_timer < 9'd16)
@@ -119,8 +119,7 @@ module hsi_supervisor_copy #(
         end
       end
       default: begin
-        if (v.rx_timer != 12'd15)
-          n.rx_timer = v.rx_timer + 12'd1;
+        n.rx_timer = v.rx_timer + 12'(v.rx_timer != 12'd15);
         if (v.sensor_lost || rx_request) begin
           n.rx_phase = PHASE_HOLD;
           n.rx_timer = '0;
@@ -132,26 +131,24 @@ module hsi_supervisor_copy #(
     if (v.rx_phase == PHASE_RESET || v.rx_phase == PHASE_STOP || rx_edge) begin
       n.rx_idle     = '0;
       n.sensor_lost = 1'b0;
-    end else if (v.rx_idle != 6'(CLOCK_LOST)) begin
-      n.rx_idle = v.rx_idle + 6'd1;
     end else begin
-      n.sensor_lost = 1'b1;
+      n.rx_idle     = v.rx_idle + 6'(v.rx_idle != 6'(CLOCK_LOST));
+      n.sensor_lost = v.sensor_lost || v.rx_idle == 6'(CLOCK_LOST);
     end
 
     // tx clock monitor
     if (v.tx_phase != PHASE_RUN || tx_edge)
       n.tx_idle = '0;
-    else if (!tx_lost)
-      n.tx_idle = v.tx_idle + 6'd1;
+    else
+      n.tx_idle = v.tx_idle + 6'(!tx_lost);
 
     // line sync monitor
     if (v.rx_assert || sync_edge) begin
       n.sync_idle    = '0;
       n.sync_missing = 1'b0;
-    end else if (v.sync_idle != 15'(SYNC_LOST)) begin
-      n.sync_idle = v.sync_idle + 15'd1;
     end else begin
-      n.sync_missing = 1'b1;
+      n.sync_idle    = v.sync_idle + 15'(v.sync_idle != 15'(SYNC_LOST));
+      n.sync_missing = v.sync_missing || v.sync_idle == 15'(SYNC_LOST);
     end
 
     // registered controls
