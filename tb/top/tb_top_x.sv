@@ -14,7 +14,7 @@ module tb_top_x #(
   logic       reset_n = 1'b0;
   logic       pps = 1'b0;
   logic       spi_sck = 1'b0;
-  logic       spi_cs_n = 1'b1;
+  logic       spi_cs_n = 1'b0;
   logic       spi_mosi = 1'b0;
   logic       spi_miso;
   logic       irq;
@@ -51,12 +51,17 @@ module tb_top_x #(
   bit      checking = 1'b0;
   realtime settle_us;
 
+  // Icarus 13 gives $isunknown of a concatenation as 1 even when every bit
+  // is known, so the outputs are gathered into one vector first.
+  logic [14:0] watched;
+  bit          planted = $test$plusargs("plant");
+
   task automatic sample_outputs(string where);
     if (!checking)
       return;
     samples++;
-    if ($isunknown({irq, status_led, dl_clk, dl_frame, dl_data}) ||
-        (!spi_cs_n && $isunknown(spi_miso))) begin
+    watched = {irq, status_led, dl_clk, planted ? 1'bx : dl_frame, dl_data};
+    if ($isunknown(watched) || (!spi_cs_n && $isunknown(spi_miso))) begin
       errors++;
       if (errors <= 10)
         $display("FAIL at %0t (%s): irq %b status_led %b dl_clk %b dl_frame %b dl_data %b spi_miso %b",
@@ -97,6 +102,11 @@ module tb_top_x #(
     logic [31:0] data;
     int          run_us;
 
+    // The SPI domain is held in reset while CS_n is high, which a simulator
+    // applies only on an edge, so CS_n rises once after time zero.
+    #1;
+    spi_cs_n = 1'b1;
+
     if (!$value$plusargs("settle_us=%d", run_us))
       run_us = 300;
     #2000;
@@ -107,7 +117,7 @@ module tb_top_x #(
     checking = 1'b1;
     #(50_000.0);
     read_id(status, data);
-    if ($isunknown({status, data})) begin
+    if ($isunknown(status) || $isunknown(data)) begin
       errors++;
       $display("FAIL SPI read of ID: status %b data %b", status, data);
     end else if (!status[7] && data !== 32'h48534901) begin

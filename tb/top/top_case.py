@@ -420,11 +420,21 @@ def run_four_state(args, runner):
     if failure:
         results.append(("top-x", False, "Icarus build of the elaborated design failed:\n    " + failure))
         return results
-    log = folder / "run.log"
-    code, text = runner.simulate_command(["vvp", "-n", str(folder / "elaborated.vvp")], log, timeout=3600)
+    # The planted run reads dl_frame as unknown and must fail.
+    image = str(folder / "elaborated.vvp")
+    runs = [(["vvp", "-n", image], folder / "run.log"),
+            (["vvp", "-n", image, "+plant"], folder / "planted.log")]
+    with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+        (code, text), (planted_code, planted_text) = pool.map(
+            lambda item: runner.simulate_command(item[0], item[1], timeout=3600), runs)
     ok = runner.bench_passed(code, text)
     summary = [l for l in text.splitlines() if l.startswith("four-state:")]
-    results.append(("top-x", ok, "\n    ".join(summary + ([] if ok else [str(log), runner.failure_lines(text)]))))
+    results.append(("top-x", ok, "\n    ".join(summary + ([] if ok else [str(folder / "run.log"),
+                                                                      runner.failure_lines(text)]))))
+    # vvp exits with 0 after $finish, so only the bench's verdict counts
+    caught = "TEST FAILED tb_top_x" in planted_text and "four-state:" in planted_text
+    results.append(("top-x-planted", caught, "planted unknown caught" if caught
+                    else "planted unknown not caught (%s)" % (folder / "planted.log")))
     return results
 
 
