@@ -68,37 +68,51 @@ for (parent, group), copies in sorted(groups.items()):
                 ctx.constrainCellToRegion(cell, name)
                 cell_region[cell] = name
 
-# Cells made by the packer
-# Carry chains split by the packer get new names outside the hierarchy. Such a
-# cell follows the chain it is linked to by its carry ports. Only those ports
-# are followed, because the constant nets touch cells of every region. A
-# feed-in cell may link only to another new cell, so the walk repeats until
-# it settles.
-def region_of_neighbours(cell):
-    neighbours = set()
-    for port in list(cell.ports):
-        net = port.second.net
-        if net is None or str(port.first) not in ("FCI", "FCO"):
-            continue
-        driver = net.driver.cell
-        if driver is not None:
-            neighbours.add(cell_region.get(str(driver.name)))
-        for user in list(net.users):
-            neighbours.add(cell_region.get(str(user.cell.name)))
-    neighbours.discard(None)
-    return neighbours.pop() if len(neighbours) == 1 else None
+# Slice partners
+# The packer pairs a flip-flop with the LUT that drives its data input, so a
+# shared LUT that feeds a copy's flip-flop must sit in that copy's region.
+# Carry chains are then followed through their FCI and FCO links, the packer's
+# feed-in cells included. The constant nets touch cells of every region, so
+# no other port is followed. A cell tied to two regions cannot be placed at
+# all, and stops the run here rather than in the legaliser.
+def constrain(name, found, reason):
+    if name in cell_region:
+        if cell_region[name] != found:
+            raise RuntimeError(f"floorplan: {name} is tied to {cell_region[name]} and {found} ({reason})")
+        return False
+    ctx.constrainCellToRegion(name, found)
+    cell_region[name] = found
+    return True
 
+
+def port_net(cell, port):
+    for entry in list(cell.ports):
+        if str(entry.first) == port:
+            return entry.second.net
+    return None
+
+
+for name, found in list(cell_region.items()):
+    cell = all_cells[name]
+    if str(cell.type) != "TRELLIS_FF":
+        continue
+    net = port_net(cell, "DI")
+    if net is None or net.driver.cell is None or str(net.driver.cell.type) != "TRELLIS_COMB":
+        continue
+    constrain(str(net.driver.cell.name), found, f"slice partner of {name}")
 
 added = 1
 while added:
     added = 0
-    for name, cell in all_cells.items():
-        if name in cell_region or not name.startswith("$nextpnr"):
-            continue
-        found = region_of_neighbours(cell)
-        if found:
-            ctx.constrainCellToRegion(name, found)
-            cell_region[name] = found
-            added += 1
+    for name, found in list(cell_region.items()):
+        cell = all_cells[name]
+        for port in ("FCI", "FCO"):
+            net = port_net(cell, port)
+            if net is None:
+                continue
+            linked = [net.driver.cell] + [user.cell for user in list(net.users)]
+            for other in linked:
+                if other is not None and constrain(str(other.name), found, f"carry chain of {name}"):
+                    added += 1
 
 print(f"floorplan: {len(groups)} triplicated groups, {len(cell_region)} cells constrained")

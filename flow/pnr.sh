@@ -10,10 +10,14 @@ out=$2
 seed=$3
 mkdir -p "$out"
 
+# Buffers on copy inputs fed by shared carry chains
+python3 flow/buffer_copy_inputs.py "$json" "$out/hsi_top_buffered.json" > "$out/buffer.txt" || exit 1
+cat "$out/buffer.txt"
+
 # Place and route
 # No --timing-allow-fail: a missed clock fails the run.
 HSI_RUN_DIR="$out" HSI_NETLIST="$json" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
-  --lpf constraints/hsi.lpf --json "$json" \
+  --lpf constraints/hsi.lpf --json "$out/hsi_top_buffered.json" \
   --seed "$seed" --placer static --router router2 \
   --pre-place flow/floorplan.py --post-route flow/post_route.py \
   --textcfg "$out/hsi_top.config" --write "$out/placed.json" \
