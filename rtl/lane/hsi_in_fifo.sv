@@ -112,9 +112,6 @@ module hsi_in_fifo (
   logic            scrub_fix;
   logic            scrub_single;
   logic            scrub_done;
-  logic [WORD-1:0] scrub_raw;
-  logic [DATA-1:0] scrub_decoded;
-  logic            scrub_decoded_single;
 
   // Walk and write-back events, observed only by testbenches
   /* verilator lint_off UNUSEDSIGNAL */
@@ -122,8 +119,6 @@ module hsi_in_fifo (
   logic            scrub_corrected;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [DATA-1:0] scrub_data;
-  logic [WORD-1:0] scrub_code;
-  logic [WORD-1:0] scrub_word;
   logic [PTR-1:0]  write_seen_binary;
   logic [PTR-1:0]  scrub_level;
   logic [PTR-1:0]  scrub_offset;
@@ -156,7 +151,7 @@ module hsi_in_fifo (
 
   always_ff @(posedge rd_clk) begin
     if (repair_enable || scrub_write)
-      memory[read_address] <= repair_pending ? repair_word : scrub_word;
+      memory[read_address] <= repair_word;
     if (read_enable || scrub_read)
       read_word <= memory[read_address];
   end
@@ -287,7 +282,12 @@ module hsi_in_fifo (
     .double (decoded_double)
   );
 
-  hsi_secded_enc #(.DATA (DATA)) repair_encoder (.data (head_data), .word (repair_word));
+  // The head repair and the scrub write-back share one encoder. They never
+  // fall in the same cycle, because the walk gives way to a pending repair.
+  hsi_secded_enc #(.DATA (DATA)) repair_encoder (
+    .data (repair_pending ? head_data : scrub_data),
+    .word (repair_word)
+  );
 
   always_ff @(posedge rd_clk or posedge rd_rst)
     if (rd_rst) begin
@@ -335,7 +335,8 @@ module hsi_in_fifo (
   // so every word in it was written before it was read. A pop or a repair
   // of the scrubbed address before the write-back cycle cancels it. A pop in
   // that cycle is harmless, because the write side sees the freed address
-  // only after the pointer crossing.
+  // only after the pointer crossing. The write-back is encoded at the write
+  // port, so ENCODE does no work. It is kept to leave the step length alone.
   localparam logic [2:0] SCRUB_IDLE   = 3'd0;
   localparam logic [2:0] SCRUB_FETCH  = 3'd1;
   localparam logic [2:0] SCRUB_CHECK  = 3'd2;
@@ -361,16 +362,6 @@ module hsi_in_fifo (
   assign scrub_done  = (scrub_step == SCRUB_ENCODE && !scrub_fix)
                        || (scrub_step == SCRUB_WRITE && scrub_cancel)
                        || scrub_write;
-
-  // The walk has its own decoder, so that the head decoder keeps its load
-  hsi_secded_dec #(.DATA (DATA)) scrub_decoder (
-    .word   (scrub_raw),
-    .data   (scrub_decoded),
-    .single (scrub_decoded_single),
-    .double ()
-  );
-
-  hsi_secded_enc #(.DATA (DATA)) scrub_encoder (.data (scrub_data), .word (scrub_code));
 
   always_ff @(posedge rd_clk or posedge rd_rst)
     if (rd_rst) begin
@@ -405,14 +396,12 @@ module hsi_in_fifo (
     end else if (scrub_hit) begin
       scrub_cancel   <= 1'b1;
     end
-    if (scrub_step == SCRUB_FETCH)
-      scrub_raw <= read_word;
+    // The word read for the walk reaches the head decoder in CHECK. No head
+    // fetch can be under way then, because the walk read took the port.
     if (scrub_step == SCRUB_CHECK) begin
-      scrub_data   <= scrub_decoded;
-      scrub_single <= scrub_decoded_single;
+      scrub_data   <= decoded;
+      scrub_single <= decoded_single;
     end
-    if (scrub_step == SCRUB_ENCODE)
-      scrub_word <= scrub_code;
   end
 
   // Write side reset

@@ -7,9 +7,15 @@ package hsi_lane_ctrl_pkg;
 
   import hsi_pkg::*;
 
-  localparam int WAIT_BITS  = 16;
   localparam int START_ROOM = 64;
   localparam int ISSUE_ROOM = 32;
+
+  // Wait count
+  // The count is a 17-bit XNOR shift register (taps 17 and 14) that starts
+  // from zero. WAIT_TIMEOUT is its state after 65,535 steps.
+  localparam int                   WAIT_BITS    = 17;
+  localparam logic [WAIT_BITS-1:0] WAIT_THREE   = 17'h0_0007;
+  localparam logic [WAIT_BITS-1:0] WAIT_TIMEOUT = 17'h1_FF01;
 
   typedef enum logic [3:0] {
     PHASE_HUNT,
@@ -36,7 +42,6 @@ package hsi_lane_ctrl_pkg;
     logic [6:0]             row;
     logic [1:0]             pace;
     logic                   need_header;
-    logic [WAIT_BITS-1:0]   wait_count;
 
     // segment result
     logic                   truncated;
@@ -58,6 +63,7 @@ package hsi_lane_ctrl_pkg;
 
   typedef struct packed {
     logic [FRAME_BITS-1:0]  frame;
+    logic                   limit_full;
     logic [7:0]             mode;
     logic [WORDS_BITS-1:0]  word_limit;
     logic [WORDS_BITS-1:0]  words;
@@ -74,30 +80,55 @@ package hsi_lane_ctrl_pkg;
   } ctrl_desc_t;
 
   typedef struct packed {
+    // input word
     logic                   rd_valid;
-    logic [28:0]            rd_data;
-    logic                   rd_double;
-    logic                   rd_head_double;
-    logic                   fifo_reset;
+    logic                   header;
+    logic                   header_settings;
+    logic                   head_double;
+    logic [FRAME_BITS-1:0]  header_frame;
+    logic                   hunt_done;
+    logic                   frame_good;
+
+    // register file and units
     logic                   seg_grant;
     logic [7:0]             active_mode;
-    logic [WORDS_BITS-1:0]  active_word_limit;
-    logic [7:0]             table_band;
+    logic                   active_limit_full;
+    logic [WORDS_BITS-1:0]  active_limit;
     logic                   settings_changed;
-    logic                   sensor_lost;
-    logic                   sync_missing;
-    logic                   packet_double;
     logic                   pred_busy;
-    logic                   pred_double;
-    logic                   coder_double;
     logic                   seg_done;
-    logic [WORDS_BITS-1:0]  seg_words;
-    logic                   limit_hit;
-    logic                   overflow;
-    logic [9:0]             fifo_free;
-    logic [WORDS_BITS-1:0]  own_words;
-    logic [19:0]            samples;
+    logic                   start_room;
+    logic                   issue_room;
     logic                   desc_pop;
+
+    // position
+    logic                   table_match;
+    logic                   band_zero;
+    logic                   last_band;
+    logic                   last_column;
+    logic                   last_row;
+    logic                   band_step;
+    logic                   band_clear;
+    logic                   column_step;
+    logic                   column_clear;
+    logic                   row_step;
+    logic                   row_clear;
+
+    // waits and phase groups
+    logic                   timeout;
+    logic                   stop_wait;
+    logic                   abandon_wait;
+    logic                   open;
+    logic                   closing;
+    logic [7:0]             event_cause;
+    logic [7:0]             event_open;
+
+    // settings, size and descriptor fields
+    logic                   frame_load;
+    logic                   words_load;
+    logic [WORDS_BITS-1:0]  words;
+    logic [6:0]             lines;
+    logic [19:0]            samples;
   } ctrl_in_t;
 
   typedef struct packed {
@@ -120,75 +151,36 @@ module hsi_lane_ctrl_copy
   parameter int NBANDS    = 160,
   parameter int SEG_LINES = 64
 ) (
-  input  logic        clk,
-  input  logic        rst,
-  input  ctrl_state_t voted,
-  input  logic [FRAME_BITS-1:$clog2(SEG_LINES)] frame_voted,
-  input  ctrl_in_t    in,
-  output ctrl_state_t state_q,
-  output ctrl_hold_t  hold_q,
-  output ctrl_desc_t  desc_q,
-  output ctrl_act_t   act,
-  output logic        push
+  input  logic                 clk,
+  input  logic                 rst,
+  input  ctrl_state_t          voted,
+  input  logic [WAIT_BITS-1:0] wait_voted,
+  input  ctrl_in_t             in,
+  output ctrl_state_t          state_q,
+  output logic [WAIT_BITS-1:0] wait_count,
+  output ctrl_hold_t           hold_q,
+  output ctrl_desc_t           desc_q,
+  output ctrl_act_t            act,
+  output logic                 push
 );
 
   localparam int LINE_BITS = $clog2(SEG_LINES);
 
   ctrl_state_t v;
   ctrl_state_t n;
+  logic        restart;
 
   assign v = voted;
-
-  // Input word fields
-  logic                  header;
-  logic [FRAME_BITS-1:0] header_frame;
-  logic                  abnormal;
-  logic                  boundary;
-  logic [FRAME_BITS-1:0] expected_frame;
-
-  assign header         = in.rd_data[28];
-  assign header_frame   = in.rd_data[FRAME_BITS-1:0];
-  assign abnormal       = in.rd_data[26];
-  assign boundary       = header && header_frame[LINE_BITS-1:0] == '0;
-  assign expected_frame = {frame_voted, v.row[LINE_BITS-1:0]};
-
-  // Position of the sample to issue
-  logic last_band;
-  logic last_column;
-  logic last_row;
-
-  assign last_band   = v.band == 8'(NBANDS - 1);
-  assign last_column = v.column == 7'(NCOLS - 1);
-  assign last_row    = v.row == 7'(SEG_LINES - 1);
-
-  // Events
-  logic [7:0] event_cause;
-  logic       timeout;
-  logic       open;
-  logic       closing;
-
-  always_comb begin
-    event_cause = '0;
-    event_cause[CAUSE_CLOCK_LOST]   = in.sensor_lost;
-    event_cause[CAUSE_SYNC_BROKEN]  = in.sync_missing;
-    event_cause[CAUSE_RAM_DOUBLE]   = in.rd_double || in.pred_double || in.coder_double;
-    event_cause[CAUSE_SIZE_LIMIT]   = in.limit_hit && v.coder_open && !v.start;
-    event_cause[CAUSE_OUT_OVERFLOW] = in.overflow;
-    event_cause[CAUSE_FIFO_RESET]   = in.fifo_reset;
-    event_cause[CAUSE_PACKET_ECC]   = in.packet_double;
-  end
-
-  assign timeout = &v.wait_count;
-  assign open    = v.phase inside {PHASE_LATCH, PHASE_START, PHASE_INIT, PHASE_RUN, PHASE_CLOSE};
-  assign closing = v.phase inside {PHASE_STOP, PHASE_DRAIN, PHASE_ABANDON, PHASE_SETTLE};
 
   // Next state
   always_comb begin
     logic [7:0] fault_cause;
     logic       fault_now;
+    logic       line_fault;
 
-    n   = v;
-    act = '0;
+    n       = v;
+    act     = '0;
+    restart = 1'b0;
 
     n.issue       = 1'b0;
     n.last        = 1'b0;
@@ -198,44 +190,37 @@ module hsi_lane_ctrl_copy
     n.coder_flush = 1'b0;
     n.coder_clear = 1'b0;
     n.sent        = 1'b0;
-    n.wait_count  = v.wait_count + 1'b1;
 
     fault_cause = '0;
     fault_now   = 1'b0;
+    line_fault  = 1'b0;
 
     // descriptor handshake
     if (in.desc_pop)
       n.desc_valid = 1'b0;
 
-    // advance after an issue
-    if (v.issue) begin
-      n.band = v.band + 1'b1;
-      if (last_band) begin
-        n.band   = '0;
-        n.column = v.column + 1'b1;
-        if (last_column) begin
-          n.column      = '0;
-          n.row         = v.row + 1'b1;
-          n.need_header = !last_row;
-        end
-      end
-    end
+    // position, after an issue or a band-table entry
+    n.band   = in.band_clear ? '0 : v.band + 8'(in.band_step);
+    n.column = in.column_clear ? '0 : v.column + 7'(in.column_step);
+    n.row    = in.row_clear ? '0 : v.row + 7'(in.row_step);
+    if (in.row_step)
+      n.need_header = !in.last_row;
 
     if (v.pace != '0)
       n.pace = v.pace - 1'b1;
 
     // settings changed while a segment is open
-    if (open || closing)
+    if (in.open || in.closing)
       n.settings = v.settings || in.settings_changed;
 
     case (v.phase)
 
       // Discard input up to a segment boundary
       PHASE_HUNT: begin
-        n.wait_count = '0;
+        restart = 1'b1;
         if (in.rd_valid) begin
           act.rd_pop = 1'b1;
-          if (boundary && !in.rd_double && !in.sensor_lost && !in.sync_missing)
+          if (in.hunt_done)
             n.phase = PHASE_REQUEST;
         end
       end
@@ -244,10 +229,11 @@ module hsi_lane_ctrl_copy
       PHASE_REQUEST: begin
         act.seg_request = 1'b1;
         if (in.seg_grant) begin
-          n.phase      = PHASE_LATCH;
-          n.wait_count = '0;
-        end else if (timeout) begin
-          n.phase      = PHASE_HUNT;
+          n.phase = PHASE_LATCH;
+          restart = 1'b1;
+        end else if (in.timeout) begin
+          n.phase = PHASE_HUNT;
+          restart = 1'b1;
         end
       end
 
@@ -256,41 +242,34 @@ module hsi_lane_ctrl_copy
         n.truncated   = 1'b0;
         n.settings    = 1'b0;
         n.unknown     = 1'b0;
-        n.cause       = '0;
-        n.band        = '0;
-        n.column      = '0;
-        n.row         = '0;
         n.pace        = '0;
         n.need_header = 1'b0;
         n.coder_open  = 1'b0;
-        n.wait_count  = '0;
         n.phase       = PHASE_START;
+        restart       = 1'b1;
       end
 
       // Coder start once the predictor is idle and the header fits
       PHASE_START: begin
-        if (!in.pred_busy && in.fifo_free >= 10'(START_ROOM)) begin
+        if (!in.pred_busy && in.start_room) begin
           n.start      = 1'b1;
           n.coder_open = 1'b1;
           n.phase      = PHASE_INIT;
-          n.wait_count = '0;
-        end else if (timeout) begin
+          restart      = 1'b1;
+        end else if (in.timeout) begin
           fault_now = 1'b1;
-          fault_cause[CAUSE_OUT_OVERFLOW] = in.fifo_free < 10'(START_ROOM);
+          fault_cause[CAUSE_OUT_OVERFLOW] = !in.start_room;
         end
       end
 
       // Band table, NBANDS entries from band 0
       PHASE_INIT: begin
-        if (in.table_band == v.band) begin
+        if (in.table_match) begin
           n.init_valid = 1'b1;
-          n.band       = v.band + 1'b1;
-          n.wait_count = '0;
-          if (last_band) begin
-            n.band  = '0;
+          restart      = 1'b1;
+          if (in.last_band)
             n.phase = PHASE_RUN;
-          end
-        end else if (v.band != '0 || timeout) begin
+        end else if (!in.band_zero || in.timeout) begin
           fault_now = 1'b1;
         end
       end
@@ -301,40 +280,39 @@ module hsi_lane_ctrl_copy
           if (in.rd_valid) begin
             // A header word with a double-bit error is popped for its fault,
             // so the segment is charged to the RAM and not to a frame jump.
-            if (in.rd_head_double) begin
+            if (in.head_double) begin
               act.rd_pop = 1'b1;
-            end else if (!header) begin
-              fault_now = 1'b1;
-              fault_cause[CAUSE_SYNC_BROKEN] = 1'b1;
-            end else if (header_frame != expected_frame || abnormal) begin
-              // Left in the FIFO, because it may start the next segment
-              fault_now = 1'b1;
-              fault_cause[CAUSE_SYNC_BROKEN] = 1'b1;
             end else begin
-              act.rd_pop    = 1'b1;
-              n.need_header = 1'b0;
-              n.wait_count  = '0;
-              n.settings    = v.settings || in.settings_changed || in.rd_data[27];
+              restart = 1'b1;
+              if (!in.header || !in.frame_good) begin
+                // Left in the FIFO, because it may start the next segment
+                line_fault = 1'b1;
+                fault_cause[CAUSE_SYNC_BROKEN] = 1'b1;
+              end else begin
+                act.rd_pop    = 1'b1;
+                n.need_header = 1'b0;
+                n.settings    = v.settings || in.settings_changed || in.header_settings;
+              end
             end
           end
         end else if (v.pace == '0 && in.rd_valid) begin
-          if (header) begin
+          if (in.header) begin
             fault_now = 1'b1;
             fault_cause[CAUSE_SYNC_BROKEN] = 1'b1;
-          end else if (in.fifo_free >= 10'(ISSUE_ROOM)) begin
-            act.take     = 1'b1;
-            act.rd_pop   = v.band[0];
-            n.issue      = 1'b1;
-            n.pace       = 2'd2;
-            n.wait_count = '0;
-            if (last_band && last_column && last_row) begin
+          end else if (in.issue_room) begin
+            act.take   = 1'b1;
+            act.rd_pop = v.band[0];
+            n.issue    = 1'b1;
+            n.pace     = 2'd2;
+            restart    = 1'b1;
+            if (in.last_band && in.last_column && in.last_row) begin
               n.last  = 1'b1;
               n.phase = PHASE_CLOSE;
             end
           end
         end
 
-        if (timeout) begin
+        if (in.timeout) begin
           fault_now = 1'b1;
           if (in.rd_valid)
             fault_cause[CAUSE_OUT_OVERFLOW] = 1'b1;
@@ -346,64 +324,58 @@ module hsi_lane_ctrl_copy
       // Every sample issued, coder closing
       PHASE_CLOSE: begin
         if (in.seg_done) begin
-          n.phase      = PHASE_PUSH;
-          n.wait_count = '0;
-          if (event_cause != '0) begin
+          n.phase = PHASE_PUSH;
+          restart = 1'b1;
+          if (in.event_cause != '0)
             n.truncated = 1'b1;
-            n.cause     = v.cause | event_cause;
-          end
-        end else if (timeout) begin
+        end else if (in.timeout) begin
           n.truncated   = 1'b1;
           n.unknown     = 1'b1;
           n.pred_clear  = 1'b1;
           n.coder_clear = 1'b1;
-          n.wait_count  = '0;
           n.phase       = PHASE_ABANDON;
+          restart       = 1'b1;
         end
       end
 
       // Truncated, samples in flight reach the coder
       PHASE_STOP: begin
-        n.cause = v.cause | event_cause;
-        if (v.wait_count >= WAIT_BITS'(2) && (!in.pred_busy || timeout)) begin
+        if (in.stop_wait && (!in.pred_busy || in.timeout)) begin
           n.unknown     = v.unknown || in.pred_busy;
           n.pred_clear  = 1'b1;
           n.coder_flush = v.coder_open;
-          n.wait_count  = '0;
           n.phase       = v.coder_open ? PHASE_DRAIN : PHASE_SETTLE;
+          restart       = 1'b1;
         end
       end
 
       // Coder padding the body
       PHASE_DRAIN: begin
-        n.cause = v.cause | event_cause;
         if (in.seg_done) begin
-          n.phase      = PHASE_SETTLE;
-          n.wait_count = '0;
-        end else if (timeout) begin
+          n.phase = PHASE_SETTLE;
+          restart = 1'b1;
+        end else if (in.timeout) begin
           n.unknown     = 1'b1;
           n.pred_clear  = 1'b1;
           n.coder_clear = 1'b1;
-          n.wait_count  = '0;
           n.phase       = PHASE_ABANDON;
+          restart       = 1'b1;
         end
       end
 
       // Coder hung. The size is taken from the output FIFO occupancy.
       PHASE_ABANDON: begin
-        n.cause = v.cause | event_cause;
-        if (v.wait_count == WAIT_BITS'(3)) begin
-          n.phase      = PHASE_SETTLE;
-          n.wait_count = '0;
+        if (in.abandon_wait) begin
+          n.phase = PHASE_SETTLE;
+          restart = 1'b1;
         end
       end
 
       // Predictor idle before the descriptor leaves
       PHASE_SETTLE: begin
-        n.cause = v.cause | event_cause;
-        if (!in.pred_busy || timeout) begin
-          n.phase      = PHASE_PUSH;
-          n.wait_count = '0;
+        if (!in.pred_busy || in.timeout) begin
+          n.phase = PHASE_PUSH;
+          restart = 1'b1;
         end
       end
 
@@ -411,43 +383,47 @@ module hsi_lane_ctrl_copy
       // never taken is overwritten after the timeout.
       PHASE_PUSH: begin
         n.coder_open = 1'b0;
-        if (!v.desc_valid || in.desc_pop || timeout) begin
+        if (!v.desc_valid || in.desc_pop || in.timeout) begin
           n.desc_valid = 1'b1;
           n.sent       = 1'b1;
-          n.wait_count = '0;
           n.phase      = PHASE_HUNT;
+          restart      = 1'b1;
         end
       end
 
       default: begin
-        n.phase      = PHASE_HUNT;
-        n.wait_count = '0;
+        n.phase = PHASE_HUNT;
+        restart = 1'b1;
       end
 
     endcase
 
     // Faults of an open segment
-    if (open && v.phase != PHASE_CLOSE)
-      if (event_cause != '0) begin
-        fault_now   = 1'b1;
-        fault_cause = fault_cause | event_cause;
-      end
+    if (in.open && v.phase != PHASE_CLOSE && in.event_cause != '0)
+      fault_now = 1'b1;
 
-    if (v.phase == PHASE_CLOSE && !in.seg_done && event_cause != '0) begin
-      fault_now   = 1'b1;
-      fault_cause = event_cause;
+    if (v.phase == PHASE_CLOSE && !in.seg_done && in.event_cause != '0)
+      fault_now = 1'b1;
+
+    // Causes of the segment
+    // Every event from LATCH to SETTLE is kept, and the phase's own fault
+    // bits are set only where that phase also truncates.
+    n.cause = (v.phase == PHASE_LATCH ? '0 : v.cause) | in.event_open | fault_cause;
+
+    // Truncation
+    // A refused line header has already restarted the wait. It is kept out
+    // of the restart below, which would otherwise wait for the frame compare.
+    if (fault_now || line_fault) begin
+      n.issue      = 1'b0;
+      n.last       = 1'b0;
+      n.init_valid = 1'b0;
+      n.start      = 1'b0;
+      n.truncated  = 1'b1;
+      n.phase      = PHASE_STOP;
     end
 
-    if (fault_now) begin
-      n.issue        = 1'b0;
-      n.last         = 1'b0;
-      n.init_valid   = 1'b0;
-      n.start        = 1'b0;
-      n.truncated    = 1'b1;
-      n.cause        = n.cause | fault_cause;
-      n.wait_count   = '0;
-      n.phase        = PHASE_STOP;
-    end
+    if (fault_now)
+      restart = 1'b1;
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -457,6 +433,17 @@ module hsi_lane_ctrl_copy
       state_q <= n;
 
   assign push = n.sent;
+
+  // Wait count
+  // The count has no reset and is cleared synchronously, so the clear uses
+  // the flip-flops' reset input instead of a LUT per bit. HUNT clears it in
+  // every cycle, so it is zero whenever HUNT is left. The shift register
+  // needs no carry chain.
+  always_ff @(posedge clk)
+    if (restart)
+      wait_count <= '0;
+    else
+      wait_count <= {wait_voted[WAIT_BITS-2:0], wait_voted[16] ~^ wait_voted[13]};
 
   // Segment settings, size and descriptor
   // These are written once or twice per segment and are voted where they
@@ -474,7 +461,7 @@ module hsi_lane_ctrl_copy
         mode:       hold_q.mode,
         status:     {v.unknown, v.settings, v.truncated},
         cause:      v.cause,
-        lines:      v.row + 7'(v.band != '0 || v.column != '0),
+        lines:      in.lines,
         samples:    in.samples
       };
 
@@ -483,18 +470,15 @@ module hsi_lane_ctrl_copy
       hold_q <= '0;
     end else begin
       // The line bits of a boundary frame are zero, so they are not stored.
-      if (v.phase == PHASE_HUNT && act.rd_pop && n.phase == PHASE_REQUEST)
-        hold_q.frame <= {header_frame[FRAME_BITS-1:LINE_BITS], LINE_BITS'(0)};
+      if (in.frame_load)
+        hold_q.frame <= {in.header_frame[FRAME_BITS-1:LINE_BITS], LINE_BITS'(0)};
       if (v.phase == PHASE_LATCH) begin
         hold_q.mode       <= in.active_mode;
-        hold_q.word_limit <= in.active_word_limit;
+        hold_q.limit_full <= in.active_limit_full;
+        hold_q.word_limit <= in.active_limit;
       end
-      if (v.phase == PHASE_LATCH)
-        hold_q.words <= '0;
-      else if (v.phase inside {PHASE_CLOSE, PHASE_DRAIN} && in.seg_done)
-        hold_q.words <= in.seg_words;
-      else if (v.phase == PHASE_ABANDON && n.phase == PHASE_SETTLE)
-        hold_q.words <= in.own_words;
+      if (in.words_load)
+        hold_q.words <= in.words;
     end
 
 endmodule
@@ -587,6 +571,7 @@ module hsi_lane_ctrl
 
   ctrl_in_t              in;
   ctrl_state_t           state [3];
+  logic [WAIT_BITS-1:0]  waits [3];
   ctrl_hold_t            hold [3];
   ctrl_desc_t            descs [3];
   ctrl_desc_t            desc_voted;
@@ -600,6 +585,7 @@ module hsi_lane_ctrl
   logic [WORDS_BITS-1:0] own_words;
   logic [19:0]           samples;
   ctrl_state_t           v;
+  logic [WAIT_BITS-1:0]  wait_count;
 
   // The descriptor takes each copy's own size and mode, so most voted
   // settings bits have no reader.
@@ -607,52 +593,25 @@ module hsi_lane_ctrl
   ctrl_hold_t            h;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign in = '{
-    rd_valid:          rd_valid,
-    rd_data:           rd_data,
-    rd_double:         rd_double,
-    rd_head_double:    rd_head_double,
-    fifo_reset:        fifo_reset,
-    seg_grant:         seg_grant,
-    active_mode:       active_mode,
-    active_word_limit: active_size_limit[23:22] != '0 ? '1 : active_size_limit[21:3],
-    table_band:        table_band,
-    settings_changed:  settings_changed,
-    sensor_lost:       sensor_lost,
-    sync_missing:      sync_missing,
-    packet_double:     packet_double,
-    pred_busy:         pred_busy,
-    pred_double:       pred_double,
-    coder_double:      coder_double,
-    seg_done:          seg_done,
-    seg_words:         seg_words,
-    limit_hit:         limit_hit,
-    overflow:          overflow,
-    fifo_free:         fifo_free,
-    own_words:         own_words,
-    samples:           samples,
-    desc_pop:          desc_pop
-  };
-
   // Copies
   (* keep_hierarchy *)
   hsi_lane_ctrl_copy #(.NBANDS(NBANDS), .SEG_LINES(SEG_LINES)) copy_0 (
-    .clk, .rst, .voted(v), .frame_voted(h.frame[FRAME_BITS-1:LINE_BITS]),
-    .in, .state_q(state[0]), .hold_q(hold[0]), .desc_q(descs[0]),
+    .clk, .rst, .voted(v), .wait_voted(wait_count), .in,
+    .state_q(state[0]), .wait_count(waits[0]), .hold_q(hold[0]), .desc_q(descs[0]),
     .act(act[0]), .push(pushes[0])
   );
 
   (* keep_hierarchy *)
   hsi_lane_ctrl_copy #(.NBANDS(NBANDS), .SEG_LINES(SEG_LINES)) copy_1 (
-    .clk, .rst, .voted(v), .frame_voted(h.frame[FRAME_BITS-1:LINE_BITS]),
-    .in, .state_q(state[1]), .hold_q(hold[1]), .desc_q(descs[1]),
+    .clk, .rst, .voted(v), .wait_voted(wait_count), .in,
+    .state_q(state[1]), .wait_count(waits[1]), .hold_q(hold[1]), .desc_q(descs[1]),
     .act(act[1]), .push(pushes[1])
   );
 
   (* keep_hierarchy *)
   hsi_lane_ctrl_copy #(.NBANDS(NBANDS), .SEG_LINES(SEG_LINES)) copy_2 (
-    .clk, .rst, .voted(v), .frame_voted(h.frame[FRAME_BITS-1:LINE_BITS]),
-    .in, .state_q(state[2]), .hold_q(hold[2]), .desc_q(descs[2]),
+    .clk, .rst, .voted(v), .wait_voted(wait_count), .in,
+    .state_q(state[2]), .wait_count(waits[2]), .hold_q(hold[2]), .desc_q(descs[2]),
     .act(act[2]), .push(pushes[2])
   );
 
@@ -661,6 +620,10 @@ module hsi_lane_ctrl
   // consumers, so each copy's next state comes from the vote of all three.
   hsi_vote #(.WIDTH($bits(ctrl_state_t))) vote_state (
     .a(state[0]), .b(state[1]), .c(state[2]), .y(v)
+  );
+
+  hsi_vote #(.WIDTH(WAIT_BITS)) vote_wait (
+    .a(waits[0]), .b(waits[1]), .c(waits[2]), .y(wait_count)
   );
 
   hsi_vote #(.WIDTH($bits(ctrl_hold_t))) vote_hold (
@@ -678,6 +641,99 @@ module hsi_lane_ctrl
   hsi_vote #(.WIDTH(1)) vote_push (
     .a(pushes[0]), .b(pushes[1]), .c(pushes[2]), .y(push)
   );
+
+  // Conditions shared by the copies
+  // Each is a function of the vote and of the lane inputs only, so a copy
+  // that flipped is still outvoted in the next cycle. Like the voters, this
+  // logic reaches all three copies.
+  logic       header;
+  logic       hunt_done;
+  logic       last_band;
+  logic       last_column;
+  logic       band_step;
+  logic       column_step;
+  logic       phase_open;
+  logic       phase_closing;
+  logic [7:0] event_cause;
+
+  assign header        = rd_data[28];
+  assign hunt_done     = header && rd_data[LINE_BITS-1:0] == '0 && !rd_double
+                         && !sensor_lost && !sync_missing;
+  assign last_band     = v.band == 8'(NBANDS - 1);
+  assign last_column   = v.column == 7'(NCOLS - 1);
+  assign band_step     = v.issue || (v.phase == PHASE_INIT && table_band == v.band);
+  assign column_step   = v.issue && last_band;
+  assign phase_open    = v.phase inside {PHASE_LATCH, PHASE_START, PHASE_INIT, PHASE_RUN, PHASE_CLOSE};
+  assign phase_closing = v.phase inside {PHASE_STOP, PHASE_DRAIN, PHASE_ABANDON, PHASE_SETTLE};
+
+  always_comb begin
+    event_cause = '0;
+    event_cause[CAUSE_CLOCK_LOST]   = sensor_lost;
+    event_cause[CAUSE_SYNC_BROKEN]  = sync_missing;
+    event_cause[CAUSE_RAM_DOUBLE]   = rd_double || pred_double || coder_double;
+    event_cause[CAUSE_SIZE_LIMIT]   = limit_hit && v.coder_open && !v.start;
+    event_cause[CAUSE_OUT_OVERFLOW] = overflow;
+    event_cause[CAUSE_FIFO_RESET]   = fifo_reset;
+    event_cause[CAUSE_PACKET_ECC]   = packet_double;
+  end
+
+  assign in = '{
+    // input word
+    rd_valid:          rd_valid,
+    header:            header,
+    header_settings:   rd_data[27],
+    head_double:       rd_head_double,
+    header_frame:      rd_data[FRAME_BITS-1:0],
+    hunt_done:         hunt_done,
+    frame_good:        rd_data[FRAME_BITS-1:0] == {h.frame[FRAME_BITS-1:LINE_BITS],
+                                                   v.row[LINE_BITS-1:0]}
+                       && !rd_data[26],
+
+    // register file and units
+    seg_grant:         seg_grant,
+    active_mode:       active_mode,
+    active_limit_full: active_size_limit[23:22] != '0,
+    active_limit:      active_size_limit[21:3],
+    settings_changed:  settings_changed,
+    pred_busy:         pred_busy,
+    seg_done:          seg_done,
+    start_room:        fifo_free >= 10'(START_ROOM),
+    issue_room:        fifo_free >= 10'(ISSUE_ROOM),
+    desc_pop:          desc_pop,
+
+    // position
+    table_match:       table_band == v.band,
+    band_zero:         v.band == '0,
+    last_band:         last_band,
+    last_column:       last_column,
+    last_row:          v.row == 7'(SEG_LINES - 1),
+    band_step:         band_step,
+    band_clear:        v.phase == PHASE_LATCH || (band_step && last_band),
+    column_step:       column_step,
+    column_clear:      v.phase == PHASE_LATCH || (column_step && last_column),
+    row_step:          column_step && last_column,
+    row_clear:         v.phase == PHASE_LATCH,
+
+    // waits and phase groups
+    timeout:           wait_count == WAIT_TIMEOUT,
+    stop_wait:         wait_count[WAIT_BITS-1:1] != '0,
+    abandon_wait:      wait_count == WAIT_THREE,
+    open:              phase_open,
+    closing:           phase_closing,
+    event_cause:       event_cause,
+    event_open:        phase_open || phase_closing ? event_cause : '0,
+
+    // settings, size and descriptor fields
+    frame_load:        v.phase == PHASE_HUNT && rd_valid && hunt_done,
+    words_load:        v.phase == PHASE_LATCH
+                       || (v.phase inside {PHASE_CLOSE, PHASE_DRAIN} && seg_done)
+                       || (v.phase == PHASE_ABANDON && wait_count == WAIT_THREE),
+    words:             v.phase == PHASE_LATCH   ? '0
+                     : v.phase == PHASE_ABANDON ? own_words
+                     :                            seg_words,
+    lines:             v.row + 7'(v.band != '0 || v.column != '0),
+    samples:           samples
+  };
 
   // Time stamp of the open segment and of the descriptor
   // The time stamp decides nothing, so it is a datapath register with a
@@ -755,8 +811,10 @@ module hsi_lane_ctrl
                  + 20'(v.band);
 
   // Coder
+  // A size limit of 4 MiB or more saturates the word limit. The flag is
+  // voted beside the limit and applied after the vote.
   assign start       = v.start;
-  assign word_limit  = h.word_limit;
+  assign word_limit  = h.word_limit | {WORDS_BITS{h.limit_full}};
   assign coder_flush = v.coder_flush;
   assign coder_clear = v.coder_clear;
 
