@@ -38,25 +38,21 @@ package hsi_packet_pkg;
   localparam logic [1:0] STEP_PAYLOAD = 2'd2;
   localparam logic [1:0] STEP_TRAILER = 2'd3;
 
-  // Lane record and inputs of the lane that the scan visits next
+  // Decisions for the lane that the scan visits next
   typedef struct packed {
-    logic [1:0]  phase;
-    logic        idle;
-    logic        desc_valid;
-    logic        open_valid;
-    logic        burst;
-    logic        below;
-    logic        equal;
+    logic        ready;
+    logic        closing;
+    logic        trail;
+    logic        last;
     logic [5:0]  rest;
   } scan_view_t;
 
   typedef struct packed {
     logic [7:0][1:0]   phase;
-    logic [7:0][13:0]  packets;
-    logic [7:0][4:0]   inflight;
+    logic [7:0]        fresh;
+    logic [7:0]        busy;
     logic [7:0]        damaged;
     scan_view_t        view;
-    logic [13:0]       counted;
     logic              room_data;
     logic              room_trailer;
     logic              desc_room;
@@ -66,8 +62,6 @@ package hsi_packet_pkg;
     logic              acked_damaged;
     logic              finished;
     logic              finished_kept;
-    logic [2:0]        finished_lane;
-    logic              finished_trailer;
     logic [2:0]        lane;
     logic [1:0]        step;
     logic              trailer;
@@ -79,7 +73,7 @@ package hsi_packet_pkg;
   } core_state_t;
 
   typedef struct packed {
-    logic [7:0]  pop;
+    logic        pop;
     logic        write;
     logic [7:0]  lost;
     logic [7:0]  close;
@@ -117,6 +111,16 @@ package hsi_packet_pkg;
   // ------------------------------------------------------------------------
   // Functions
   // ------------------------------------------------------------------------
+
+  // Comparison with a constant, from the low bit up. Written as plain logic
+  // because a carry chain takes more cells for a constant limit.
+  function automatic logic at_most(logic [PKT_ADDR:0] value, logic [PKT_ADDR:0] limit);
+    logic result;
+    result = 1'b1;
+    for (int i = 0; i <= PKT_ADDR; i++)
+      result = limit[i] ? (!value[i] || result) : (!value[i] && result);
+    return result;
+  endfunction
 
   function automatic logic [PKT_ADDR:0] to_gray(logic [PKT_ADDR:0] value);
     return value ^ (value >> 1);
@@ -168,6 +172,23 @@ package hsi_packet_pkg;
           return j;
         seen++;
       end
+    return 32;
+  endfunction
+
+  // Position of the n-th chunk bit of one half (0 low, 1 high) that feeds
+  // bit "row" of the data term, or 32 beyond its last
+  function automatic int crc32_data_term(logic [4:0] row, int half, int n);
+    logic [31:0] column;
+    int          seen;
+    seen = 0;
+    for (int j = 16 * half; j < 16 * half + 16; j++) begin
+      column = crc32_step('0, 32'(1) << j);
+      if (column[row]) begin
+        if (seen == n)
+          return j;
+        seen++;
+      end
+    end
     return 32;
   endfunction
 

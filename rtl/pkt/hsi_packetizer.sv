@@ -128,8 +128,10 @@ module hsi_packetizer
   // ========================================================================
 
   // Two stages beyond each synchronizer hold back a pointer torn by the
-  // tx reset until the reset itself has been seen. Each copy crosses alone
-  // and the last stage holds the binary value.
+  // tx reset until the reset itself has been seen. Each copy crosses alone,
+  // and the voted Gray value is converted once. Only the last stage is
+  // cleared by tx_down. The source is held at zero through the tx reset,
+  // which lasts far longer than the three earlier stages take to flush.
   (* async_reg = "true" *) logic [PKT_ADDR:0] rd_meta   [3];
   (* async_reg = "true" *) logic [PKT_ADDR:0] rd_stable [3];
   logic [PKT_ADDR:0] rd_delay [3];
@@ -142,16 +144,11 @@ module hsi_packetizer
         rd_stable[k] <= '0;
         rd_delay[k]  <= '0;
         rd_seen[k]   <= '0;
-      end else if (tx_down) begin
-        rd_meta[k]   <= '0;
-        rd_stable[k] <= '0;
-        rd_delay[k]  <= '0;
-        rd_seen[k]   <= '0;
       end else begin
         rd_meta[k]   <= tx_rd_gray[k];
         rd_stable[k] <= rd_meta[k];
         rd_delay[k]  <= rd_stable[k];
-        rd_seen[k]   <= from_gray(rd_delay[k]);
+        rd_seen[k]   <= tx_down ? '0 : rd_delay[k];
       end
   end
 
@@ -163,98 +160,211 @@ module hsi_packetizer
     .a (rd_seen[0]), .b (rd_seen[1]), .c (rd_seen[2]), .y (rd_seen_v)
   );
 
-  assign pkt_used  = core_voted.wr_ptr - rd_seen_v;
+  assign pkt_used  = core_voted.wr_ptr - from_gray(rd_seen_v);
   assign desc_used = desc_wr_v - desc_retire_v;
+
+  // ========================================================================
+  // Lane selections
+  // ========================================================================
+
+  // Lane of the next scan cycle. The scan holds its lane only while the tx
+  // side is down, and a finished packet always moves it on, so the copies
+  // need the records of this one lane alone. The lanes to select with the
+  // tx side up and down are kept in registers to shorten the paths through
+  // the selection. The scan decisions of a header cycle are not used, so
+  // that cycle selects the packet's own lane for its word and packet counts.
+  localparam int REST_BITS = $bits(hsi_pkg::seg_desc_t) - hsi_pkg::WORDS_BITS;
+  localparam int LANE_BITS = 64 + REST_BITS + 16 + 3;
+
+  logic [2:0]       lane;
+  logic [2:0]       scan_next;
+  logic [7:0]       lane_idle;
+  logic [7:0]       lane_burst;
+  logic [7:0][27:0] scan_record;
+  logic [1:0]       scan_phase;
+  logic             scan_idle;
+  logic             scan_desc_valid;
+  logic             scan_open_valid;
+  logic             scan_burst;
+  logic             scan_fresh;
+  logic             scan_any_word;
+  logic             scan_any_packet;
+  logic [18:0]      scan_words;
+
+  logic [2:0] scan_up   [3];
+  logic [2:0] scan_down [3];
+  logic [2:0] scan_up_v;
+  logic [2:0] scan_down_v;
+
+  hsi_vote #(.WIDTH(6)) scan_lane_vote (
+    .a ({scan_up[0], scan_down[0]}), .b ({scan_up[1], scan_down[1]}),
+    .c ({scan_up[2], scan_down[2]}), .y ({scan_up_v, scan_down_v})
+  );
+
+  assign lane      = core_voted.lane;
+  assign scan_next = tx_down ? scan_down_v : scan_up_v;
+
+  // The word count leads the descriptor. Whether it holds any word or any
+  // full packet is decided ahead of the selection, for a fresh lane.
+  for (genvar i = 0; i < 8; i++) begin : g_scan_record
+    logic [18:0] words;
+
+    assign words          = desc[i][$bits(hsi_pkg::seg_desc_t)-1 -: hsi_pkg::WORDS_BITS];
+    assign lane_idle[i]   = !core_voted.busy[i];
+    assign lane_burst[i]  = out_level[10*i +: 10] >= 10'(PAYLOAD_WORDS);
+    assign scan_record[i] = {core_voted.phase[i], lane_idle[i], desc_valid[i], open_valid[i],
+                             lane_burst[i], core_voted.fresh[i], words != '0,
+                             words[18:6] != '0, words};
+  end
+
+  hsi_pkt_select #(.WIDTH(28)) scan_select (
+    .lane (scan_next),
+    .data (scan_record),
+    .y    ({scan_phase, scan_idle, scan_desc_valid, scan_open_valid, scan_burst,
+            scan_fresh, scan_any_word, scan_any_packet, scan_words})
+  );
+
+  // Fields of the packet's lane
+  logic [7:0][LANE_BITS-1:0] lane_record;
+  logic [63:0]               lane_data;
+  logic [REST_BITS-1:0]      lane_pending;
+  logic [15:0]               open_segment;
+  logic                      lane_valid;
+  logic                      lane_desc_valid;
+  logic                      lane_damaged_now;
+
+  for (genvar i = 0; i < 8; i++) begin : g_lane_record
+    logic [15:0] segment;
+
+    assign segment        = 16'(open_frame[26*i +: 26] >> SEG_SHIFT);
+    assign lane_record[i] = {out_data[64*i +: 64], desc[i][REST_BITS-1:0], segment,
+                             out_valid[i], desc_valid[i], core_voted.damaged[i]};
+  end
+
+  hsi_pkt_select #(.WIDTH(LANE_BITS)) lane_select (
+    .lane (lane),
+    .data (lane_record),
+    .y    ({lane_data, lane_pending, open_segment, lane_valid, lane_desc_valid,
+            lane_damaged_now})
+  );
+
+  // Packet counts read from each copy's memory, voted, then zero for a
+  // fresh lane. The count read in the header cycle is held for the rest of
+  // the packet.
+  logic [13:0] scan_sent_copy [3];
+  logic [13:0] scan_sent_v;
+  logic [13:0] scan_sent;
+  logic [13:0] lane_count;
+
+  hsi_vote #(.WIDTH(14)) scan_sent_vote (
+    .a (scan_sent_copy[0]), .b (scan_sent_copy[1]), .c (scan_sent_copy[2]), .y (scan_sent_v)
+  );
+
+  assign scan_sent = scan_fresh ? '0 : scan_sent_v;
+
+  always_ff @(posedge core_clk)
+    if (core_voted.step == STEP_HEADER)
+      lane_count <= scan_sent;
+
+  // ========================================================================
+  // Scan decisions and room
+  // ========================================================================
+
+  // Words of a closed segment are left while 64 words per packet sent stay
+  // below its size. A short last packet takes the rest. A fresh lane has
+  // sent nothing, which is applied after the comparisons to keep the lane
+  // selection out of their sent input.
+  scan_view_t scan_view;
+  logic       raw_below;
+  logic       raw_more;
+  logic       scan_pending;
+  logic       scan_burst_ready;
+
+  assign raw_below        = scan_sent_v < {1'b0, scan_words[18:6]};
+  assign raw_more         = {scan_sent_v, 6'b0} < {1'b0, scan_words};
+  assign scan_pending     = scan_phase == SEG_DATA && scan_desc_valid;
+  assign scan_burst_ready = scan_phase == SEG_DATA && !scan_desc_valid && scan_open_valid
+                            && scan_burst;
+
+  // Each decision takes one LUT after the comparisons. The terms that do not
+  // depend on them are kept, or synthesis folds them in behind the carry
+  // chains.
+  (* keep *) logic go_raw;
+  (* keep *) logic go_fresh;
+  (* keep *) logic shut_fresh;
+  (* keep *) logic cut_raw;
+  (* keep *) logic cut_fresh;
+
+  assign go_raw     = scan_pending && !scan_fresh;
+  assign go_fresh   = (scan_pending && scan_fresh && scan_any_word) || scan_burst_ready;
+  assign shut_fresh = scan_pending && scan_fresh && !scan_any_word;
+  assign cut_raw    = scan_desc_valid && !scan_fresh;
+  assign cut_fresh  = scan_desc_valid && scan_fresh && !scan_any_packet;
+
+  always_comb begin
+    scan_view.ready   = (go_raw && raw_more) || go_fresh;
+    scan_view.closing = (go_raw && !raw_more) || shut_fresh;
+    scan_view.trail   = scan_phase == SEG_CLOSING && scan_desc_valid && scan_idle;
+    scan_view.last    = (cut_raw && !raw_below) || cut_fresh;
+    scan_view.rest    = scan_words[5:0];
+  end
+
+  // Room is checked two words and one descriptor beyond need. The flags are
+  // a cycle old when the scan uses them, and the write pointer counts a
+  // word one cycle after it is written.
+  localparam int ROOM_DATA    = PKT_DEPTH - PAYLOAD_WORDS - 3;
+  localparam int ROOM_TRAILER = PKT_DEPTH - TRAILER_WORDS - 3;
+  localparam int ROOM_DESC    = DESC_DEPTH - 2;
+
+  logic room_data;
+  logic room_trailer;
+  logic desc_room;
+
+  assign room_data    = at_most(pkt_used, (PKT_ADDR+1)'(ROOM_DATA));
+  assign room_trailer = at_most(pkt_used, (PKT_ADDR+1)'(ROOM_TRAILER));
+  assign desc_room    = at_most((PKT_ADDR+1)'(desc_used), (PKT_ADDR+1)'(ROOM_DESC));
 
   // ========================================================================
   // Copies
   // ========================================================================
 
-  logic [7:0]       lane_burst;
-  logic [7:0][18:0] lane_words;
-  logic             retire_valid;
-  logic             desc_ready;
-
-  for (genvar i = 0; i < 8; i++) begin : g_lane_view
-    assign lane_burst[i] = out_level[10*i +: 10] >= 10'(PAYLOAD_WORDS);
-    // word count, the leading field of the descriptor
-    assign lane_words[i] = desc[i][$bits(hsi_pkg::seg_desc_t)-1 -: hsi_pkg::WORDS_BITS];
-  end
-
-  // Voted lane records
-  logic [7:0][1:0]  lane_phase;
-  logic [7:0][13:0] lane_sent;
-  logic [7:0][4:0]  lane_inflight;
-  logic [7:0]       lane_below;
-  logic [7:0]       lane_equal;
-  logic [7:0][5:0]  lane_rest;
-
-  assign lane_phase    = core_voted.phase;
-  assign lane_sent     = core_voted.packets;
-  assign lane_inflight = core_voted.inflight;
-
-  // Each lane's packets sent against the words of its closed segment, 64
-  // per packet
-  for (genvar i = 0; i < 8; i++) begin : g_lane_count
-    logic [13:0] quotient;
-
-    assign quotient      = {1'b0, lane_words[i][18:6]};
-    assign lane_below[i] = lane_sent[i] < quotient;
-    assign lane_equal[i] = lane_sent[i] == quotient;
-    assign lane_rest[i]  = lane_words[i][5:0];
-  end
-
-  // Lane of the next scan cycle. The scan holds its lane only while the tx
-  // side is down, and a finished packet always moves it on, so the copies
-  // need the records of this one lane alone.
-  logic [2:0]  scan_next;
-  scan_view_t  scan_view;
-  logic [13:0] lane_count;
-
-  assign scan_next = (core_voted.step == STEP_SCAN && tx_down) ? core_voted.lane
-                                                              : core_voted.lane + 1'b1;
-
-  always_comb begin
-    scan_view.phase      = lane_phase[scan_next];
-    scan_view.idle       = lane_inflight[scan_next] == '0;
-    scan_view.desc_valid = desc_valid[scan_next];
-    scan_view.open_valid = open_valid[scan_next];
-    scan_view.burst      = lane_burst[scan_next];
-    scan_view.below      = lane_below[scan_next];
-    scan_view.equal      = lane_equal[scan_next];
-    scan_view.rest       = lane_rest[scan_next];
-  end
-
-  assign lane_count = lane_sent[core_voted.lane];
-
   // One entry is retired every other cycle at most: the retire pointer moves
   // a cycle after the entry is read, from the registered event.
+  logic retire_valid;
+  logic desc_ready;
+
   assign retire_valid = !tx_down && !core_voted.acked && desc_ack_seen_v != desc_gray(desc_retire_v);
   assign desc_ready   = desc_wr_seen_v != desc_gray(desc_rd_v);
 
   hsi_pkt_core_copy core_0 (
     .clk (core_clk), .rst (core_rst), .voted (core_voted),
-    .out_valid, .desc_valid, .view (scan_view), .lane_packets (lane_count),
-    .tx_down, .pkt_used, .desc_used, .retire_valid,
+    .lane_valid, .desc_valid, .view (scan_view),
+    .counted (lane_count + 1'b1), .tx_down, .room_data, .room_trailer, .desc_room, .retire_valid,
     .retire_tap (desc_retire_tap_v), .retire_trailer (desc_retire_trailer_v),
-    .retire_damaged (desc_retire_damaged_v),
-    .state (core_state[0]), .action (core_action[0])
+    .retire_damaged (desc_retire_damaged_v), .push_index (desc_wr_v[DESC_ADDR-1:0]),
+    .retire_index (desc_retire_v[DESC_ADDR-1:0]),
+    .state (core_state[0]), .action (core_action[0]), .scan_up (scan_up[0]),
+    .scan_down (scan_down[0]), .scan_sent (scan_sent_copy[0])
   );
   hsi_pkt_core_copy core_1 (
     .clk (core_clk), .rst (core_rst), .voted (core_voted),
-    .out_valid, .desc_valid, .view (scan_view), .lane_packets (lane_count),
-    .tx_down, .pkt_used, .desc_used, .retire_valid,
+    .lane_valid, .desc_valid, .view (scan_view),
+    .counted (lane_count + 1'b1), .tx_down, .room_data, .room_trailer, .desc_room, .retire_valid,
     .retire_tap (desc_retire_tap_v), .retire_trailer (desc_retire_trailer_v),
-    .retire_damaged (desc_retire_damaged_v),
-    .state (core_state[1]), .action (core_action[1])
+    .retire_damaged (desc_retire_damaged_v), .push_index (desc_wr_v[DESC_ADDR-1:0]),
+    .retire_index (desc_retire_v[DESC_ADDR-1:0]),
+    .state (core_state[1]), .action (core_action[1]), .scan_up (scan_up[1]),
+    .scan_down (scan_down[1]), .scan_sent (scan_sent_copy[1])
   );
   hsi_pkt_core_copy core_2 (
     .clk (core_clk), .rst (core_rst), .voted (core_voted),
-    .out_valid, .desc_valid, .view (scan_view), .lane_packets (lane_count),
-    .tx_down, .pkt_used, .desc_used, .retire_valid,
+    .lane_valid, .desc_valid, .view (scan_view),
+    .counted (lane_count + 1'b1), .tx_down, .room_data, .room_trailer, .desc_room, .retire_valid,
     .retire_tap (desc_retire_tap_v), .retire_trailer (desc_retire_trailer_v),
-    .retire_damaged (desc_retire_damaged_v),
-    .state (core_state[2]), .action (core_action[2])
+    .retire_damaged (desc_retire_damaged_v), .push_index (desc_wr_v[DESC_ADDR-1:0]),
+    .retire_index (desc_retire_v[DESC_ADDR-1:0]),
+    .state (core_state[2]), .action (core_action[2]), .scan_up (scan_up[2]),
+    .scan_down (scan_down[2]), .scan_sent (scan_sent_copy[2])
   );
 
   logic word_double;
@@ -275,7 +385,8 @@ module hsi_packetizer
     .state (tx_state[2]), .rd_gray (tx_rd_gray[2])
   );
 
-  // Descriptor handshakes, decoded from the voted state
+  // Descriptor handshakes, decoded from the voted state. The push comes a
+  // cycle after the packet's finish, when the lane has moved on by one.
   logic        desc_push;
   desc_entry_t desc_entry;
   logic        desc_pop_tx;
@@ -286,9 +397,9 @@ module hsi_packetizer
 
   assign desc_push          = core_voted.finished_kept && !tx_down;
   assign desc_retire_now    = core_voted.acked;
-  assign desc_entry.trailer = core_voted.finished_trailer;
+  assign desc_entry.trailer = core_voted.trailer;
   assign desc_entry.words   = core_voted.length + 1'b1;
-  assign desc_entry.tap     = core_voted.finished_lane;
+  assign desc_entry.tap     = lane - 1'b1;
   assign desc_pop_tx        = tx_voted.popping;
   assign desc_ack_tx        = tx_voted.acking;
   assign desc_ack_damaged   = tx_voted.ack_damaged;
@@ -339,7 +450,7 @@ module hsi_packetizer
   // Lane handshakes
   // ========================================================================
 
-  assign out_pop       = core_act.pop;
+  assign out_pop       = 8'(core_act.pop) << lane;
   assign desc_pop      = core_act.close;
   assign packet_double = core_act.lost;
 
@@ -348,60 +459,60 @@ module hsi_packetizer
   // ========================================================================
 
   // The lane stays fixed from the scan decision to the packet's end, so its
-  // descriptor and frame are taken one cycle early into registers.
-  hsi_pkg::seg_desc_t lane_desc;
-  logic [25:0]        lane_frame;
-  logic [25:0]        lane_segment;
-  logic [15:0]        lane_packets;
-  logic               lane_damaged;
-  logic [2:0]         lane_status;
-  logic [7:0]         lane_cause;
-  logic [63:0]        header_word;
-  logic [63:0]        trailer_word;
-  logic [63:0]        packet_word;
-  logic [2:0]         trailer_index;
-  logic [2:0]         lane;
+  // descriptor and segment number are taken one cycle early into registers.
+  // A trailer is built only while the lane's descriptor is valid, so it
+  // takes its segment number from the descriptor alone.
+  hsi_pkg::seg_desc_t   lane_desc;
+  logic [REST_BITS-1:0] lane_rest;
+  logic [18:0]          trailer_words;
+  logic [15:0]          pending_segment;
+  logic [15:0]          lane_segment;
+  logic                 lane_damaged;
+  logic [25:0]          trailer_segment;
+  logic [2:0]           lane_status;
+  logic [7:0]           lane_cause;
+  logic [63:0]          header_word;
+  logic [63:0]          trailer_word;
+  logic [63:0]          packet_word;
 
-  assign lane = core_voted.lane;
-
-  hsi_pkg::seg_desc_t lane_pending;
-  logic [7:0]         damaged;
-
-  assign lane_pending = desc[lane];
-  assign damaged      = core_voted.damaged;
+  assign pending_segment = 16'(lane_pending[REST_BITS-1 -: hsi_pkg::FRAME_BITS] >> SEG_SHIFT);
 
   always_ff @(posedge core_clk) begin
-    lane_desc    <= lane_pending;
-    lane_frame   <= desc_valid[lane] ? lane_pending.frame : open_frame[26*lane +: 26];
-    lane_packets <= 16'(lane_count);
-    lane_damaged <= damaged[lane];
+    lane_rest    <= lane_pending;
+    lane_segment <= lane_desc_valid ? pending_segment : open_segment;
+    lane_damaged <= lane_damaged_now;
   end
 
-  assign lane_segment  = lane_frame >> SEG_SHIFT;
-  assign lane_status   = lane_desc.status | {2'b00, lane_damaged};
-  assign lane_cause    = lane_desc.cause | {lane_damaged, 7'b0};
-  assign trailer_index = 3'(TRAILER_WORDS - 32'(core_voted.count));
+  always_ff @(posedge core_clk)
+    if (core_voted.step == STEP_HEADER)
+      trailer_words <= scan_words;
+
+  assign lane_desc       = {trailer_words, lane_rest};
+  assign trailer_segment = lane_desc.frame >> SEG_SHIFT;
+  assign lane_status     = lane_desc.status | {2'b00, lane_damaged};
+  assign lane_cause      = lane_desc.cause | {lane_damaged, 7'b0};
 
   always_comb begin
     header_word = {MARKER,
                    core_voted.trailer ? 4'd2 : 4'd1, 1'b0, lane,
-                   lane_segment[15:0],
-                   lane_packets,
+                   lane_segment,
+                   16'(scan_sent),
                    6'b0, core_voted.length, 3'b0};
 
-    case (trailer_index)
-      3'd0:    trailer_word = {lane_desc.status[hsi_pkg::STATUS_UNKNOWN] ? 32'hFFFF_FFFF
+    // The count runs from 5 down to 1 over the trailer words
+    case (core_voted.count[2:0])
+      3'd5:    trailer_word = {lane_desc.status[hsi_pkg::STATUS_UNKNOWN] ? 32'hFFFF_FFFF
                                                                           : 32'({lane_desc.words, 3'b0}),
                                32'(lane_desc.frame)};
-      3'd1:    trailer_word = lane_desc.time_stamp;
-      3'd2:    trailer_word = {32'(lane_segment), lane_desc.mode, 5'b0, lane, 13'b0, lane_status};
-      3'd3:    trailer_word = {8'b0, lane_cause, 9'b0, lane_desc.lines, 32'(lane_packets)};
+      3'd4:    trailer_word = lane_desc.time_stamp;
+      3'd3:    trailer_word = {32'(trailer_segment), lane_desc.mode, 5'b0, lane, 13'b0, lane_status};
+      3'd2:    trailer_word = {8'b0, lane_cause, 9'b0, lane_desc.lines, 32'(lane_count)};
       default: trailer_word = {32'(lane_desc.samples), 32'b0};
     endcase
 
     case (core_voted.step)
       STEP_HEADER:  packet_word = header_word;
-      STEP_PAYLOAD: packet_word = out_data[64*lane +: 64];
+      STEP_PAYLOAD: packet_word = lane_data;
       default:      packet_word = trailer_word;
     endcase
   end
@@ -508,13 +619,37 @@ module hsi_packetizer
       frame_late_q  <= frame_q;
     end
 
-  // The data term is formed in two halves to keep its XOR trees shallow
-  logic [31:0] data_high_q, data_low_q;
+  // The data term is formed in two halves to keep its XOR trees shallow.
+  // Each half is built as explicit trees of four-input XORs, because
+  // synthesis otherwise shares its rows into long chains.
+  logic [31:0]      data_high_q, data_low_q;
+  logic [1:0][31:0] data_term;
+
+  for (genvar row = 0; row < 32; row++) begin : g_data
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      (* keep *) logic [3:0] part;
+
+      for (genvar g = 0; g < 4; g++) begin : g_part
+        logic [3:0] terms;
+        for (genvar n = 0; n < 4; n++) begin : g_term
+          localparam int TERM = crc32_data_term(5'(row), half, 4 * g + n);
+          if (TERM < 32) begin : g_used
+            assign terms[n] = chunk_q[TERM];
+          end else begin : g_none
+            assign terms[n] = 1'b0;
+          end
+        end
+        assign part[g] = ^terms;
+      end
+
+      assign data_term[half][row] = ^part;
+    end
+  end
 
   always_ff @(posedge tx_sclk) begin
     chunk_late_q <= chunk_q;
-    data_high_q  <= crc32_step('0, {chunk_q[31:16], 16'b0});
-    data_low_q   <= crc32_step('0, {16'b0, chunk_q[15:0]});
+    data_high_q  <= data_term[1];
+    data_low_q   <= data_term[0];
   end
 
   logic [31:0] crc_q;

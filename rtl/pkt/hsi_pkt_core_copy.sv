@@ -7,30 +7,29 @@
 module hsi_pkt_core_copy
   import hsi_packet_pkg::*;
 (
-  input  logic               clk,
-  input  logic               rst,
-  input  core_state_t        voted,
-  input  logic [7:0]         out_valid,
-  input  logic [7:0]         desc_valid,
-  input  scan_view_t         view,
-  input  logic [13:0]        lane_packets,
-  input  logic               tx_down,
-  input  logic [PKT_ADDR:0]  pkt_used,
-  input  logic [DESC_ADDR:0] desc_used,
-  input  logic               retire_valid,
-  input  logic [2:0]         retire_tap,
-  input  logic               retire_trailer,
-  input  logic               retire_damaged,
-  output core_state_t        state,
-  output core_action_t       action
+  input  logic                 clk,
+  input  logic                 rst,
+  input  core_state_t          voted,
+  input  logic                 lane_valid,
+  input  logic [7:0]           desc_valid,
+  input  scan_view_t           view,
+  input  logic [13:0]          counted,
+  input  logic                 tx_down,
+  input  logic                 room_data,
+  input  logic                 room_trailer,
+  input  logic                 desc_room,
+  input  logic                 retire_valid,
+  input  logic [2:0]           retire_tap,
+  input  logic                 retire_trailer,
+  input  logic                 retire_damaged,
+  input  logic [DESC_ADDR-1:0] push_index,
+  input  logic [DESC_ADDR-1:0] retire_index,
+  output core_state_t          state,
+  output core_action_t         action,
+  output logic [2:0]           scan_up,
+  output logic [2:0]           scan_down,
+  output logic [13:0]          scan_sent
 );
-
-  // Room is checked two words and one descriptor beyond need. The flags are
-  // a cycle old when the scan uses them, and the write pointer counts a
-  // word one cycle after it is written.
-  localparam int ROOM_DATA    = PKT_DEPTH - PAYLOAD_WORDS - 3;
-  localparam int ROOM_TRAILER = PKT_DEPTH - TRAILER_WORDS - 3;
-  localparam int ROOM_DESC    = DESC_DEPTH - 2;
 
   logic [2:0] lane;
   logic       writing;
@@ -51,21 +50,11 @@ module hsi_pkt_core_copy
   assign start         = start_trailer || (scan && ready && voted.room_data && voted.desc_room);
   assign constructing  = voted.step != STEP_SCAN && !voted.drop;
 
-  // ------------------------------------------------------------------------
-  // Scanned lane
-  // ------------------------------------------------------------------------
-
-  // The view holds the record of the scanned lane as it was a cycle ago.
-  // Words left of a closed segment, against 64 per packet sent.
-  logic more;
-
-  assign more    = voted.view.below || (voted.view.equal && voted.view.rest != '0);
-  assign ready   = voted.view.phase == SEG_DATA
-                   && (voted.view.desc_valid ? more : voted.view.open_valid && voted.view.burst);
-  assign take    = (voted.view.desc_valid && !voted.view.below) ? {1'b0, voted.view.rest}
-                                                                 : 7'(PAYLOAD_WORDS);
-  assign closing = voted.view.phase == SEG_DATA && voted.view.desc_valid && !more;
-  assign trail   = voted.view.phase == SEG_CLOSING && voted.view.desc_valid && voted.view.idle;
+  // Decisions for the scanned lane, from its record as it was a cycle ago
+  assign ready   = voted.view.ready;
+  assign take    = voted.view.last ? {1'b0, voted.view.rest} : 7'(PAYLOAD_WORDS);
+  assign closing = voted.view.closing;
+  assign trail   = voted.view.trail;
 
   // ------------------------------------------------------------------------
   // Packet writing
@@ -76,7 +65,7 @@ module hsi_pkt_core_copy
   logic [6:0] length_next;
   logic [6:0] count_next;
   logic       trailer_next;
-  logic [7:0] pop;
+  logic       pop;
   logic       write;
 
   always_comb begin
@@ -85,7 +74,7 @@ module hsi_pkt_core_copy
     length_next  = voted.length;
     count_next   = voted.count;
     trailer_next = voted.trailer;
-    pop          = '0;
+    pop          = 1'b0;
     write        = 1'b0;
     finish       = 1'b0;
 
@@ -107,8 +96,8 @@ module hsi_pkt_core_copy
       end
 
       STEP_PAYLOAD: begin
-        if (out_valid[lane]) begin
-          pop[lane]  = 1'b1;
+        if (lane_valid) begin
+          pop        = 1'b1;
           write      = writing;
           count_next = voted.count - 1'b1;
           finish     = voted.count <= 7'd1;
@@ -133,11 +122,24 @@ module hsi_pkt_core_copy
   // ------------------------------------------------------------------------
 
   logic [7:0][1:0]  phase_next;
-  logic [7:0][13:0] packets_next;
-  logic [7:0][4:0]  inflight_next;
+  logic [7:0]       fresh_next;
+  logic [7:0]       busy_next;
   logic [7:0]       damaged_next;
   logic [7:0]       lost;
   logic [7:0]       closed;
+
+  // A lane has packets in flight until the descriptor entry of its last
+  // pushed packet retires. Entries retire in order, so that one event
+  // replaces a count per lane. The entry index of each lane's last push is
+  // kept in distributed memory.
+  logic [DESC_ADDR-1:0] last_entry [8];
+  logic                 drained;
+
+  always_ff @(posedge clk)
+    if (voted.finished && voted.finished_kept)
+      last_entry[lane - 1'b1] <= push_index;
+
+  assign drained = last_entry[voted.acked_tap] == retire_index;
 
   for (genvar t = 0; t < 8; t++) begin : g_lane
     logic        here;
@@ -149,46 +151,60 @@ module hsi_pkt_core_copy
     logic        reset_loss;
 
     assign here       = lane == 3'(t);
-    assign done       = voted.finished && voted.finished_lane == 3'(t);
+    // The lane has moved on by one since the finish
+    assign done       = voted.finished && lane == 3'(t + 1);
     assign pushed     = done && voted.finished_kept;
     assign acked      = voted.acked && voted.acked_tap == 3'(t) && !tx_down;
     assign acked_bad  = acked && voted.acked_damaged;
     assign closed[t]  = acked && voted.acked_trailer && voted.phase[t] == SEG_TRAILER && !voted.acked_damaged;
     assign resend     = acked && voted.acked_trailer && voted.phase[t] == SEG_TRAILER && voted.acked_damaged;
-    assign reset_loss = tx_down && (voted.inflight[t] != '0 || pushed || (constructing && here));
+    assign reset_loss = tx_down && (voted.busy[t] || pushed || (constructing && here));
     assign lost[t]    = (acked_bad || reset_loss) && !desc_valid[t];
 
     always_comb begin
-      inflight_next[t] = voted.inflight[t];
-      if (tx_down)
-        inflight_next[t] = '0;
-      else if (pushed && !acked)
-        inflight_next[t] = voted.inflight[t] + 1'b1;
-      else if (acked && !pushed && voted.inflight[t] != '0)
-        inflight_next[t] = voted.inflight[t] - 1'b1;
+      busy_next[t] = !tx_down && (pushed || (voted.busy[t] && !(acked && drained)));
 
-      // A packet dropped by a tx reset still took its words from the lane.
-      // The lane and its count stay fixed through a packet, so the count
-      // registered a cycle before the finish is already the next one.
-      packets_next[t] = voted.packets[t];
-      if (closed[t])
-        packets_next[t] = '0;
-      else if (finish && here && !voted.trailer)
-        packets_next[t] = voted.counted;
+      // A packet dropped by a tx reset still took its words from the lane
+      fresh_next[t] = closed[t] || (voted.fresh[t] && !(finish && here && !voted.trailer));
 
       damaged_next[t] = !closed[t] && (voted.damaged[t] || acked_bad || reset_loss);
 
       phase_next[t] = voted.phase[t];
       if (closed[t])
         phase_next[t] = SEG_DATA;
-      else if (resend || (tx_down && (voted.phase[t] == SEG_TRAILER || (pushed && voted.finished_trailer))))
+      else if (resend || (tx_down && (voted.phase[t] == SEG_TRAILER || (pushed && voted.trailer))))
         phase_next[t] = SEG_CLOSING;
-      else if (pushed && voted.finished_trailer)
+      else if (pushed && voted.trailer)
         phase_next[t] = SEG_TRAILER;
       else if (scan && here && !start && closing)
         phase_next[t] = SEG_CLOSING;
     end
   end
+
+  // Packets sent per lane, in distributed memory with one write port. A
+  // fresh lane reads as zero, so a closed segment needs no second write.
+  // The count written is the one read in the packet's header cycle, plus one.
+  logic [13:0] sent [8];
+
+  always_ff @(posedge clk)
+    if (finish && !voted.trailer)
+      sent[lane] <= counted;
+
+  // Lanes for the scan selection with the tx side up and down. The read
+  // below takes this copy's own registers rather than the voted ones, to
+  // keep the voter out of the path to the scan decisions. A copy with an
+  // upset register reads a wrong word, which the vote of the three reads
+  // masks.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      scan_up   <= 3'd1;
+      scan_down <= 3'd0;
+    end else begin
+      scan_up   <= step_next == STEP_HEADER ? lane_next : lane_next + 1'b1;
+      scan_down <= step_next inside {STEP_SCAN, STEP_HEADER} ? lane_next : lane_next + 1'b1;
+    end
+
+  assign scan_sent = sent[tx_down ? scan_down : scan_up];
 
   // ------------------------------------------------------------------------
   // Next state and actions
@@ -198,22 +214,19 @@ module hsi_pkt_core_copy
 
   always_comb begin
     next.phase          = phase_next;
-    next.packets        = packets_next;
-    next.inflight       = inflight_next;
+    next.fresh          = fresh_next;
+    next.busy           = busy_next;
     next.damaged        = damaged_next;
     next.view           = view;
-    next.counted        = lane_packets + 1'b1;
-    next.room_data      = pkt_used <= (PKT_ADDR+1)'(ROOM_DATA);
-    next.room_trailer   = pkt_used <= (PKT_ADDR+1)'(ROOM_TRAILER);
-    next.desc_room      = desc_used <= (DESC_ADDR+1)'(ROOM_DESC);
+    next.room_data      = room_data;
+    next.room_trailer   = room_trailer;
+    next.desc_room      = desc_room;
     next.acked          = retire_valid;
     next.acked_tap      = retire_valid ? retire_tap : '0;
     next.acked_trailer  = retire_valid && retire_trailer;
     next.acked_damaged  = retire_valid && retire_damaged;
-    next.finished         = finish;
-    next.finished_kept    = finish && writing;
-    next.finished_lane    = lane;
-    next.finished_trailer = voted.trailer;
+    next.finished       = finish;
+    next.finished_kept  = finish && writing;
     next.lane           = lane_next;
     next.step           = step_next;
     next.trailer        = trailer_next;
@@ -230,9 +243,11 @@ module hsi_pkt_core_copy
   end
 
   always_ff @(posedge clk or posedge rst)
-    if (rst)
-      state <= '0;
-    else
+    if (rst) begin
+      state       <= '0;
+      state.fresh <= '1;
+    end else begin
       state <= next;
+    end
 
 endmodule

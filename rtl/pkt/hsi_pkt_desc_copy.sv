@@ -53,7 +53,9 @@ module hsi_pkt_desc_copy
   assign wr_next = wr_voted + (DESC_ADDR+1)'(push);
 
   // The pointer is shown to tx_sclk two cycles late, after the packet's
-  // last word has reached the memory through the write stage.
+  // last word has reached the memory through the write stage. The two late
+  // stages are not cleared, because they flush in two cycles and the tx
+  // side stays in reset for much longer than that.
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
       wr_ptr        <= '0;
@@ -61,18 +63,12 @@ module hsi_pkt_desc_copy
       wr_gray_late  <= '0;
       wr_gray_shown <= '0;
       retire_ptr    <= '0;
-    end else if (core_clear) begin
-      wr_ptr        <= '0;
-      wr_gray       <= '0;
-      wr_gray_late  <= '0;
-      wr_gray_shown <= '0;
-      retire_ptr    <= '0;
     end else begin
-      wr_ptr        <= wr_next;
-      wr_gray       <= desc_gray(wr_next);
+      wr_ptr        <= core_clear ? '0 : wr_next;
+      wr_gray       <= core_clear ? '0 : desc_gray(wr_next);
       wr_gray_late  <= wr_gray;
       wr_gray_shown <= wr_gray_late;
-      retire_ptr    <= retire_voted + (DESC_ADDR+1)'(retire);
+      retire_ptr    <= core_clear ? '0 : retire_voted + (DESC_ADDR+1)'(retire);
     end
 
   always_ff @(posedge core_clk)
@@ -88,7 +84,9 @@ module hsi_pkt_desc_copy
 
   // Acknowledge pointer crossing
   // Two stages beyond the synchronizer keep a pointer that a tx reset has
-  // torn from reaching the retire logic before the reset is seen.
+  // torn from reaching the retire logic before the reset is seen. Only the
+  // last stage is cleared, since the source is held at zero through the tx
+  // reset and the earlier stages flush long before it ends.
   (* async_reg = "true" *) logic [DESC_ADDR:0] ack_meta;
   (* async_reg = "true" *) logic [DESC_ADDR:0] ack_stable;
   logic [DESC_ADDR:0] ack_delay;
@@ -99,16 +97,11 @@ module hsi_pkt_desc_copy
       ack_stable <= '0;
       ack_delay  <= '0;
       ack_seen   <= '0;
-    end else if (core_clear) begin
-      ack_meta   <= '0;
-      ack_stable <= '0;
-      ack_delay  <= '0;
-      ack_seen   <= '0;
     end else begin
       ack_meta   <= ack_gray;
       ack_stable <= ack_meta;
       ack_delay  <= ack_stable;
-      ack_seen   <= ack_delay;
+      ack_seen   <= core_clear ? '0 : ack_delay;
     end
 
   // ------------------------------------------------------------------------
@@ -139,7 +132,7 @@ module hsi_pkt_desc_copy
 
   assign rd_words = lengths[rd_voted[DESC_ADDR-1:0]];
 
-  // Write pointer crossing
+  // Write pointer crossing, cleared at the last stage as above
   (* async_reg = "true" *) logic [DESC_ADDR:0] wr_meta;
   (* async_reg = "true" *) logic [DESC_ADDR:0] wr_stable;
   logic [DESC_ADDR:0] wr_delay;
@@ -150,16 +143,11 @@ module hsi_pkt_desc_copy
       wr_stable <= '0;
       wr_delay  <= '0;
       wr_seen   <= '0;
-    end else if (tx_clear) begin
-      wr_meta   <= '0;
-      wr_stable <= '0;
-      wr_delay  <= '0;
-      wr_seen   <= '0;
     end else begin
       wr_meta   <= wr_gray_shown;
       wr_stable <= wr_meta;
       wr_delay  <= wr_stable;
-      wr_seen   <= wr_delay;
+      wr_seen   <= tx_clear ? '0 : wr_delay;
     end
 
 endmodule

@@ -53,7 +53,7 @@ module hsi_pkt_tx_copy
         next.mode = TX_IDLE;
         if (start) begin
           next.emit    = voted.words;
-          next.fetch   = voted.words - 1'b1;
+          next.fetch   = voted.words;
           next.damaged = 1'b0;
           next.aborted = 1'b0;
           next.mode    = TX_LEAD1;
@@ -78,7 +78,8 @@ module hsi_pkt_tx_copy
     endcase
 
     // Reads: the header at the start, then each further word in LEAD2 and
-    // LOW, two cycles ahead of its first half
+    // LOW, two cycles ahead of its first half. The fetch count includes the
+    // header, so the last read leaves it at one.
     if (voted.reading) begin
       next.rd_ptr = voted.rd_ptr + 1'b1;
       if (voted.mode == TX_LEAD2 || voted.mode == TX_LOW)
@@ -97,7 +98,7 @@ module hsi_pkt_tx_copy
     next.reading = !core_down
                    && (((next.mode == TX_IDLE || next.mode == TX_CHECK) && next.go)
                        || ((next.mode == TX_LEAD2 || next.mode == TX_LOW)
-                           && next.fetch != '0 && !next.aborted));
+                           && next.fetch != 7'd1 && !next.aborted));
 
     // Descriptor pop and acknowledge one cycle after the start and the CRC
     next.popping     = start;

@@ -282,7 +282,7 @@ def lane_runs(args, binary, listing):
     # the same bit in two copies must show
     for index, at in ((bit_index(listing, "state_q", 9), 6000),
                       (bit_index(listing, "hold_q", 45), 6000),
-                      (bit_index(listing, "state_q", 60), 12000)):
+                      (bit_index(listing, "state_q", 44), 12000)):
         def check_double(result, name):
             if result["mismatches"] == 0:
                 return "flip of two copies was not seen at any output"
@@ -609,7 +609,8 @@ def bench_receiver(args):
 # ---------------------------------------------------------------------------
 
 PACKETIZER_RTL = ["rtl/pkt/hsi_packet_pkg.sv", "rtl/pkt/hsi_pkt_*_copy.sv",
-                  "rtl/pkt/hsi_pkt_ram.sv", "rtl/pkt/hsi_packetizer.sv"]
+                  "rtl/pkt/hsi_pkt_ram.sv", "rtl/pkt/hsi_pkt_select.sv",
+                  "rtl/pkt/hsi_packetizer.sv"]
 PACKETIZER_CYCLES = 16000
 PACKETIZER_SEGMENTS = 24
 
