@@ -129,36 +129,39 @@ multipliers. The block RAMs that the RTL describes are below.
 Memory                         Count   Total   Organization
 =============================  ======  ======  =====================================
 Input FIFO                     8       16      two DP16KD of 1,024 x 18
-Row buffer                     8       104     13 banks of 512 x 35 (14 at 176)
+Row buffer                     8       112     7 banks of 1,024 x 35, two DP16KD each
 Band state                     8       16      512 x 72 in two block RAMs
-Neighbour store                8       8       west and north-west values, 35 bits
+Neighbour store                8       8       256 x 35, west and north-west values
 Coder accumulators             8       8       NBANDS x 30
 Output FIFO                    8       16      512 x 72 in two block RAMs
 Packet FIFO                    1       2       512 x 72 in two block RAMs
 Band table                     3       3       512 x 13, one a copy
-Total at 160 bands                     173     83 % of 208
+Total at 160 bands                     181     87 % of 208
 Total at 176 bands                     181     87 % of 208
 =============================  ======  ======  =====================================
 
-The plan exceeds the estimate by 17 block RAMs at 160 bands and 25 at 176
-bands. The estimate has no input FIFO (16), counts one block RAM for the coder
-where the 72-bit output FIFO and the accumulators take three (16 more), and has
-no band-table copies (3). The predictor uses 15 of its 17 and the packetizer
-2 of its 4, which gives back 18.
+The row buffer takes seven banks at both band counts, because 6,400 and 7,040
+words both fit in 7 x 1,024. The plan exceeds the estimate by 33 block RAMs.
+The estimate has no input FIFO (16), counts one block RAM for the coder where
+the 72-bit output FIFO and the accumulators take three (16 more), and has no
+band-table copies (3). The predictor uses all 17 of its estimate, and the
+packetizer 2 of its 4, which gives back 2.
 
 Each predictor forms 13 products: two clipped quotients, three directional
 products, omega_1 times the local sum of band z - 1, two spectral products,
 the four products of the loop (one in stage 1, two in stage 2 and one in
-stage 3), and one shared by the two bounds of theta. The
-plan is 104 multipliers, equal to the estimate, and the out-of-context runs
-of the predictor (runs/predictor-ooc.md) map 13 MULT18X18D and 15 DP16KD.
+stage 3), and one shared by the two bounds of theta. The plan is 104
+multipliers, equal to the estimate. Synthesis of one predictor maps 13
+MULT18X18D and 17 DP16KD at both band counts.
 
-A copy of the lane controller holds 66 bits of state that is rewritten from
-the vote and 163 bits of segment settings, size and descriptor that are voted
-where they are read. Each state bit costs at least four LUTs in the three copies
-(three next-state LUTs and a voter), and each settings bit at least one LUT
-per copy and a voter, so the lane controller was expected well above the 450
-LUTs of the estimate.
+A copy of the lane controller holds 67 bits of state that is rewritten from
+the vote (50 bits of control state and a 17-bit wait count) and 164 bits of
+segment settings, size and descriptor (73 and 91) that are voted where they
+are read. Of these 231 bits, synthesis keeps 219 flip-flops, because the line
+bits of the two stored frame numbers are always zero. Each state bit costs at
+least four LUTs in the three copies (three next-state LUTs and a voter), and
+each settings bit at least one LUT per copy and a voter, so the lane
+controller was expected well above the 450 LUTs of the estimate.
 
 The first synthesis of the whole image (runs/synth-01-first-image.md) gave the
 figures below, in which a LUT4 counts as one LUT and a carry or
@@ -177,14 +180,8 @@ Top-level glue                                  94      --        23      0     
 Total                                           83,254  46,560    78,297  165    148       104
 ==============================================  ======  ========  ======  =====  ========  =====
 
-Four attempts (runs/synth-02-three-fits.md) brought the packed image from
-93,036 to 83,238 of the 83,640 logic cells (99.5 %), with 57,121
-flip-flops (68 %), 173 block RAMs and 104 multipliers. The predictors take
-most of the logic, about 4,700 cells each against 3,200 estimated, followed
-by the coders with their scrub walks. The lane control and the packetizer
-exceed their estimates about three times for triplication and the selection
-of lane data. The estimate is neither padded nor cut to, and the targets
-stand.
+The figures of the current image are kept in the run records under runs/
+and in the README.
 
 2 Compression
 -------------
@@ -332,44 +329,58 @@ is high. Cycles 14 to 16 form the near-lossless loop.
 Cycle    Operation
 =======  ==============================================================
 0        sample, band, column and row taken
-1        row buffer read of N, band-state read of beat 0, west and
-         north-west neighbours read, weight exponent rho(t)
-2        row buffer read of NE, band-state read of beat 1
-3        row buffer bank select
-4        decode of N and beat 0
-5        decode of NE and beat 1, north-west neighbour written
-6        local sum sigma_z(t), quantizer limit and reciprocal taken
-7        directional local differences, quantizer constants
-8        directional products, omega_1 sigma_(z-1), reciprocal products
-         for a prediction clipped high or low
-9, 10    partial sums of the dot product, clipped quotients
-11       constants of the residual added, omega_3 d_(z-3)
-12       omega_3 d_(z-3) added
-13       omega_2 d_(z-2)
-14       loop stage 1, omega_2 d_(z-2) added
+1        row buffer read of N, neighbour store read of W and NW,
+         weight exponent rho(t)
+2        row buffer read of NE
+3        row buffer bank select, decode of W and NW, band-state read
+         of beat 0
+4        decode of N, band-state read of beat 1, W + NW
+5        decode of NE
+6        local sum sigma_z(t), decode of beat 0
+7        decode of beat 1, directional local differences, local sum
+         term
+8        directional products, omega_1 sigma_(z-1), limit and
+         reciprocal taken
+9, 10    partial sums of the dot product, d_(z-3) read in cycle 10
+11       local sum term added, limit set to zero at t = 0,
+         omega_3 d_(z-3)
+12       omega_3 d_(z-3) added, constants of the residual, reciprocal
+         product for a prediction clipped low
+13       omega_2 d_(z-2), constants of the residual added above bit 14,
+         reciprocal product for a prediction clipped high, quotient
+         clipped low
+14       loop stage 1, omega_2 d_(z-2) added, quotient clipped high
 15       loop stage 2
 16       loop stage 3, bounds of theta
-17       sample representative, first reciprocal product of theta
-18       central local difference d_z(t), prediction error sign, west
-         neighbour written, row buffer word encoded, second reciprocal
+17       sample representative, first reciprocal product of theta,
+         d_(z-1) read
+18       central local difference d_z(t) written, prediction error sign,
+         row buffer and neighbour words encoded, second reciprocal
          product of theta
-19       weight increments, theta, row buffer written
+19       weight increments, theta, row buffer and neighbour store
+         written
 20       new weights, mapped index
-21       beat 0 encoded, ``mapped_valid``
-22       beat 0 written, beat 1 encoded
-23       beat 1 written
+21       ``mapped_valid``
+22       beat 0 word selected
+23       beat 0 encoded, beat 1 word selected
+24       beat 0 written, beat 1 encoded
+25       beat 1 written
 =======  ==============================================================
 
 Every block RAM output is registered once more in the fabric before it is
-used, and the row buffer, whose 13 (14 at 176 bands) block RAMs are spread
-over the die, has a further register after its bank select. Every write is
-registered after its SECDED encoder. The central local
-differences of the last four bands are kept in a register file indexed by
-z mod 4. A band's difference is written in its cycle 18, which is cycle 12 of
-band z + 2 at the highest rate, in time for the product omega_2 d_(z-2) in
-that band's cycle 13. One multiplier forms both reciprocal products of theta,
-in cycles 17 and 18 of a sample, which no other sample can claim because
-samples are at least 3 cycles apart.
+used. The row buffer, whose 14 block RAMs are spread over the die, has a
+further register after its bank select, and the band state a second fabric
+register and a register after its decoder. Every write is registered after
+its SECDED encoder, and the band-state word also ahead of it. The central
+local differences of the last four bands are kept in three distributed RAMs
+of four words, one for each read, indexed by z mod 4. A band writes its
+difference in its cycle 18. At the highest rate this is cycle 15, 12 or 9 of
+the next three bands, each before its read in cycle 17, 13 or 10, and the
+fourth band after it overwrites the word no earlier than their cycles 27, 24
+and 21, so the reads hold at any issue spacing. The values read ride with
+the sample to the weight update. One multiplier forms both reciprocal
+products of theta, in cycles 17 and 18 of a sample, which no other sample
+can claim because samples are at least 3 cycles apart.
 
 2.4 Near-Lossless Loop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -483,24 +494,41 @@ Beat   Bits     Field
 =====  =======  ===========================================================
 
 Initialization writes beat 1 with the default omega_2 and omega_3, the limit
-and its reciprocal, one band per cycle, one cycle after ``init_valid``. Beat 0
-is not written at initialization. A sample at t = 0 does not read it and
-writes the default weights into both beats. A sample at t > 0 reads both
-beats in cycles 1 and 2 and writes the updated weights back in cycles 22 and
-23, so the next sample of the same band must read after these writes. At one
-sample every 3 cycles it comes 3 x NBANDS cycles later, which suffices for
-NBANDS of 8 or more. Weights of
-spectral components that band z does not have (z < 3) are held at zero.
+and its reciprocal, one band per cycle, three cycles after ``init_valid``.
+Beat 0 is not written at initialization. A sample at t = 0 does not read it
+and writes the default weights into both beats. A sample reads beat 0 in
+cycle 3 (not at t = 0) and beat 1 in cycle 4, and writes them back in cycles
+24 and 25. The next sample of the same band comes 3 x NBANDS cycles later at
+the highest rate, so its reads follow these writes for NBANDS of 8 or more.
+Weights that a sample must not use (all weights at t = 0, omega_1 for z = 0,
+omega_2 for z < 2 and omega_3 for z < 3) are cleared in the register after
+the decoder.
 
 The row buffer holds the sample representatives s'' of the previous row. A
 word holds bands 2i and 2i + 1 of one pixel. The address of pixel x, band z
-is x NBANDS/2 + floor(z/2), in banks of 512 words. A sample with y > 0 reads
-its north value at that address in cycle 1 and its north-east value one
-pixel on in cycle 2 (not at x = NX - 1). The pair of pixel (x, y) is written
-in cycle 19 of the odd band, over the pair of pixel (x, y - 1), which no later
-sample of the row reads. The north-west value of a pixel is the north value
-of the pixel before it, and the west value is the representative of the
-previous pixel. Each is kept per band in a distributed RAM without ECC.
+is x NBANDS/2 + floor(z/2), in seven banks of 1,024 words. A sample with
+y > 0 reads its north value at that address in cycle 1 and its north-east
+value one pixel on in cycle 2 (not at x = NX - 1). The pair of pixel (x, y)
+is written in cycle 19 of the odd band, over the pair of pixel (x, y - 1),
+which no later sample of the row reads.
+
+The west value of a pixel is the representative of the previous pixel, and
+the north-west value is the north value of the previous pixel. Both are kept
+in the neighbour store, a block RAM of one 35-bit word per band with the
+SECDED code of the row buffer ([13:0] west, [27:14] north-west). A sample
+with x > 0 reads the word of its band in cycle 1. The word enters the row
+buffer's last register and is decoded in cycle 3, which no row read uses.
+Every coded sample writes the word of its band in cycle 19.
+
+The row buffer, the neighbour store and the band state are built without
+logic for a read and a write of the same word in one cycle. No such
+collision can occur. A row buffer word is read by the two bands of its pixel
+and by the pixel before it, all before its write, and then only in the next
+row. A neighbour or band-state word is read and written only by samples of
+its own band, which are 3 x NBANDS cycles or more apart, longer than the 18
+or 22 cycles between a read and a write, and by initialization, which never
+overlaps a sample. A simulation assertion in the predictor stops on any read
+and write of the same word in one cycle.
 
 2.7 Sample-Adaptive Coder
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -636,7 +664,7 @@ Data bits   Check bits    Word bits   Used in
 ==========  ============  ==========  ====================================
 8           5             13          band table
 24          6             30          coder accumulators
-28          7             35          row buffer
+28          7             35          row buffer, neighbour store
 29          7             36          input FIFO
 64          8             72          band state, output and packet FIFO
 ==========  ============  ==========  ====================================
@@ -655,6 +683,7 @@ Input FIFO      29     bit 28 line-header flag. Sample word: [13:0] sample of th
                        number, [26] previous line of this tap ended abnormally,
                        [27] receiver settings applied since the previous header word
 Row buffer      28     [13:0] s'' of band 2i, [27:14] s'' of band 2i + 1
+Neighbour       28     [13:0] s'' of band z at the last pixel, [27:14] its north value
 Band state      64     two beats per band (section 2.6)
 Accumulator     24     coder accumulator of one band, [23:20] zero
 Output FIFO     64     eight bytes of the coded segment, first byte in [63:56]
@@ -680,6 +709,8 @@ Input FIFO      The head word is read once. A head word with a single
                 cannot touch.
 Row buffer      No write-back. Every word read in a segment was written
                 earlier in the same segment (the first row reads nothing).
+Neighbour       No write-back. Every word read was written by the previous
+                pixel (x = 0 reads nothing).
 Band state      No write-back. Beat 1 is written at segment start and beat
                 0 at t = 0, before either is read, and both are rewritten
                 once per pixel.
@@ -696,20 +727,24 @@ Band table      Read with a bitwise vote of the three copies (section 7.6).
 ~~~~~~~~~~~~~~~
 
 The input FIFO, the accumulators, the output FIFO and the band table each
-have a scrub walk, a small state machine beside the memory
-that reads one address at a time in cycles that the functional ports leave
-free. A walk never delays a functional access. It writes a corrected word
-back only into a word that no functional port can write between the walk's
-read and its write, and a functional write to the same address in that
-interval cancels the write-back, so the functional write always wins. Errors
-found by a walk are not counted or reported, because a free or dead word is
-not data and the functional read of a live word reports its own errors. A
-live word that a walk has already corrected reads clean, so its error is
-never counted in LANE_STATUS. A reset of its side restarts a walk at
-address 0, and the input FIFO walk also stops while its read side is not
-running. After the last address a walk starts again at address 0 and gives a
-one-cycle pass pulse (``scrub_pass``), which is the coverage count for
-verification. The rules of
+have a scrub walk, a small state machine beside the memory that reads one
+address at a time in cycles that the functional ports leave free. A walk
+never delays a functional access. It writes a corrected word back only into a
+word that no functional port can write between the walk's read and its
+write, and a functional write to the same address in that interval cancels
+the write-back, so the functional write always wins. Errors found by the
+walks of the input FIFO, the accumulators and the band table are not counted
+or reported, because a free or dead word is not data and the functional read
+of a live word reports its own errors. A live word that one of these walks
+has already corrected reads clean, so its error is never counted in
+LANE_STATUS. The output FIFO walk writes back only live words, and each
+write-back pulses the coder's ``ecc_single`` one cycle later. The word then
+reads clean, so the error is counted once. A read issue of the word in the
+write-back cycle takes the old word, and the error is counted on its way out
+instead. A reset of its side restarts a walk at address 0, and the input
+FIFO walk also stops while its read side is not running. After the last
+address a walk starts again at address 0 and gives a one-cycle pass pulse
+(``scrub_pass``), which is the coverage count for verification. The rules of
 each memory are below.
 
 ==============  =========  ==============================================================
@@ -721,18 +756,22 @@ Input FIFO      core       Reads the 1,024 addresses on the core port in cycles 
                            pointer seen before the read. A pop or head write-back of
                            the address before the write-back cycle cancels it. Free
                            words are read but never written back.
-Output FIFO     core       Reads the 512 addresses in cycles without a read issue or a store. A
-                           word waiting in the RAM output register is first moved to a
+Output FIFO     core       Reads the 512 addresses in cycles without a read issue, and
+                           recomputes the check bits in a cycle without a store. A word
+                           waiting in the RAM output register is first moved to a
                            holding register, so a stalled reader never stops the walk.
-                           Writes back only a word between the read pointer and the
-                           committed write pointer, in a cycle without a store. A store
-                           to the address or its read issue before the write-back cycle
-                           cancels it.
-Accumulators    core       Reads the NBANDS words only while no coded sample is in
-                           stages 1 to 5 of the coder or arriving (raw mode, between
-                           lines and segments). Writes back every word that holds a
-                           single error. A coded sample arriving before the write-back
-                           cancels it.
+                           A failed data bit is found by shifting a one up a 64-bit
+                           register, one codeword position per cycle. Writes back only
+                           a word between the read pointer and the committed write
+                           pointer, in a cycle without a store. A store to the address
+                           or its read issue before the write-back cycle cancels it.
+Accumulators    core       Reads one band in every cycle without an arriving sample
+                           while no coded sample is in stages 1 to 5 of the coder (raw
+                           mode, between lines and segments). The band passes down the
+                           coder pipeline with a zero delta and no rescaling, so a
+                           corrected word returns through the functional write. Writes
+                           back only a word with a single error. A coded sample that
+                           arrives cancels every write-back in flight.
 Band table      core       Reads the 2 x NBANDS used words of each copy in cycles that
                            the other users leave free. Writes the corrected word back
                            to all three copies when a copy differs from the vote or the
@@ -747,29 +786,37 @@ output FIFO (read issue) and the input FIFO (pop). Both versions of the word
 decode to the same data, and a freed input FIFO address is seen by the write
 side only after the pointer crossing, so the write-back is kept.
 
-A walk step takes a read cycle, the read latency of the memory and a check
-cycle. The output FIFO step has one more cycle, because its walk corrects the
-word in three register stages. The walk period is the number of steps times
-the step length, plus the cycles that the functional port takes from the
-walk. A segment lasts 64 x 46,875 = 3,000,000 core cycles. The bounds are
-below.
+An input FIFO step takes four cycles (read, fetch, check and one spare
+cycle), and an output FIFO step five (read, fetch, check-bit recompute,
+syndrome and check). The accumulator walk reads one band per free cycle and
+its steps overlap in the coder pipeline. The walk period is the number of
+steps times the step length, plus the cycles that the functional port takes
+from the walk. A segment lasts 64 x 46,875 = 3,000,000 core cycles. The
+bounds are below, without write-backs.
 
 ===============  ======  =====  ==================================  ================  ===============
 Memory           Words   Step   Cycles taken by the function        Bound (cycles)    Walks/segment
 ===============  ======  =====  ==================================  ================  ===============
 Input FIFO       1,024   4      at most 1 per step (head fetch)     5,120 core        >= 420
 Output FIFO      512     5      reads and stores, 516 + W/3         4,614 core        >= 650
-Accumulators     160     4      none while the walk runs            640 core          raw: >= 4,687
+Accumulators     160     1      1 in 3 (raw samples)                240 core          raw: >= 12,500
 ===============  ======  =====  ==================================  ================  ===============
 
 The input FIFO walk counts only cycles in which the FIFO holds a word. At
 160 bands it holds one for at least the 448 us of each line's transmission,
 33,600 core cycles, which gives at least 6 walks per line and 420 per
 segment. The output FIFO bound takes the highest coded rate, one 64-bit word
-per 6 cycles (32 bits per sample). At 176 bands the accumulator walk takes
-704 cycles. Each write-back adds one to three cycles to its step. While a
-segment is coded the accumulators are not walked, and every band is
-rewritten once per pixel (480 core cycles at 160 bands).
+per 6 cycles (32 bits per sample). The accumulator bound takes raw samples at
+the highest rate, one every 3 cycles, and is 264 cycles at 176 bands. While
+coded samples arrive the accumulators are not walked, and every band is
+rewritten once per pixel (480 core cycles at 160 bands). Between lines and
+segments the accumulator walk takes NBANDS cycles.
+
+A write-back adds one cycle to an input FIFO step, and more while the walk
+waits for a cycle that the head leaves free. In the output FIFO a write-back
+adds one cycle for a check or parity bit and up to 70 cycles for a data bit,
+which the shifted one reaches one position per cycle, and the write-back
+waits for a cycle without a store. Accumulator write-backs add no cycles.
 
 The walks have no ports. Testbenches count their passes and write-backs by
 hierarchical name through the signals below, which carry no load in the
@@ -786,13 +833,14 @@ Module                      Signal               Clock     Pulse
 ``hsi_coder_adapt``         ``scrub_corrected``  clk       write-back made
 ==========================  ===================  ========  ==============================
 
-The row buffer and band state have no walk. While a segment is coded every
-word that is read was written in the same row or pixel, and a latent error in
-an unused word is overwritten before it is read in the next segment. In raw
-mode and while a lane waits for a segment boundary their words are neither
-read nor rewritten. The packet FIFO has no walk either: its only write port
-is on the core side, so a walk on the tx side could not write back, and each
-word is read once within about 1,100 tx_sclk cycles of its write. The walks
+The row buffer, the neighbour store and the band state have no walk. While a
+segment is coded every word that is read was written earlier in the same
+segment (section 3.3), and a latent error in an unused word is overwritten
+before it is read in the next segment. In raw mode and while a lane waits
+for a segment boundary their words are neither read nor rewritten. The packet
+FIFO has no walk either: its only write port is on the core side, so a walk
+on the tx side could not write back, and each word is read once within about
+1,100 tx_sclk cycles of its write. The walks
 of the lane memories are single-copy logic beside their memories, and only
 the band-table walk is triplicated. Section 14 lists these points against
 the requirements.
@@ -1241,9 +1289,21 @@ when a packet starts. The acknowledge pointer advances one cycle after the
 packet's CRC has been sent and writes that entry's damage flag, which is set
 when a double-bit error was read from any word of the packet. The core side
 releases an entry only after it has read the entry's tap, trailer mark and
-damage flag. A lane counts its packets in flight, and its trailer is started
-only when that count is zero. A segment whose trailer is acknowledged clean
-is closed with ``desc_pop``.
+damage flag. A lane is busy from the push of any of its packets until the
+entry of its last push retires, and its trailer is started only while the
+lane is not busy. Entries retire in the order of their pushes, so the
+retirement of that entry means that every earlier packet of the lane has
+retired too. A segment whose trailer is acknowledged clean is closed with
+``desc_pop``.
+
+Each core-side copy keeps, per lane, the number of data packets sent for the
+segment and the descriptor index of the last push in its own distributed
+RAM. A count is voted where it is read, and an index acts only on its own
+copy's busy flag, which is voted. Each word is rewritten only at the lane's
+next data packet or push. The scan decisions for the next lane, the room
+flags of the packet FIFO and the descriptor queue, and the decode of the
+output FIFO pop are formed once from voted values and shared by the three
+copies (section 10.1).
 
 A single-bit error read from the packet FIFO is corrected in the word sent.
 A double-bit error complements the packet's CRC and sets its damage flag.
@@ -1306,8 +1366,12 @@ following rules:
 
 The models leave out the core reset, the closing trailer after a PLL loss of
 lock, single-bit corrections, the CRC value, payload contents, the
-triplication and the Gray pointer crossings. Each counterexample and mutant
-trace is listed in the record as a directed testbench scenario (D1 to D7).
+triplication and the Gray pointer crossings. The cycle model counts each
+lane's packets in flight, where the RTL keeps a busy flag and the index of
+the lane's last entry (section 6.5). Both give the same result because
+entries retire in order, and the model has not been changed to the RTL's
+form. Each counterexample and mutant trace is listed in the record as a
+directed testbench scenario (D1 to D7).
 
 7 Host Port
 -----------
@@ -1552,6 +1616,13 @@ configuration, and a receiving side loads its reference from the synchronized
 toggle when its own reset ends, so a one-sided reset never creates or loses
 an event.
 
+The pointer synchronizers of the packet FIFO and the descriptor queue are
+cleared at their last stage only when the other side is reset. The source
+pointer is held at zero through that reset, which lasts at least 16
+oscillator cycles for the core and 48 for the tx side (section 8.5), while
+the earlier stages flush in three cycles of their own clock. The clear
+therefore relies on these reset lengths.
+
 8.3 Reset Sequence
 ~~~~~~~~~~~~~~~~~~
 
@@ -1682,8 +1753,8 @@ Bit    Cause                            Detection                               
                                         or lane, a line out of order (section       the lane
                                         9.2)
 2      double-bit error in a lane RAM   SECDED decoder of the input FIFO, row       the lane
-                                        buffer, band state, accumulators or
-                                        output FIFO
+                                        buffer, neighbour store, band state,
+                                        accumulators or output FIFO
 3      segment size limit reached       coder word count against the limit          the lane
 4      output FIFO overflow             write while full, or no room within the     the lane
                                         time-out
@@ -1747,10 +1818,11 @@ packetizer marks the closed segment itself.
 ~~~~~~~~~~~~~
 
 No wait in the design is unbounded. Every wait of the lane controller outside
-HUNT counts cycles without progress in a 16-bit counter and ends when the
-counter is full, after 65,535 cycles (874 us). This is longer than a line
-period, so a gap between lines never reaches it. The outcome of each time-out
-is below.
+HUNT counts cycles without progress in a 17-bit linear feedback shift
+register, which is cleared on progress and times out at the state that it
+reaches exactly 65,535 cycles (874 us) after the clear. This is longer than a
+line period, so a gap between lines never reaches it. The outcome of each
+time-out is below.
 
 ==========  ========================  =====================================================================
 Phase       Waits for                 On time-out
@@ -1796,9 +1868,9 @@ with BAND_LIMIT and a commit.
 
 The control state is triplicated. Each copy is a module instance with
 ``keep_hierarchy``, and each copy's next state is computed from the vote of
-all three copies, so a flipped copy is corrected on the next clock. Voters sit
-at every copy input and at every consumer. The datapath is not triplicated.
-The groups are below.
+all three copies, so a flipped copy is corrected on the next clock. Each
+group has one vote of its state, which feeds the three copies and every
+consumer. The datapath is not triplicated. The groups are below.
 
 ==========================================  ======================  =====  =======================================
 Group (instances)                           Module                  Bits   State
@@ -1807,21 +1879,36 @@ host.copy_0..2                              hsi_regs_copy           710    regis
                                                                            and scrub, command response
 supervisor.copy_0..2                        hsi_supervisor_copy     84     reset sequencer, clock and sync monitors
 receiver.frame_0..2                         hsi_rx_frame_copy       26     frame counter
-lane[i].lane.ctrl.copy_0..2 (i = 0 to 7)    hsi_lane_ctrl_copy      229    lane phase, position, pace, time-outs,
+lane[i].lane.ctrl.copy_0..2 (i = 0 to 7)    hsi_lane_ctrl_copy      231    lane phase, position, pace, wait count,
                                                                            segment result, segment settings
-packetizer.core_0..2                        hsi_pkt_core_copy       251    scanned lane's record, packet state,
-                                                                           packet FIFO write pointer, counts
+packetizer.core_0..2                        hsi_pkt_core_copy       243    packet state, scan decisions, lane
+                                                                           flags and packet FIFO write pointer
+                                                                           (99 flip-flops), per-lane counts and
+                                                                           last entries (144 bits)
 packetizer.tx_0..2                          hsi_pkt_tx_copy         59     tx sequencer, packet FIFO read pointer
 packetizer.desc_0..2                        hsi_pkt_desc_copy       272    descriptor queue (192 bits) and its
                                                                            four pointers
 ==========================================  ======================  =====  =======================================
 
-The bits are those of one copy in the RTL, except for the packetizer core
-copy, whose figure is the flip-flop count of one synthesized copy. runs/fault-injection.md flipped
-every bit of every group in one copy with no change at any output, and the
-same bit flipped in two copies was seen at an output in every group; that
-record counts 303 bits in a packetizer core copy, before the scan record was
-narrowed to one lane (runs/area-packetizer.md).
+The bits are those of one copy in the RTL. The descriptor queue and the
+per-lane counts and last entries of the packetizer are distributed RAM, and
+the other bits are flip-flops. runs/fault-injection.md flipped every bit of
+every group in one copy with no change at any output, and the same bit
+flipped in two copies was seen at an output in every group. That record was
+taken on an earlier version of the lane controller (229 bits) and of the
+packetizer core side (303 bits).
+
+Logic that depends only on the vote and on the group's inputs is formed once
+and shared by the three copies in three groups. In the register file these
+are the next values of the staging and active settings, the lane delays,
+FAULT, the lane counters, TIME_HI and the read response, and the frame
+comparator of the segment grant. In the lane controller they are the
+conditions on the input word, the position, the wait count and the fault
+events, and the line and sample counts of the descriptor. In the packetizer
+core side they are the scan decisions, the room flags and the decode of the
+output FIFO pop. A flip-flop upset in one copy is still outvoted on the next
+clock, but a configuration upset or a transient in this shared logic reaches
+all three copies, as one in a shared vote does (section 14).
 
 Each band-table copy is a block RAM of its own, read with a bitwise vote. The
 segment settings (frame number, mode, size limit), the segment size and the
@@ -1829,12 +1916,14 @@ descriptor of a lane controller copy are loaded once or twice per segment and
 are voted at every reader, but they are not rewritten from the vote. A
 flipped copy stays masked until it is reloaded in the next segment, so two
 upsets of the same bit in two copies within one segment are not covered. The
-time stamps of the open segment and of the descriptor, the sample register,
-the forwarded broadcast entry and the lane's own word count are datapath
-registers with a single copy, and an upset in them spoils at most the
-segment it hits, the time stamps only its trailer. The synchronizers of triplicated
-state cross each copy alone and vote after the crossing, so no synchronizer
-is fed through a voter.
+same holds for the packet counts and last entries of the packetizer copies
+until the lane's next packet or push rewrites them. The time stamps of the
+open segment and of the descriptor, the sample register, the forwarded
+broadcast entry and the lane's own word count are datapath registers with a
+single copy, and an upset in them spoils at most the segment it hits, the
+time stamps only its trailer. The synchronizers of triplicated state cross
+each copy alone and vote after the crossing, so no synchronizer is fed
+through a voter.
 
 10.2 Naming and Checks
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1869,11 +1958,19 @@ Copy                        Rows              Columns
 ==========================  ================  ===============================
 
 Copies of lane i sit in the columns of lane i. The host, supervisor, frame
-counter and packetizer groups share the columns at the right side. Carry cells
-that the packer splits off a copy follow their neighbours when all of them sit
-in one region. ``scripts/check_floorplan.py`` reads the placed netlist and
-fails unless the bounding boxes of every two copies of a group are at least
-10 tiles apart (the larger of the x and y gaps).
+counter and packetizer groups share the columns at the right side.
+
+nextpnr-ecp5 packs a flip-flop with the cell that drives its data input, so a
+shared carry chain whose sum is registered in all three copies would be tied
+to three regions and could not be legalised. Before placement
+``flow/buffer_copy_inputs.py`` therefore puts a LUT4 buffer on every copy
+input driven by a carry or distributed-RAM output of shared logic. The
+floorplan script then places the LUT that drives a copy flip-flop in the
+flip-flop's region, follows carry chains from every constrained cell through
+their carry links, and stops the run when a cell is tied to two regions.
+``scripts/check_floorplan.py`` reads the placed netlist and fails unless the
+bounding boxes of every two copies of a group are at least 10 tiles apart
+(the larger of the x and y gaps).
 
 11 Crossing and Hold Checks
 ---------------------------
@@ -2197,11 +2294,11 @@ No.    Point
 1      Cause 5 is not raised, and the segments open at a PLL loss of lock,
        or at any core reset, get no closing trailer. The osc domain does not
        keep the open segments through the reset.
-2      The row buffer and band state have no scrub walk (section 3.4). In
-       raw mode and while a lane waits for a boundary their words are
-       neither read nor rewritten. The packet FIFO has no walk. The walks
-       of the input FIFO, the accumulators and the output FIFO are not
-       triplicated.
+2      The row buffer, the neighbour store and the band state have no scrub
+       walk (section 3.4). In raw mode and while a lane waits for a
+       boundary their words are neither read nor rewritten. The packet FIFO
+       has no walk. The walks of the input FIFO, the accumulators and the
+       output FIFO are not triplicated.
 3      The pointers of the input FIFO and of the output FIFO, the input
        FIFO's reset states and the receiver's line state machines are
        control state that is not triplicated. An upset of an output FIFO
@@ -2215,20 +2312,20 @@ No.    Point
        neither reported nor repaired, and the lanes take the uncorrected
        limit into the header and the quantizer (runs/fault-injection.md,
        run host-table2-voted-flagged).
-7      The image packs into 83,238 of the 83,640 logic cells (99.5 %)
-       after four attempts (runs/synth-02-three-fits.md), which leaves no
-       margin for placement. No placement with the floorplan regions
-       finished, and one without them gave a core_clk estimate of 36.69 MHz
-       (runs/pnr-01-first-image.md), so the routed timing of the
-       near-lossless loop in the full device is not known. Out of context the predictor reaches 87.03 MHz
-       against the 100 MHz aim, and meets 75 MHz with 1.84 ns to spare
-       (runs/predictor-ooc.md).
+7      The routed timing of the full device is recorded in the
+       place-and-route records under runs/.
 8      A double-bit error in an output FIFO word that leaves after its
        segment's descriptor is charged to the segment then open. The
        segment that owns the word leaves with a clean trailer, and a sound
        segment is truncated (runs/fault-injection.md, run
        lane-ram2-outfifo_tail).
-9      A single-bit error that a scrub walk corrects before the functional
-       read is not counted in LANE_STATUS (runs/fault-injection.md, runs
-       lane-ram-outfifo_tail).
+9      A single-bit error that the input FIFO or accumulator walk corrects
+       before the functional read is not counted in LANE_STATUS. The output
+       FIFO walk counts its write-backs (section 3.4).
+10     The shared next-value logic of the register file, the shared
+       conditions of the lane controller and the shared scan decisions of
+       the packetizer are single points for a configuration upset or a
+       transient, which reaches all three copies at once, as the shared
+       votes already are (section 10.1 and Design Review, section 4,
+       finding C1).
 =====  ======================================================================
