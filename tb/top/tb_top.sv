@@ -35,7 +35,12 @@ module tb_top #(
   logic       dl_frame;
   logic [7:0] dl_data;
 
+  // Parameters are fixed in a synthesized netlist
+`ifdef NETLIST
+  hsi_top dut (.*);
+`else
   hsi_top #(.NBANDS(NBANDS), .SEG_LINES(SEG_LINES)) dut (.*);
+`endif
 
   sensor_source #(.NBANDS(NBANDS), .LINES_MAX(`LINES_MAX)) sensor (.*);
 
@@ -192,6 +197,14 @@ module tb_top #(
   localparam logic [15:0] REG_LANE_DELAY = 16'h0020;
 
   int          watch_tap = -1;
+
+  // The flattened netlist keeps none of the nets watched here, so a netlist
+  // run that asks for the watch stops.
+`ifdef NETLIST
+  initial
+    if ($value$plusargs("watch_tap=%d", watch_tap))
+      $fatal(1, "TEST FAILED the delay watch needs the RTL");
+`else
   logic [31:0] delay_taps [8];
   logic        watched_loadn;
 
@@ -217,6 +230,7 @@ module tb_top #(
   always @(negedge dut.rx_rst)
     if (watch_tap >= 0)
       $display("DELAY rx reset released taps %0d at %0d ns", delay_taps[watch_tap], $time);
+`endif
 
   // LANE_DELAY written while the status shows the rx domain in reset, the
   // reset coming from RESET_CMD (stop_us 0) or from a stopped sensor clock
