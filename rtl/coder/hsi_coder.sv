@@ -115,6 +115,7 @@ module hsi_coder #(
     .rst        (rst),
     .restart    (restart),
     .raw        (raw_segment),
+    .coding     (open && !raw_segment),
     .in_valid   (accept),
     .in_delta   (mapped[13:0]),
     .in_band    (mapped_band),

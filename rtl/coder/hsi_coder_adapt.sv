@@ -10,6 +10,7 @@ module hsi_coder_adapt #(
   input  logic        rst,
   input  logic        restart,
   input  logic        raw,
+  input  logic        coding,
 
   input  logic        in_valid,
   input  logic [13:0] in_delta,
@@ -98,15 +99,12 @@ module hsi_coder_adapt #(
   // Coding reads and rewrites every band once per pixel, which is its scrub.
   // The walk sends one band per free cycle down the coder pipeline with a
   // zero delta and no rescaling, so a corrected word returns through the
-  // functional write. It starts a band only while no coded sample is in
-  // stages 1 to 5 or arriving, as in raw mode or between lines and segments.
-  // A coded sample that arrives cancels the write-backs still in flight, so
-  // they never meet its read or write. Errors found by the walk are corrected
-  // but not reported.
+  // functional write. It runs only while no coded segment is open (coding
+  // low), and the start of one cancels the steps in flight, so a walk step
+  // never meets a functional read or write. Errors found by the walk are
+  // corrected but not reported.
 
   logic                 scrub_read;
-  logic                 scrub_quiet;
-  logic                 coded_arrival;
   logic [ADDR_BITS-1:0] scrub_address;
 
   // Walk events, observed only by testbenches
@@ -120,11 +118,7 @@ module hsi_coder_adapt #(
   logic s1_scrub, s2_scrub, s3_scrub, s4_scrub;
   logic s5_write, s5_fix;
 
-  assign coded_arrival = in_valid && !raw;
-  assign scrub_quiet   = !(s1_valid && !s1_plain) && !(s2_valid && !s2_plain)
-                         && !(s3_valid && !s3_plain) && !(s4_valid && !s4_plain)
-                         && !s5_write;
-  assign scrub_read    = !in_valid && scrub_quiet && !restart;
+  assign scrub_read = !in_valid && !coding && !restart;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -210,7 +204,7 @@ module hsi_coder_adapt #(
       s2_scrub <= 1'b0;
     end else begin
       s2_valid <= s1_valid && !restart;
-      s2_scrub <= s1_scrub && !coded_arrival && !restart;
+      s2_scrub <= s1_scrub && !restart;
     end
   end
 
@@ -237,7 +231,7 @@ module hsi_coder_adapt #(
       s3_scrub <= 1'b0;
     end else begin
       s3_valid <= s2_valid && !restart;
-      s3_scrub <= s2_scrub && !coded_arrival && !restart;
+      s3_scrub <= s2_scrub && !restart;
     end
   end
 
@@ -285,7 +279,7 @@ module hsi_coder_adapt #(
       ecc_double <= 1'b0;
     end else begin
       s4_valid   <= s3_valid && !restart;
-      s4_scrub   <= s3_scrub && stored_single && !coded_arrival && !restart;
+      s4_scrub   <= s3_scrub && stored_single && !restart;
       ecc_single <= s3_valid && s3_read && stored_single;
       ecc_double <= s3_valid && s3_read && stored_double;
     end
@@ -335,13 +329,20 @@ module hsi_coder_adapt #(
     end else begin
       s5_valid <= s4_valid && !restart;
       s5_write <= s4_valid && !s4_plain && !restart;
-      s5_fix   <= s4_scrub && !coded_arrival && !restart;
+      s5_fix   <= s4_scrub && !restart;
     end
   end
 
+  // Sum and band load only for a sample write or a walk write-back, so in a
+  // bubble they hold the last word written. An upset of a write flag then
+  // rewrites that word with its own value instead of a stale sum.
+  always_ff @(posedge clk)
+    if ((s4_valid && !s4_plain) || (s4_scrub && !coding)) begin
+      s5_sigma <= sigma_next;
+      s5_band  <= s4_band;
+    end
+
   always_ff @(posedge clk) begin
-    s5_sigma <= sigma_next;
-    s5_band  <= s4_band;
     s5_bias  <= sigma_bias;
     s5_delta <= s4_delta;
     s5_plain <= s4_plain;
@@ -359,13 +360,20 @@ module hsi_coder_adapt #(
     .word (code_word)
   );
 
+  // The walk never runs while a coded segment is open, and its write-back is
+  // blocked there as well, so an upset of a single walk flag cannot reach a
+  // live band.
+  logic walk_write;
+
+  assign walk_write = s5_fix && !coding;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       ram_write       <= 1'b0;
       scrub_corrected <= 1'b0;
     end else begin
-      ram_write       <= (s5_write || (s5_fix && !coded_arrival)) && !restart;
-      scrub_corrected <= s5_fix && !coded_arrival && !restart;
+      ram_write       <= (s5_write || walk_write) && !restart;
+      scrub_corrected <= walk_write && !restart;
     end
   end
 

@@ -38,6 +38,13 @@ CASES = {
         dict(kind="incompressible", tap=6), dict(kind="edges", tap=6, gap=2)]),
 }
 
+# Upsets of one accumulator write flag in bubble cycles of the second line,
+# which must leave the output exact. The flags are the walk flags of stages
+# 4 and 5, the sample write flag and the RAM write enable.
+for flag in ("scrub", "fix", "write", "ram"):
+    CASES["upset-" + flag] = dict(limits=0, stall=30, upset=flag, upset_at=20000, segments=[
+        dict(kind="noisy", tap=5, gap=2), dict(kind="smooth", tap=5)])
+
 
 def write_words(path, data, plant=False):
     if len(data) % 8:
@@ -94,8 +101,12 @@ def prepare(folder, spec, seed, plant=False):
                                                  segment["tap"], limit, stop, segment.get("gap", 0),
                                                  int(segment.get("clear", False))))
     (folder / "plan.txt").write_text("\n".join(plan) + "\n")
-    return ["plan=%s" % (folder / "plan.txt"), "limits=%s" % (folder / "limits.hex"),
-            "stall=%d" % spec["stall"], "inject=%d" % spec.get("inject", 0), "verilator+seed+%d" % seed]
+    plusargs = ["plan=%s" % (folder / "plan.txt"), "limits=%s" % (folder / "limits.hex"),
+                "stall=%d" % spec["stall"], "inject=%d" % spec.get("inject", 0),
+                "verilator+seed+%d" % seed]
+    if "upset" in spec:
+        plusargs += ["upset=%s" % spec["upset"], "upset_at=%d" % spec["upset_at"]]
+    return plusargs
 
 
 def run(args, runner):
@@ -110,7 +121,7 @@ def run(args, runner):
 
     results = []
     for name in names:
-        inject = "inject" in CASES[name]
+        inject = "inject" in CASES[name] or "upset" in CASES[name]
         try:
             binary = runner.verilate(label + ("-inject" if inject else ""), "tb_coder", sources,
                                      parameters={"NBANDS": NBANDS, "SEG_LINES": LINES},

@@ -192,6 +192,84 @@ module tb_coder #(
   endtask
 `endif
 
+  // ---------------------------------------------------------------------------
+  // Write flag upsets
+  // ---------------------------------------------------------------------------
+
+  // One accumulator write flag is set by hierarchical name in bubble cycles
+  // of a coded line, from coded sample upset_at on. It is set at the falling
+  // edge, so the next rising edge sees it whatever the input does there.
+  // Every upset must leave the output exact.
+  string upset;
+  int    upset_at;
+  int    upsets;
+  int    upset_writes;
+  int    coded_samples;
+
+`ifdef INJECT
+  localparam int UPSETS = 100;
+
+  function automatic bit upset_bubble();
+    if (dut.restart || !dut.open || dut.raw_segment)
+      return 1'b0;
+    case (upset)
+      "scrub": return !dut.adapt.s4_valid && !dut.adapt.s4_scrub;
+      "fix":   return !dut.adapt.s5_valid && !dut.adapt.s5_fix;
+      "write": return !dut.adapt.s5_valid && !dut.adapt.s5_write;
+      "ram":   return !dut.adapt.s5_write && !dut.adapt.ram_write;
+      default: $fatal(1, "TEST FAILED unknown upset %s", upset);
+    endcase
+    return 1'b0;
+  endfunction
+
+  task automatic set_flag();
+    case (upset)
+      "scrub": dut.adapt.s4_scrub  = 1'b1;
+      "fix":   dut.adapt.s5_fix    = 1'b1;
+      "write": dut.adapt.s5_write  = 1'b1;
+      "ram":   dut.adapt.ram_write = 1'b1;
+      default: $fatal(1, "TEST FAILED unknown upset %s", upset);
+    endcase
+  endtask
+
+  initial begin
+    coded_samples = 0;
+    upsets        = 0;
+    upset_writes  = 0;
+    if (!$value$plusargs("upset=%s", upset))
+      upset = "";
+    else if (!$value$plusargs("upset_at=%d", upset_at))
+      $fatal(1, "TEST FAILED missing +upset_at");
+  end
+
+  // Samples and RAM writes are counted in the process that sets the flags,
+  // so their order within the falling edge is fixed.
+  logic sample_write = 1'b0;
+
+  always @(negedge clk)
+    if (!rst && upset != "") begin
+      if (dut.adapt.in_valid && !dut.adapt.raw)
+        coded_samples++;
+      if (upsets > 0 && dut.open && !dut.raw_segment && dut.adapt.ram_write && !sample_write)
+        upset_writes++;
+      sample_write = dut.adapt.s5_write;
+      if (coded_samples >= upset_at && upsets < UPSETS && upset_bubble()) begin
+        set_flag();
+        upsets++;
+        if (upset == "ram")
+          upset_writes++;
+      end
+    end
+`else
+  initial begin
+    upsets = 0;
+    if (!$value$plusargs("upset=%s", upset))
+      upset = "";
+    else
+      $fatal(1, "TEST FAILED flag upsets need a build with INJECT");
+  end
+`endif
+
   always @(posedge clk) begin
     if (!rst && ecc_single) singles_seen++;
     if (!rst && ecc_double) doubles_seen++;
@@ -395,6 +473,12 @@ module tb_coder #(
       errors++;
       $display("MISMATCH double flip not reported");
     end
+    if (upset != "" && upsets == 0) begin
+      errors++;
+      $display("MISMATCH no %s upset was made", upset);
+    end
+    if (upset != "")
+      $display("upset: %0d %s flags set, %0d RAM writes without a sample", upsets, upset, upset_writes);
     if (inject != 0)
       $display("injection: %0d flips, %0d corrected, %0d double reports", injected, singles_seen, doubles_seen);
 
