@@ -171,8 +171,9 @@ module hsi_packetizer
   // side is down, and a finished packet always moves it on, so the copies
   // need the records of this one lane alone. The lanes to select with the
   // tx side up and down are kept in registers to shorten the paths through
-  // the selection. The scan decisions of a header cycle are not used, so
-  // that cycle selects the packet's own lane for its word and packet counts.
+  // the selection. The scan decisions are used only in the cycle after a
+  // scan or a finish, so the header cycle and the trailer words before the
+  // last select the packet's own lane for its word and packet counts.
   localparam int REST_BITS = $bits(hsi_pkg::seg_desc_t) - hsi_pkg::WORDS_BITS;
   localparam int LANE_BITS = 64 + REST_BITS + 16 + 3;
 
@@ -249,22 +250,20 @@ module hsi_packetizer
   );
 
   // Packet counts read from each copy's memory, voted, then zero for a
-  // fresh lane. The count read in the header cycle is held for the rest of
-  // the packet.
+  // fresh lane
   logic [13:0] scan_sent_copy [3];
   logic [13:0] scan_sent_v;
   logic [13:0] scan_sent;
-  logic [13:0] lane_count;
+  logic [13:0] counted;
 
   hsi_vote #(.WIDTH(14)) scan_sent_vote (
     .a (scan_sent_copy[0]), .b (scan_sent_copy[1]), .c (scan_sent_copy[2]), .y (scan_sent_v)
   );
 
+  // The fresh lane's count is applied after the increment, to keep the lane
+  // selection out of the carry chain that feeds the memories' write data.
   assign scan_sent = scan_fresh ? '0 : scan_sent_v;
-
-  always_ff @(posedge core_clk)
-    if (core_voted.step == STEP_HEADER)
-      lane_count <= scan_sent;
+  assign counted   = scan_fresh ? 14'd1 : scan_sent_v + 1'b1;
 
   // ========================================================================
   // Scan decisions and room
@@ -339,7 +338,7 @@ module hsi_packetizer
   hsi_pkt_core_copy core_0 (
     .clk (core_clk), .rst (core_rst), .voted (core_voted),
     .lane_valid, .desc_valid, .view (scan_view),
-    .counted (lane_count + 1'b1), .tx_down, .room_data, .room_trailer, .desc_room, .retire_valid,
+    .counted, .tx_down, .room_data, .room_trailer, .desc_room, .retire_valid,
     .retire_tap (desc_retire_tap_v), .retire_trailer (desc_retire_trailer_v),
     .retire_damaged (desc_retire_damaged_v), .push_index (desc_wr_v[DESC_ADDR-1:0]),
     .retire_index (desc_retire_v[DESC_ADDR-1:0]),
@@ -349,7 +348,7 @@ module hsi_packetizer
   hsi_pkt_core_copy core_1 (
     .clk (core_clk), .rst (core_rst), .voted (core_voted),
     .lane_valid, .desc_valid, .view (scan_view),
-    .counted (lane_count + 1'b1), .tx_down, .room_data, .room_trailer, .desc_room, .retire_valid,
+    .counted, .tx_down, .room_data, .room_trailer, .desc_room, .retire_valid,
     .retire_tap (desc_retire_tap_v), .retire_trailer (desc_retire_trailer_v),
     .retire_damaged (desc_retire_damaged_v), .push_index (desc_wr_v[DESC_ADDR-1:0]),
     .retire_index (desc_retire_v[DESC_ADDR-1:0]),
@@ -359,7 +358,7 @@ module hsi_packetizer
   hsi_pkt_core_copy core_2 (
     .clk (core_clk), .rst (core_rst), .voted (core_voted),
     .lane_valid, .desc_valid, .view (scan_view),
-    .counted (lane_count + 1'b1), .tx_down, .room_data, .room_trailer, .desc_room, .retire_valid,
+    .counted, .tx_down, .room_data, .room_trailer, .desc_room, .retire_valid,
     .retire_tap (desc_retire_tap_v), .retire_trailer (desc_retire_trailer_v),
     .retire_damaged (desc_retire_damaged_v), .push_index (desc_wr_v[DESC_ADDR-1:0]),
     .retire_index (desc_retire_v[DESC_ADDR-1:0]),
@@ -461,10 +460,10 @@ module hsi_packetizer
   // The lane stays fixed from the scan decision to the packet's end, so its
   // descriptor and segment number are taken one cycle early into registers.
   // A trailer is built only while the lane's descriptor is valid, so it
-  // takes its segment number from the descriptor alone.
+  // takes its segment number from the descriptor alone. Its word and packet
+  // counts come from the scan selection, which holds the packet's lane.
   hsi_pkg::seg_desc_t   lane_desc;
   logic [REST_BITS-1:0] lane_rest;
-  logic [18:0]          trailer_words;
   logic [15:0]          pending_segment;
   logic [15:0]          lane_segment;
   logic                 lane_damaged;
@@ -483,11 +482,7 @@ module hsi_packetizer
     lane_damaged <= lane_damaged_now;
   end
 
-  always_ff @(posedge core_clk)
-    if (core_voted.step == STEP_HEADER)
-      trailer_words <= scan_words;
-
-  assign lane_desc       = {trailer_words, lane_rest};
+  assign lane_desc       = {scan_words, lane_rest};
   assign trailer_segment = lane_desc.frame >> SEG_SHIFT;
   assign lane_status     = lane_desc.status | {2'b00, lane_damaged};
   assign lane_cause      = lane_desc.cause | {lane_damaged, 7'b0};
@@ -506,7 +501,7 @@ module hsi_packetizer
                                32'(lane_desc.frame)};
       3'd4:    trailer_word = lane_desc.time_stamp;
       3'd3:    trailer_word = {32'(trailer_segment), lane_desc.mode, 5'b0, lane, 13'b0, lane_status};
-      3'd2:    trailer_word = {8'b0, lane_cause, 9'b0, lane_desc.lines, 32'(lane_count)};
+      3'd2:    trailer_word = {8'b0, lane_cause, 9'b0, lane_desc.lines, 32'(scan_sent)};
       default: trailer_word = {32'(lane_desc.samples), 32'b0};
     endcase
 

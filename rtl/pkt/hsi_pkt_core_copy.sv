@@ -183,25 +183,38 @@ module hsi_pkt_core_copy
 
   // Packets sent per lane, in distributed memory with one write port. A
   // fresh lane reads as zero, so a closed segment needs no second write.
-  // The count written is the one read in the packet's header cycle, plus one.
+  // The count is written in the packet's header cycle, as the voted read of
+  // that cycle plus one, so that no register outside the copies holds it
+  // through the payload. The lane is not scanned again before the finish.
   logic [13:0] sent [8];
 
   always_ff @(posedge clk)
-    if (finish && !voted.trailer)
+    if (voted.step == STEP_HEADER && !voted.trailer)
       sent[lane] <= counted;
 
   // Lanes for the scan selection with the tx side up and down. The read
   // below takes this copy's own registers rather than the voted ones, to
   // keep the voter out of the path to the scan decisions. A copy with an
   // upset register reads a wrong word, which the vote of the three reads
-  // masks.
+  // masks. The header cycle reads the packet's own lane for its counts. A
+  // trailer has a fixed length, so its words but the last read that lane
+  // too, for its descriptor. Its terms come from the voted step and count
+  // to keep the payload's valid out of them, and the count test (above 2)
+  // is written as plain logic to avoid a carry chain.
+  logic own_lane;
+
+  assign own_lane = step_next == STEP_HEADER
+                    || (voted.step == STEP_HEADER && voted.trailer)
+                    || (voted.step == STEP_TRAILER
+                        && (voted.count[6:2] != '0 || voted.count[1:0] == 2'b11));
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       scan_up   <= 3'd1;
       scan_down <= 3'd0;
     end else begin
-      scan_up   <= step_next == STEP_HEADER ? lane_next : lane_next + 1'b1;
-      scan_down <= step_next inside {STEP_SCAN, STEP_HEADER} ? lane_next : lane_next + 1'b1;
+      scan_up   <= own_lane ? lane_next : lane_next + 1'b1;
+      scan_down <= own_lane || step_next == STEP_SCAN ? lane_next : lane_next + 1'b1;
     end
 
   assign scan_sent = sent[tx_down ? scan_down : scan_up];

@@ -37,6 +37,7 @@ module packetizer_env
   logic [3:0]       dl_clk_q;
   logic             tx_activity;
   logic             ecc_corrected;
+  logic [7:0]       misframed;
 
   hsi_packetizer #(.SEG_LINES(SEG_LINES)) dut (
     .core_clk, .core_rst,
@@ -76,6 +77,9 @@ module packetizer_env
         end
       end
 
+    // A segment must close after exactly its descriptor's words
+    assign misframed[i] = desc_pop[i] && sent + int'(out_pop[i]) != words;
+
     assign out_valid[i]           = sent < made;
     assign out_data[64*i +: 64]   = {8'(i), 8'(segment), 16'(sent), 32'(sent * 2654435761 + i * 40503)};
     assign out_level[10*i +: 10]  = 10'(made - sent);
@@ -102,6 +106,8 @@ endmodule
 
 module tb_fault_packetizer;
 
+  import hsi_packet_pkg::*;
+
   logic core_clk = 1'b0;
   logic tx_sclk  = 1'b0;
   logic core_rst = 1'b1;
@@ -117,9 +123,11 @@ module tb_fault_packetizer;
   `include "flip_pkt_core.svh"
   `include "flip_pkt_tx.svh"
   `include "flip_pkt_desc.svh"
+  `include "flip_pkt_top.svh"
 
   string mode;
   string group;
+  string moment;
   string dump;
   int    flop;
   int    copies;
@@ -142,6 +150,8 @@ module tb_fault_packetizer;
   int decoded_single;
   int decoded_double;
   int closed;
+  int closed_fault;
+  int misframed;
   bit ignore_corrected;
 
   always @(negedge core_clk)
@@ -163,6 +173,13 @@ module tb_fault_packetizer;
       double_clean    += $countones(clean.packet_double);
       double_fault    += $countones(fault.packet_double);
       closed          += $countones(clean.desc_pop);
+      closed_fault    += $countones(fault.desc_pop);
+      if (clean.misframed != '0 || fault.misframed != '0) begin
+        if (misframed == 0)
+          $display("MISFRAMED core cycle %0d lanes %h %h", cycle, clean.misframed,
+                   fault.misframed);
+        misframed += $countones(clean.misframed) + $countones(fault.misframed);
+      end
     end
 
   always @(negedge tx_sclk)
@@ -210,6 +227,7 @@ module tb_fault_packetizer;
       "core": flip_pkt_core(copy, flop);
       "tx":   flip_pkt_tx(copy, flop);
       "desc": flip_pkt_desc(copy, flop);
+      "top":  flip_pkt_top(copy, flop);
       default: $fatal(1, "unknown group %s", group);
     endcase
   endtask
@@ -218,6 +236,7 @@ module tb_fault_packetizer;
     case (group)
       "core": return flip_pkt_core_name(flop);
       "tx":   return flip_pkt_tx_name(flop);
+      "top":  return flip_pkt_top_name(flop);
       default: return flip_pkt_desc_name(flop);
     endcase
   endfunction
@@ -237,6 +256,7 @@ module tb_fault_packetizer;
     case (group)
       "core": return flip_pkt_core_read(copy, flop);
       "tx":   return flip_pkt_tx_read(copy, flop);
+      "top":  return flip_pkt_top_read(copy, flop);
       default: return flip_pkt_desc_read(copy, flop);
     endcase
   endfunction
@@ -249,6 +269,15 @@ module tb_fault_packetizer;
       if (group == "tx")
         @(negedge tx_sclk);
       else
+        @(negedge core_clk);
+
+      // Registers held through a packet are flipped in its first payload
+      // or trailer word
+      while (moment == "payload" && !(fault.dut.core_voted.step == STEP_PAYLOAD
+                                       && !fault.dut.core_voted.trailer))
+        @(negedge core_clk);
+      while (moment == "trailer" && !(fault.dut.core_voted.step == STEP_TRAILER
+                                       && fault.dut.core_voted.count == 7'(TRAILER_WORDS)))
         @(negedge core_clk);
       for (int copy = 0; copy < 3; copy++)
         if (copies[copy])
@@ -281,6 +310,7 @@ module tb_fault_packetizer;
   initial begin
     if (!$value$plusargs("mode=%s", mode)) mode = "clean";
     if (!$value$plusargs("group=%s", group)) group = "core";
+    if (!$value$plusargs("moment=%s", moment)) moment = "any";
     if (!$value$plusargs("flop=%d", flop)) flop = 0;
     if (!$value$plusargs("copies=%d", copies)) copies = 1;
     if (!$value$plusargs("at=%d", at)) at = 2000;
@@ -301,6 +331,8 @@ module tb_fault_packetizer;
     decoded_single = 0;
     decoded_double = 0;
     closed = 0;
+    closed_fault = 0;
+    misframed = 0;
 
     repeat (4) @(posedge core_clk);
     core_rst = 1'b0;
@@ -314,8 +346,9 @@ module tb_fault_packetizer;
     wait (cycle >= cycles);
     if (dump_file != 0)
       $fclose(dump_file);
-    $display("SUMMARY mode %s mismatches %0d first %0d closed %0d corrected_clean %0d corrected_fault %0d single %0d double %0d lost_clean %0d lost_fault %0d took %0d",
-             mode, mismatches, mismatches != 0 ? first_mismatch : -1, closed, corrected_clean,
+    $display("SUMMARY mode %s mismatches %0d first %0d closed %0d closed_fault %0d misframed %0d corrected_clean %0d corrected_fault %0d single %0d double %0d lost_clean %0d lost_fault %0d took %0d",
+             mode, mismatches, mismatches != 0 ? first_mismatch : -1, closed, closed_fault,
+             misframed, corrected_clean,
              corrected_fault, decoded_single, decoded_double, double_clean, double_fault, took);
     $finish;
   end
