@@ -132,7 +132,7 @@ module hsi_pkt_core_copy
   // pushed packet retires. Entries retire in order, so that one event
   // replaces a count per lane. The entry index of each lane's last push is
   // kept in distributed memory.
-  logic [DESC_ADDR-1:0] last_entry [8];
+  (* ram_style = "logic" *) logic [DESC_ADDR-1:0] last_entry [8];
   logic                 drained;
 
   always_ff @(posedge clk)
@@ -186,7 +186,7 @@ module hsi_pkt_core_copy
   // The count is written in the packet's header cycle, as the voted read of
   // that cycle plus one, so that no register outside the copies holds it
   // through the payload. The lane is not scanned again before the finish.
-  logic [13:0] sent [8];
+  (* ram_style = "logic" *) logic [13:0] sent [8];
 
   always_ff @(posedge clk)
     if (voted.step == STEP_HEADER && !voted.trailer)

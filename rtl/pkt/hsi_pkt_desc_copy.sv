@@ -36,10 +36,10 @@ module hsi_pkt_desc_copy
   output logic [6:0]           rd_words
 );
 
-  logic [2:0]         taps     [DESC_DEPTH];
-  logic               trailers [DESC_DEPTH];
-  logic [6:0]         lengths  [DESC_DEPTH];
-  logic               damage  [DESC_DEPTH];
+  (* ram_style = "logic" *) logic [2:0]         taps     [DESC_DEPTH];
+  (* ram_style = "logic" *) logic               trailers [DESC_DEPTH];
+  (* ram_style = "logic" *) logic [6:0]         lengths  [DESC_DEPTH];
+  (* ram_style = "logic" *) logic               damage  [DESC_DEPTH];
   logic [DESC_ADDR:0] wr_gray;
   logic [DESC_ADDR:0] wr_gray_late;
   logic [DESC_ADDR:0] wr_gray_shown;
