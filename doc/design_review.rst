@@ -435,3 +435,101 @@ and the frame count), with the results below.
        the read-ahead as built in finding 1. Done in both.
      - ``tb/run.py full`` at 160 bands passes without truncation
        (runs/full-segment.md). Open with ``--nbands 176``.
+
+5 Review of the Area Changes
+----------------------------
+
+A fourth review worked concrete cases through the restructuring that took
+the image from 99.5 % to 72.4 % of the logic cells (runs/synth-03-area.md):
+flip-flop and RAM-bit upsets, resets of each domain alone, the claim that
+no predictor memory read meets a write of the same word (8, 10 and 26 bands,
+issue gaps of 3 cycles and more), the scrub walks, and the synchronizers
+that now clear only their last stage. Findings R1 and R2 were shown by
+directed simulations against the RTL, the others by reasoning.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 30 31
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - The packetizer holds a lane's packet count in one register outside
+       the copies during a packet and writes count + 1 into every copy. A
+       flip of bit 3 in mid-payload (1 to 9) closes a 405-word segment after
+       128 words, and the rest of the output FIFO leads the next segment,
+       so every later segment of the lane is shifted against its
+       descriptor. A flip of bit 0 (1 to 0) makes the lane owe a packet
+       more than the segment holds, and the downlink of all eight taps
+       stops.
+     - serious
+     - Each copy writes the lane's count in the packet's header cycle
+       straight from the voted read, so no single register holds it. Built
+       (commit 3ae8c16).
+     - ``tb/fault/run_fault.py --only packetizer`` now also flips every
+       register of the packetizer's own module but a named datapath list,
+       in a payload word and in a trailer word, and requires every segment
+       to close after exactly its descriptor's words. It fails 47 runs on
+       the RTL before the fix and passes 834 of 834 after it.
+   * - R2
+     - The rebuilt accumulator walk of the coder writes back on one
+       unprotected flag. A 0 to 1 upset in any bubble cycle of a coded line
+       writes a stale sigma into a band as a valid codeword, and the coder's
+       k differs from the decoder's for the rest of the segment, with no ECC
+       flag and no truncation (band 158, 4,037 word errors in the directed
+       run, the segment closing normally).
+     - serious
+     - The walk starts and writes back only while no coded segment is open,
+       and in a bubble the last written word is held, so an upset of any
+       write flag rewrites a word with its own value. Built (commit
+       e7eafe1). The gate itself rests on two single flip-flops whose upset
+       spoils the segment on its own.
+     - ``tb/run.py unit-coder`` cases upset-scrub, upset-fix, upset-write
+       and upset-ram set each write flag in 100 bubble cycles of a coded
+       line and require the model's output. All four fail before the fix
+       (4,069 to 4,146 word errors) and pass after it at 160 and 176 bands.
+   * - R3
+     - The output FIFO walk's state, position and flip registers are single
+       copies (C2 in a new form). A flip that turns FETCH into SEEK makes
+       the walk write the previous address's word over the current one, and
+       an unused state code stops the walk for good.
+     - serious (as C2)
+     - Triplicate the walk as C2 says, and send every unused state to idle.
+       Not done.
+     - Open, with C2.
+   * - R4
+     - C1 has widened. The next values of the host register bank and the
+       lane controller's conditions (band step, open event, time-out, word
+       load and word count, frame check) are formed once and loaded into all
+       three copies. A configuration upset in the word-count multiplexer
+       sets a wrong descriptor count in every copy, with the lasting shift
+       of R1.
+     - serious (as C1)
+     - A voter at each copy input must now also come with its own copy of
+       these conditions. Not done; the area that this costs was measured at
+       371 LUTs a lane for the lane controller alone.
+     - Open, with C1.
+   * - R5
+     - The trailer's word count is loaded once in the header cycle and held
+       through the five trailer words, so an upset there sends a wrong
+       segment size in a trailer that reports clean.
+     - minor
+     - The trailer's word and packet counts are read from the descriptor
+       and the voted count every cycle. Built (commit 3ae8c16).
+     - The extended packetizer fault run of R1 flips the former register in
+       the first trailer word and fails before the fix.
+   * - R6
+     - The packetizer's tx reset reaches the core domain through one
+       synchronizer whose output goes to all three copies. One flip of its
+       last stage in a directed run gave 22,183 output mismatches and sent
+       242 of 370 packets. The same holds for the core reset toward the tx
+       domain.
+     - serious
+     - Three synchronizers with a vote, about four flip-flops and one LUT.
+       Not done.
+     - Open. The packetizer fault bench does not flip flip-flops inside
+       submodules, so it does not reach these.
+
