@@ -2312,8 +2312,12 @@ No.    Point
        neither reported nor repaired, and the lanes take the uncorrected
        limit into the header and the quantizer (runs/fault-injection.md,
        run host-table2-voted-flagged).
-7      The routed timing of the full device is recorded in the
-       place-and-route records under runs/.
+7      No place and route of the full device has finished. With the copy
+       regions the placer stops (runs/pnr-02-floorplan-fixes.md). Without
+       them the image places, but the router does not clear its
+       congestion, and the placer's estimate of core_clk is far below
+       75 MHz (runs/pnr-03-image.md). The predictor alone meets 75 MHz out
+       of context (runs/predictor-ooc.md).
 8      A double-bit error in an output FIFO word that leaves after its
        segment's descriptor is charged to the segment then open. The
        segment that owns the word leaves with a clean trailer, and a sound
@@ -2328,4 +2332,8 @@ No.    Point
        transient, which reaches all three copies at once, as the shared
        votes already are (section 10.1 and Design Review, section 4,
        finding C1).
+11     The packetizer's tx reset reaches the core-domain copies, and its
+       core reset the tx-domain copies, through one synchronizer each, so
+       a single upset there is not masked (Design Review, section 5,
+       finding R6).
 =====  ======================================================================

@@ -18,3 +18,12 @@ which is the run that review finding 2 asks for.
 
 Not run: the 176-band image at full length, and near-lossless limits at full
 length (the short CI runs cover mixed limits).
+
+## Run on commit 013c054
+
+The area round (runs/synth-03-area.md) rewrote most units, so the three
+scenarios were run again on a clean checkout of commit 013c054 with
+`python3 tb/run.py full --jobs 3`. All three passed with the same packet
+counts as before (lossless 12,034, raw 44,816, incompressible 46,442), 16
+exact segments each and no truncation, in 22 min 18 s of wall time.
+
