@@ -15,14 +15,16 @@ python3 flow/buffer_copy_inputs.py "$json" "$out/hsi_top_buffered.json" > "$out/
 cat "$out/buffer.txt"
 
 # Place and route
-# No --timing-allow-fail: a missed clock fails the run.
+# No --timing-allow-fail: a missed clock fails the run. The heap placer is
+# used because the static placer's legaliser does not search inside the
+# copy regions and did not finish (runs/pnr-02-floorplan-fixes.md).
 HSI_RUN_DIR="$out" HSI_NETLIST="$json" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --lpf constraints/hsi.lpf --json "$out/hsi_top_buffered.json" \
-  --seed "$seed" --placer static --router router2 \
+  --seed "$seed" --placer heap --router router2 ${PNR_OPTIONS:-} \
   --pre-place flow/floorplan.py --post-route flow/post_route.py \
   --textcfg "$out/hsi_top.config" --write "$out/placed.json" \
   --report "$out/report.json" --detailed-timing-report \
-  --log "$out/pnr.log" > /dev/null 2>&1 || status=$?
+  --log "$out/pnr.log" > "$out/nextpnr.out" 2>&1 || status=$?
 
 # Reports, even after a failed run
 python3 scripts/report_pnr.py "$out" > "$out/summary.txt" || status=${status:-1}

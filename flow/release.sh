@@ -46,6 +46,7 @@ step smoke make smoke
 step four-state python3 tb/run.py top-x
 step ooc-pred make ooc-pred
 step model make model
+step fault python3 tb/fault/run_fault.py --full
 
 echo "summary in $work/$summary"
 cat "$summary"

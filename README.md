@@ -33,9 +33,14 @@ Runs outside CI:
 |---|---|
 | `make ooc-pred` | predictor alone, out of context, seeds 1 and 2 |
 | `make pnr SEED=n` | full place and route of one seed with every routed check |
+| `make pnr-seeds` | seeds 1 to 4 side by side, committed seed and one other must pass |
 | `make full-segment` | 64-line segments of all eight taps against the model |
+| `make coverage` | line coverage of every bench, at least 90 % of the RTL lines |
+| `make smoke` | lossless scenario on the synthesized netlist (SEG_LINES 4) |
+| `python3 tb/run.py top-x` | four-state run of the elaborated image in Icarus |
 | `make model` | model check of the packet protocol (Debian package rumur) |
 | `python3 tb/fault/run_fault.py --full` | four flips of every triplicated flip-flop bit |
+| `make release` | all of the above from a clean clone (flow/release.sh) |
 
 ## Status
 
@@ -50,36 +55,44 @@ Met:
 - The predictor, coder and SECDED codec match the model bit for bit in their
   unit benches at 160 and 176 bands.
 - The top-level bench matches the model byte for byte on all eight taps in
-  fifteen of sixteen short scenarios, including raw and incompressible data
+  every short scenario but pll-unlock, including raw and incompressible data
   at the full line rate without truncation, a short line, a long line, each
   domain reset alone, double-bit errors in a RAM word and in a line header,
-  and delay settings written during an rx reset (runs/top-level-bench.md).
+  and delay settings written during an rx reset (runs/top-level-bench.md;
+  39 runs on commit 013c054 in runs/coverage.md).
 - Full 64-line segments of all eight taps match the model byte for byte in
-  lossless, raw and incompressible runs at the full line rate
-  (runs/full-segment.md).
-- No single flip of any triplicated flip-flop changed an output in 2,397
-  fault-injection runs; single RAM bit flips are corrected in every memory
-  (runs/fault-injection.md).
+  lossless, raw and incompressible runs at the full line rate, last on
+  commit 013c054 (runs/full-segment.md).
+- The RTL lines are 96.2 % covered by the benches (runs/coverage.md), the
+  lossless scenario passes on the synthesized netlist (runs/netlist-smoke.md,
+  RTL of 11dec86), and the four-state run shows no unknown output after
+  reset (runs/four-state.md).
+- The image packs into 60,528 of the 83,640 logic cells (72.4 %), 54,483
+  flip-flops, 181 block RAMs and 104 multipliers on commit 2f5db67, from
+  99.6 % before the area round (runs/synth-03-area.md); the copies of every
+  triplicated group stay separate through synthesis.
 - The packet ordering and replay protocol passes its model check
   (runs/model-check.md).
 
-Open (see also section 14 of the specification and tests/known_misses.txt):
-- The whole image packs into the device only just: 83,238 of the 83,640
-  logic cells (99.5 %) and 57,121 flip-flops (68 %) after four attempts
-  (runs/synth-02-three-fits.md). At that density no placement with the
-  copies in their separate regions finished; one without the regions placed
-  with a core_clk estimate of 36.69 MHz and was still routing
-  (runs/pnr-01-first-image.md). No routed full-device timing, floorplan,
-  crossing or hold result exists for the image. About a tenth of the logic
-  must go first.
-- The predictor alone routes at 87.03 MHz out of context against the
-  100 MHz aim and meets 75 MHz with 1.84 ns to spare (runs/predictor-ooc.md).
+Open (see also section 14 of the specification, section 5 of the design
+review and tests/known_misses.txt):
+- No full place and route has finished. With the triplicated copies in their
+  regions the placer stops in every layout tried (runs/pnr-02-floorplan-fixes.md).
+  Without regions the image places, but router2 stalls at about 13,000
+  overused wires and the placer's estimate of core_clk is 34 to 44 MHz
+  against 75 MHz (runs/pnr-03-image.md), so no routed Fmax, crossing, hold
+  or floorplan result exists for the image.
+- The predictor alone routes at 85.5 and 92.1 MHz out of context on seeds 1
+  and 2 against the 100 MHz aim, and meets 75 MHz (commit 78366fb,
+  runs/predictor-ooc.md).
 - Segments open at a PLL loss of lock get no closing trailer.
-- The row buffer and band state have no scrub walk, and the packet FIFO has
-  none; FIFO pointers and the receiver's line states are not triplicated.
-- The lane controller, register file and supervisor copies share one vote
-  instead of a voter at each copy input, and the scrub walks, FIFO pointers
-  and time-stamp counter are single copies (doc/design_review.rst, section
-  4).
-- Not run yet: the 176-band variant of the whole image, coverage, the
-  netlist smoke test and the four-state top-level run.
+- The row buffer, neighbour store and band state have no scrub walk, and the
+  packet FIFO has none; FIFO pointers and the receiver's line states are
+  not triplicated.
+- The copies of each triplicated group share one vote, and the host,
+  lane-controller and packetizer copies now also share next-value logic
+  formed once from it; the scrub walks, FIFO pointers, time-stamp counter
+  and the packetizer's reset synchronizers are single copies (design
+  review, findings C1 to C3, R3, R4 and R6).
+- The 176-band image packed into 100.4 % of the logic cells before the area
+  round and was not synthesized after it.

@@ -13,8 +13,8 @@ and must fail.
 
 | Commit | Result | Samples | With unknowns | ID read | Planted run | Wall time |
 |---|---|---:|---:|---|---|---:|
-| 8215544 | fail | 45,412 | 45,412 | unknown | not run | about 20 min |
-| 11dec86 with the bench fix | pass | 45,411 | 0 | 0x48534901 | 45,411 errors, caught | about 25 min |
+| 8215544 | fail | 45,412 | 45,412 | unknown | not run | about 28 min |
+| 11dec86 with the bench fix | pass | 45,411 | 0 | 0x48534901 | 45,411 errors, caught | about 15 and 25 min |
 | 013c054 | pass | 45,411 | 0 | 0x48534901 | caught | 14 min 30 s |
 
 The first run failed on every sample for two reasons in the bench. Icarus 13
