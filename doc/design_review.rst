@@ -133,10 +133,9 @@ The findings of the first review are below.
      - minor
      - The plan gives 157 of 208 at 160 bands and 181 at 176 bands. The RTL
        as built needs 173 and 181 (specification, section 1.5).
-     - Utilization of the first full place and route, ``make pnr``
-       (flow/pnr.sh, scripts/report_pnr.py), open until a run is recorded.
-       The packed image of runs/synth-02-three-fits.md, attempt 4, counts
-       173 block RAMs.
+     - Utilization of the placed image, runs/pnr-03-image.md: 181 block
+       RAMs at 160 bands after the predictor's row buffer moved to
+       1,024-word banks. A routed run is still open.
    * - 10
      - Segments open at a PLL unlock never get a trailer.
      - minor
@@ -158,9 +157,9 @@ The findings of the first review are below.
      - The lane-control LUT estimate is low for its triplicated state.
      - minor
      - The excess is recorded (specification, section 1.5).
-     - Per-unit utilization of the first full place and route, open until a
-       run is recorded. The packed image of runs/synth-02-three-fits.md,
-       attempt 4, gives the lane control 10,595 LUTs against 3,600.
+     - Per-unit utilization of the placed image, runs/pnr-03-image.md: the
+       lane control takes 7,168 LUTs against 3,600 after the area round
+       (10,595 before it, runs/synth-02-three-fits.md).
    * - 13
      - A per-band reciprocal exponent between two multipliers lengthens
        stage 3.
@@ -168,8 +167,9 @@ The findings of the first review are below.
      - The reconstruction add and clip move to stage 1 of the next band.
        Built as planned.
      - Timing of the predictor alone out of context, flow/ooc/predictor.sh,
-       recorded in runs/predictor-ooc.md, then of
-       the full device, ``make pnr``, which is open. The arithmetic of the
+       recorded in runs/predictor-ooc.md, then of the full device, ``make
+       pnr``, which is open: no route of the image has finished
+       (runs/pnr-03-image.md). The arithmetic of the
        rearranged loop is compared with the model by ``tb/run.py
        unit-predictor``, and the reciprocal by
        model/tests/test_reciprocal.py.

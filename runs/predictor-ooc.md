@@ -388,3 +388,24 @@ Several ideas were weighed and not taken. Constants with zero low bits in the ad
 - Runs 16 to 19 were compared against the model on a copy of the file before it was installed, and the copy was checked to be identical.
 - The unit testbench checks that no error flag is raised without an injection, but not the cycle of a flag. The earlier flag of a neighbour error (run 17) is checked only by the injection above.
 - As before, no cube reached the modulo-2^32 wrap of the dot product, and no gate-level simulation was run.
+
+## Run 20: the area round
+
+Commit 78366fb cut one predictor from 4,277 to 2,837 LUT equivalents
+(runs/synth-03-area.md) without touching the three loop stages.
+`flow/ooc/predictor.sh` on that commit, with two more seeds run the same way
+on it and on the commit before it, gave the figures below.
+
+| Seed | Before (MHz) | 78366fb (MHz) |
+|---|---:|---:|
+| 1 | 87.03 | 85.50 |
+| 2 | 87.19 | 92.10 |
+| 3 | 76.44 | 95.40 |
+| 4 | 94.23 | 82.96 |
+
+Seed 1, the committed one, lost 1.53 MHz; across the four seeds the worst
+case rose from 76.44 to 82.96 MHz and the mean from 86.2 to 89.0 MHz. Every
+critical path lies in loop stages 1 or 2, and the worst route is 3.93 ns
+from the stage-3 multiplier to the representative adder. The 100 MHz aim is
+still missed and 75 MHz is met on every seed.
+
