@@ -17,7 +17,7 @@ figures are its estimates before routing.
 | nofp | 2f5db67 | heap, 1 | 43.88 | 83.81 | 102.87 | 100,598 at pass 1, least 29,440 at pass 7, 31,984 at pass 10 | stopped, growing again |
 | heap beta 0.75 | f1db121 | heap, 1 | | | | 49,834 at pass 3 (49,154 at default beta) | stopped, no better |
 | staticnofp | f1db121 | static, 1 | 34.27 | 107.11 | 67.71 | 96,708 at pass 1, least 13,086 at pass 12, 13,813 at pass 15 | stopped, stalled |
-| staticnofp2 | f1db121 | static, 2 | 38.33 | 125.85 | 67.35 | 96,348 at pass 1, least 10,139 at pass 12, 10,456 at pass 14 | stalled, see below |
+| staticnofp2 | f1db121 | static, 2 | 38.33 | 125.85 | 67.35 | 96,348 at pass 1, least 10,139 at pass 12, 11,167 at pass 15 | stopped, growing again |
 
 The static placement took about 17 minutes (the same placement written
 without routing, place1) and left less than half the router's overuse of
@@ -102,5 +102,4 @@ The steps that these results point to, none of which were run:
 
 No run finished routing, so there is no routed Fmax, worst path, hold,
 crossing, floorplan or pin report of the image, and no seed comparison.
-staticnofp2 was left routing when this record was written; a later record
-states how it ended if it changes the figures above.
+Every run was stopped by hand once its overuse grew again.
