@@ -94,5 +94,6 @@ review and tests/known_misses.txt):
   formed once from it; the scrub walks, FIFO pointers, time-stamp counter
   and the packetizer's reset synchronizers are single copies (design
   review, findings C1 to C3, R3, R4 and R6).
-- The 176-band image packed into 100.4 % of the logic cells before the area
-  round and was not synthesized after it.
+- The 176-band image packs into 73.7 % of the logic cells with 181 block
+  RAMs on commit 7e839d5 (runs/synth-03-area.md), but was neither placed nor
+  run at full length.

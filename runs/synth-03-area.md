@@ -64,7 +64,11 @@ slice positions that the packer cannot share. The flow keeps `-nowidelut`.
 ## The 176-band image
 
 The 176-band image of dd2cfb1 packed into 83,957 logic cells (100.4 %) with
-181 block RAMs. After the round it was not synthesized again.
+181 block RAMs. After the round, commit 7e839d5 (which also builds the
+packetizer copies' small memories from flip-flops) packs at 176 bands into
+61,674 logic cells (73.7 %), 55,458 flip-flops, 181 block RAMs and 104
+multipliers, 55,756 LUT equivalents in all; Yosys took 496 s. It was not
+placed.
 
 ## Weak points
 
