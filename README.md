@@ -67,10 +67,11 @@ Met:
   lossless scenario passes on the synthesized netlist (runs/netlist-smoke.md,
   RTL of 11dec86), and the four-state run shows no unknown output after
   reset (runs/four-state.md).
-- The image packs into 60,528 of the 83,640 logic cells (72.4 %), 54,483
-  flip-flops, 181 block RAMs and 104 multipliers on commit 2f5db67, from
-  99.6 % before the area round (runs/synth-03-area.md); the copies of every
-  triplicated group stay separate through synthesis.
+- The image packs into 61,779 of the 83,640 logic cells (73.9 %), 55,458
+  flip-flops, 181 block RAMs and 104 multipliers on commit f1db121
+  (runs/pnr-03-image.md), from 99.6 % before the area round
+  (runs/synth-03-area.md); the copies of every triplicated group stay
+  separate through synthesis.
 - The packet ordering and replay protocol passes its model check
   (runs/model-check.md).
 
@@ -78,7 +79,7 @@ Open (see also section 14 of the specification, section 5 of the design
 review and tests/known_misses.txt):
 - No full place and route has finished. With the triplicated copies in their
   regions the placer stops in every layout tried (runs/pnr-02-floorplan-fixes.md).
-  Without regions the image places, but router2 stalls at about 13,000
+  Without regions the image places, but router2 stalls at 10,000 to 13,000
   overused wires and the placer's estimate of core_clk is 34 to 44 MHz
   against 75 MHz (runs/pnr-03-image.md), so no routed Fmax, crossing, hold
   or floorplan result exists for the image.
