@@ -86,11 +86,15 @@ routed image would miss the core clock by about half. Neither the routed
 critical paths nor a crossing or hold check exist for the image, because
 no route finished.
 
-The steps that these results point to, none of which were run:
+The steps that these results point to are below. Only the first was tried.
 
 1. Drive core_rst and the other domain resets through DCCA global buffers,
    or release them per lane from local copies, to take the largest nets
-   off the general routing.
+   off the general routing. On a copy of commit c73ac1c with core_rst and
+   core_por on DCCA buffers (static placer, seed 1, not committed), nextpnr
+   promoted both to global nets, but router2 left 18,515 overused wires
+   after pass 9 against 14,709 without them, so the global resets alone do
+   not help.
 2. Register the packetizer's voted state and the eight-way lane selection
    near their users, so that no single net spans the die.
 3. Remove the per-bank LSR of the row-buffer hold registers and lower the
