@@ -1946,31 +1946,39 @@ synthesis flattened and merged the copies.
 ~~~~~~~~~~~~~~
 
 The pre-place script ``flow/floorplan.py`` constrains the cells of each copy
-to a rectangular region. The three copies of a group are stacked vertically,
-14 rows high with 10 empty rows between them. The regions are below.
+to a rectangular region. The three copies of a group are stacked vertically
+in the bands of logic rows between the block RAM rows (22, 46, 70 and 82)
+and the multiplier rows (10, 34 and 58), so that logic beside a block RAM or
+multiplier is not kept out of its neighbourhood. The regions are below.
 
 ==========================  ================  ===============================
 Copy                        Rows              Columns
 ==========================  ================  ===============================
-<group>_0                   20 to 33          lane i: 2 + 12i to 12 + 12i
-<group>_1                   44 to 57          shared groups: 98 to 124
-<group>_2                   68 to 81
+Lane i, copy 0, 1, 2        26-31, 50-55,     2 + 12i to 10 + 12i
+                            74-79
+Shared groups, copy 0,      11-20, 35-44,     91 to 124
+1, 2                        59-68
 ==========================  ================  ===============================
 
-Copies of lane i sit in the columns of lane i. The host, supervisor, frame
-counter and packetizer groups share the columns at the right side.
+The host, supervisor, frame counter and packetizer groups share the regions
+at the right side. The copies of a lane are 18 rows apart, those of the
+shared groups 14.
 
-nextpnr-ecp5 packs a flip-flop with the cell that drives its data input, so a
-shared carry chain whose sum is registered in all three copies would be tied
-to three regions and could not be legalised. Before placement
-``flow/buffer_copy_inputs.py`` therefore puts a LUT4 buffer on every copy
+nextpnr-ecp5 places some cells as one cluster: a carry chain, a flip-flop
+with the LUT that drives its data input, and a distributed RAM with its
+write cell. A shared carry chain whose sum is registered in all three copies
+would be tied to three regions and could not be legalised, so before
+placement ``flow/buffer_copy_inputs.py`` puts a LUT4 buffer on every copy
 input driven by a carry or distributed-RAM output of shared logic. The
-floorplan script then places the LUT that drives a copy flip-flop in the
-flip-flop's region, follows carry chains from every constrained cell through
-their carry links, and stops the run when a cell is tied to two regions.
-``scripts/check_floorplan.py`` reads the placed netlist and fails unless the
-bounding boxes of every two copies of a group are at least 10 tiles apart
-(the larger of the x and y gaps).
+floorplan script then gives every cluster the region of its constrained
+cells, stops the run when a cluster is tied to two regions, reports the fill
+of each region, and holds every other logic cell out of the regions,
+because the placer's legaliser never rips up a placed cluster and would
+otherwise leave a region no room for its copy. ``scripts/check_floorplan.py``
+reads the placed netlist and fails unless the bounding boxes of every two
+copies of a group are at least 10 tiles apart (the larger of the x and y
+gaps). No placement of the image with these regions has finished yet
+(section 14, point 7).
 
 11 Crossing and Hold Checks
 ---------------------------
