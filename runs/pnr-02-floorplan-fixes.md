@@ -89,10 +89,17 @@ stops, as far as the logs and the placer's source show them.
    room left for its copy, and keeping all other cells out of the regions
    raises the density of the rest of the device to about 80 %.
 
+One trial of the second cause was made on a copy of commit df9ca46, not
+committed: the row-buffer hold registers load the block RAM output
+unconditionally and a registered bank select gates them in the OR of the
+banks, so that they take no LSR signal (unit-predictor passed 5 of 5). The
+image then packed into 62,493 logic cells, and with the committed floorplan
+and a limit of 10,000 attempts a cell, the placer no longer stopped, but its
+first analytic iteration had not finished after 21 minutes and was stopped.
+
 ## Not done
 
 No placement with the regions exists, so check_floorplan.py has not been
-run on the image. Turning the row-buffer hold registers' clear into logic,
-so that they take no LSR signal, and spreading the copies over more, smaller
-regions are the next steps that these causes point to. The runs without
+run on the image. Fewer distinct LSR signals across the whole image and
+more, smaller copy regions are the next steps that these causes point to. The runs without
 regions are recorded in runs/pnr-03-image.md.
