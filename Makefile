@@ -21,7 +21,7 @@ PNR_DIR   := $(BUILD)/pnr-$(NBANDS)-seed$(SEED)
 export PYTHONPATH := $(CURDIR)/model:$(PYTHONPATH)
 
 .PHONY: all test checks ci lint model-test check-selftest tb synth tmr-check pack pins \
-        mutants synth-checks pack-run ooc-pred pnr pnr-seeds bitstream release full-segment coverage model smoke clean
+        mutants synth-checks pack-run ooc-pred pnr pnr-regions pnr-seeds bitstream release full-segment coverage model smoke clean
 
 all: test
 
@@ -94,9 +94,17 @@ mutants: synth
 ooc-pred:
 	OUT=$(BUILD)/ooc-pred-$(NBANDS) NBANDS=$(NBANDS) flow/ooc/predictor.sh
 
+# Static placer and router1 without the copy regions; the floorplan check
+# fails such a run. PNR_PLACEMENT=placed.json routes an earlier placement of
+# the same netlist again without placing it.
 pnr: synth
 	mkdir -p $(PNR_DIR)
 	flow/pnr.sh $(SYNTH_DIR)/hsi_top.json $(PNR_DIR) $(SEED)
+
+# The same with the copy regions of flow/floorplan.py and the heap placer
+pnr-regions: synth
+	mkdir -p $(PNR_DIR)-regions
+	PNR_REGIONS=1 flow/pnr.sh $(SYNTH_DIR)/hsi_top.json $(PNR_DIR)-regions $(SEED)
 
 # Seeds run side by side because nextpnr uses one core. The committed seed
 # and at least one other must meet every check.

@@ -15,16 +15,34 @@ python3 flow/buffer_copy_inputs.py "$json" "$out/hsi_top_buffered.json" > "$out/
 cat "$out/buffer.txt"
 
 # Place and route
-# No --timing-allow-fail: a missed clock fails the run. The heap placer is
-# used because the static placer's legaliser does not search inside the
-# copy regions and did not finish (runs/pnr-02-floorplan-fixes.md).
-HSI_RUN_DIR="$out" HSI_NETLIST="$json" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+# PNR_REGIONS=1 places with the copy regions of flow/floorplan.py and the
+# heap placer, whose legaliser searches inside regions; no such placement
+# has finished (runs/pnr-02-floorplan-fixes.md). The default places without
+# regions with the static placer, and the floorplan check below then fails.
+# PNR_PLACEMENT names a placed netlist of an earlier run of the same input,
+# which flow/lock_placement.py fixes in place so that only the router runs.
+# --timing-allow-fail keeps the reports of a missed clock; report_pnr.py
+# fails the run for it.
+placer=static
+hooks=()
+if [[ "${PNR_REGIONS:-0}" == 1 ]]; then
+  placer=heap
+  hooks+=(--pre-place flow/floorplan.py)
+fi
+if [[ -n "${PNR_PLACEMENT:-}" ]]; then
+  [[ "${PNR_REGIONS:-0}" == 1 ]] && { echo "pnr.sh: PNR_PLACEMENT and PNR_REGIONS exclude each other" >&2; exit 1; }
+  placer=heap
+  hooks+=(--pre-place flow/lock_placement.py)
+fi
+HSI_RUN_DIR="$out" HSI_NETLIST="$json" HSI_PLACEMENT="${PNR_PLACEMENT:-}" \
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --lpf constraints/hsi.lpf --json "$out/hsi_top_buffered.json" \
-  --seed "$seed" --placer heap --router router2 ${PNR_OPTIONS:-} \
-  --pre-place flow/floorplan.py --post-route flow/post_route.py \
+  --seed "$seed" --placer "$placer" --router "${PNR_ROUTER:-router1}" --timing-allow-fail \
+  ${PNR_OPTIONS:-} "${hooks[@]}" --post-route flow/post_route.py \
   --textcfg "$out/hsi_top.config" --write "$out/placed.json" \
   --report "$out/report.json" --detailed-timing-report \
   --log "$out/pnr.log" > "$out/nextpnr.out" 2>&1 || status=$?
+echo "nextpnr exit ${status:-0}" >> "$out/nextpnr.out"
 
 # Reports, even after a failed run
 python3 scripts/report_pnr.py "$out" > "$out/summary.txt" || status=${status:-1}

@@ -20,7 +20,7 @@ if not run_dir:
 os.makedirs(run_dir, exist_ok=True)
 
 # Reports of an earlier run must not survive a failure of this one.
-for stale in ("crossings.json", "hold.json", "timing-arcs.json"):
+for stale in ("crossings.json", "hold.json", "setup.json", "timing-arcs.json"):
     if os.path.exists(os.path.join(run_dir, stale)):
         os.remove(os.path.join(run_dir, stale))
 
@@ -374,10 +374,42 @@ for name, cell in design.items():
                                       "hold": (0, 0), "kind": "io_register",
                                       "model": "nextpnr single value"}
     elif kind == "MULT18X18D":
-        clocked = any(value != "NONE" for key, value in cell.params.items()
-                      if key.startswith("REG_") and key.endswith("_CLK"))
-        if clocked:
+        registers = {key[4:-4]: value for key, value in cell.params.items()
+                     if key.startswith("REG_") and key.endswith("_CLK") and value != "NONE"}
+        inputs_registered = {"INPUTA", "INPUTB"} <= set(registers)
+        if set(registers) - {"INPUTA", "INPUTB", "OUTPUT"} or \
+                (set(registers) & {"INPUTA", "INPUTB"} and not inputs_registered):
             unsupported.append(name)
+            continue
+        if registers:
+            # Input registers on A and B (with the sign inputs) and an output
+            # register, as the predictor's multipliers use them. A registered
+            # side takes the setup or clock-to-out of the REGS=INPUT or
+            # REGS=OUTPUT entry; an unregistered input side ends at the output
+            # register with the REGS=OUTPUT setup, and an unregistered output
+            # starts at the input registers with the REGS=INPUT clock-to-out.
+            # The multiply between input and output registers lies inside
+            # the block; the database has no check for it and it is not timed.
+            clocks = {clock_of(cell, value) for value in registers.values()}
+            if len(clocks) != 1 or None in clocks:
+                unsupported.append(name)
+                continue
+            clock = clocks.pop()
+            in_table = "MULT18X18D:REGS=INPUT" if inputs_registered else "MULT18X18D:REGS=OUTPUT"
+            out_table = "MULT18X18D:REGS=OUTPUT" if "OUTPUT" in registers else "MULT18X18D:REGS=INPUT"
+            for port in cell.inputs:
+                group = port if port in ("SIGNEDA", "SIGNEDB") else port[0] if port[0] in "AB" else None
+                if port[:2] == "CE" or port[:3] == "RST":
+                    group = port[:-1] + "0"
+                if group is None:
+                    continue
+                setup, hold = lookup_setuphold(in_table, "CLK0", group)
+                ends[(name, port)] = {"clock": clock, "setup": setup, "hold": hold,
+                                      "kind": "dsp_register", "model": "database"}
+            for port in cell.outputs:
+                if port.startswith("P"):
+                    starts[(name, port)] = {"clock": clock, "cq": iopaths[out_table][("CLK0", "P")],
+                                            "kind": "dsp_register", "model": "database"}
             continue
         arcs = []
         for in_port in cell.inputs:
@@ -635,6 +667,7 @@ def is_async(cell_name, cell):
 crossings = []
 inputs = []
 hold_paths = []
+setup_paths = []
 hold_endpoints = 0
 for (cell_name, port), end in sorted(ends.items()):
     cell = design[cell_name]
@@ -679,6 +712,7 @@ for (cell_name, port), end in sorted(ends.items()):
             })
             continue
         hold_endpoints += 1
+        setup_paths.append((high + high_route + end["setup"][1], net_name, clock, cell_name, port))
         capture = clock_insertion(cell_name, end["clock"])
         arrival = low + low_route
         required = capture[1] + extra_skew + end["hold"][1]
@@ -750,6 +784,51 @@ for slack, net_name, clock, cell_name, port, arrival, capture, hold, end, fast i
     })
 
 # ---------------------------------------------------------------------------
+# Setup endpoints
+# ---------------------------------------------------------------------------
+
+# For information beside nextpnr's own timing, which reports one path a
+# clock: every endpoint whose max data arrival (clock-to-out, routing and
+# logic at max, launch and capture insertion excluded) plus setup exceeds
+# the period of its clock, counted per clock and per unit (the first two
+# levels of the hierarchical name).
+
+
+def unit_of(cell_name):
+    parts = re.sub(r"\[\d+\]", "[]", cell_name).split(".")
+    return ".".join(parts[:3]) if parts[0].startswith("lane") else ".".join(parts[:2])
+
+
+setup_clocks = {}
+for required, net_name, clock, cell_name, port in setup_paths:
+    mhz = constraints.get(clock)
+    if not mhz:
+        continue
+    slack = int(round(1e6 / mhz)) - required
+    entry = setup_clocks.setdefault(clock, {"clock": clock, "constraint_mhz": mhz, "endpoints": 0,
+                                            "failing": 0, "worst_slack_ns": None,
+                                            "failing_by_unit": {}, "worst": []})
+    entry["endpoints"] += 1
+    if entry["worst_slack_ns"] is None or ns(slack) < entry["worst_slack_ns"]:
+        entry["worst_slack_ns"] = ns(slack)
+    if slack < 0:
+        entry["failing"] += 1
+        unit = unit_of(cell_name)
+        entry["failing_by_unit"][unit] = entry["failing_by_unit"].get(unit, 0) + 1
+        entry["worst"].append((slack, "%s.%s" % (cell_name, port), net_name))
+for entry in setup_clocks.values():
+    entry["worst"].sort()
+    entry["worst"] = [{"slack_ns": ns(slack), "endpoint": endpoint,
+                       "path": trace(net_name, entry["clock"], 1)}
+                      for slack, endpoint, net_name in entry["worst"][:worst_count]]
+setup_report = {
+    "format": "hsi-setup-1",
+    "notes": "data arrival max + setup max against the period, clock insertion excluded; "
+             "for information, nextpnr's report is the timing result",
+    "per_clock": sorted(setup_clocks.values(), key=lambda item: item["clock"]),
+}
+
+# ---------------------------------------------------------------------------
 # Reports
 # ---------------------------------------------------------------------------
 
@@ -803,6 +882,7 @@ def write(name, content):
 
 write("crossings.json", crossing_report)
 write("hold.json", hold_report)
+write("setup.json", setup_report)
 
 # Per-instance arcs, compared with the SDF of the same run
 if dump_arcs:

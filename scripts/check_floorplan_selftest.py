@@ -12,9 +12,12 @@ the placement must succeed, every cell of the copies must be constrained,
 the packer's carry cells included, and check_floorplan.py must pass. Without
 the buffers the floorplan must stop with a cell tied to two regions. Without
 the floorplan check_floorplan.py must fail, because the placer puts the
-copies side by side.
+copies side by side. flow/lock_placement.py must keep every bel of the
+free placement when it is routed again, and must stop on a placement of
+another netlist (the unbuffered one).
 """
 import json
+import os
 import re
 import subprocess
 import sys
@@ -25,8 +28,9 @@ OUT = ROOT / "build" / "floorplan-selftest"
 DEVICE = ["--85k", "--package", "CABGA554", "--speed", "7", "--out-of-context"]
 
 
-def run(command, log):
-    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=600)
+def run(command, log, environment=None):
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=600,
+                            env=environment)
     (OUT / log).write_text(result.stdout + result.stderr)
     return result.returncode, result.stdout + result.stderr
 
@@ -75,12 +79,39 @@ def main():
         if code == 0:
             failures.append("check_floorplan passes copies placed without the floorplan")
 
+    # flow/lock_placement.py: the free placement routed again must keep every
+    # bel, and a placement of another netlist (the unbuffered one lacks the
+    # buffer cells) must stop the run.
+    free = OUT / "placed-free.json"
+    if free.is_file():
+        locked = OUT / "placed-locked.json"
+        environment = dict(os.environ, HSI_PLACEMENT=str(free))
+        code, text = run(["nextpnr-ecp5"] + DEVICE + ["--json", str(buffered), "--seed", "7",
+                          "--pre-place", "flow/lock_placement.py", "--write", str(locked)],
+                         "pnr-locked.log", environment)
+        if code != 0 or "lock_placement:" not in text or not locked.is_file():
+            failures.append("routing the free placement again failed (pnr-locked.log)")
+        else:
+            def bels(path):
+                cells = next(iter(json.loads(path.read_text())["modules"].values()))["cells"]
+                return {name: cell["attributes"].get("NEXTPNR_BEL") for name, cell in cells.items()}
+            before, after = bels(free), bels(locked)
+            moved = [name for name in before if before[name] != after.get(name)]
+            if moved or len(before) != len(after):
+                failures.append(f"lock_placement moved {len(moved)} cells, e.g. {moved[:3]}")
+        code, text = run(["nextpnr-ecp5"] + DEVICE + ["--json", str(netlist), "--pre-place",
+                          "flow/lock_placement.py"], "pnr-lock-other.log", environment)
+        if code == 0 or "lock_placement: not in" not in text:
+            failures.append("lock_placement did not stop on a placement of another netlist "
+                            "(pnr-lock-other.log)")
+
     for failure in failures:
         print(failure)
     if failures:
         sys.exit(1)
     print("floorplan selftest: buffered and floorplanned placement passes, the unbuffered one stops, "
-          "free placement fails the check")
+          "free placement fails the check, a locked placement keeps every bel and a placement "
+          "of another netlist stops")
 
 
 if __name__ == "__main__":
