@@ -791,15 +791,37 @@ for slack, net_name, clock, cell_name, port, arrival, capture, hold, end, fast i
 # clock: every endpoint whose max data arrival (clock-to-out, routing and
 # logic at max, launch and capture insertion excluded) plus setup exceeds
 # the period of its clock, counted per clock and per unit (the first two
-# levels of the hierarchical name).
+# levels of the hierarchical name, three for a lane), with the unit of the
+# start of each failing endpoint's worst path, and the worst path into each
+# unit with the arrival and tile of every step.
 
 
 def unit_of(cell_name):
     parts = re.sub(r"\[\d+\]", "[]", cell_name).split(".")
-    return ".".join(parts[:3]) if parts[0].startswith("lane") else ".".join(parts[:2])
+    unit = ".".join(parts[:3]) if parts[0].startswith("lane") else ".".join(parts[:2])
+    return re.sub(r"(_TRELLIS|_LUT4|_CCU2|\$).*", "", unit)
+
+
+def trace_timed(net_name, clock):
+    """The max path into net_name with the arrival (ns) and tile of each step."""
+    steps = []
+    cursor = net_name
+    for _ in range(100000):
+        origin = tags[cursor][clock][1]
+        cell = cells[origin[1]]
+        loc = ctx.getBelLocation(cell.bel) if cell.bel is not None else None
+        where = "(%d,%d)" % (loc.x, loc.y) if loc is not None else ""
+        port = origin[2] if origin[0] == "start" else origin[3]
+        steps.append("%7.2f %s.%s %s" % (ns(tags[cursor][clock][0]), origin[1], port, where))
+        if origin[0] == "start":
+            break
+        cursor = design[origin[1]].inputs[origin[2]]
+    steps.reverse()
+    return steps
 
 
 setup_clocks = {}
+unit_worst = {}
 for required, net_name, clock, cell_name, port in setup_paths:
     mhz = constraints.get(clock)
     if not mhz:
@@ -816,6 +838,16 @@ for required, net_name, clock, cell_name, port in setup_paths:
         unit = unit_of(cell_name)
         entry["failing_by_unit"][unit] = entry["failing_by_unit"].get(unit, 0) + 1
         entry["worst"].append((slack, "%s.%s" % (cell_name, port), net_name))
+        start_unit = unit_of(trace(net_name, clock, 1)[0].rsplit(".", 1)[0])
+        entry.setdefault("failing_by_start_unit", {})
+        entry["failing_by_start_unit"][start_unit] = entry["failing_by_start_unit"].get(start_unit, 0) + 1
+        key = (clock, unit)
+        if key not in unit_worst or slack < unit_worst[key][0]:
+            unit_worst[key] = (slack, cell_name, port, net_name)
+for (clock, unit), (slack, cell_name, port, net_name) in unit_worst.items():
+    setup_clocks[clock].setdefault("worst_by_unit", {})[unit] = {
+        "slack_ns": ns(slack), "endpoint": "%s.%s" % (cell_name, port),
+        "path": trace_timed(net_name, clock)}
 for entry in setup_clocks.values():
     entry["worst"].sort()
     entry["worst"] = [{"slack_ns": ns(slack), "endpoint": endpoint,
