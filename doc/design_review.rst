@@ -133,9 +133,9 @@ The findings of the first review are below.
      - minor
      - The plan gives 157 of 208 at 160 bands and 181 at 176 bands. The RTL
        as built needs 173 and 181 (specification, section 1.5).
-     - Utilization of the placed image, runs/pnr-03-image.md: 181 block
+     - Utilization of the routed image, runs/pnr-04-routed.md: 181 block
        RAMs at 160 bands after the predictor's row buffer moved to
-       1,024-word banks. A routed run is still open.
+       1,024-word banks.
    * - 10
      - Segments open at a PLL unlock never get a trailer.
      - minor
@@ -157,7 +157,7 @@ The findings of the first review are below.
      - The lane-control LUT estimate is low for its triplicated state.
      - minor
      - The excess is recorded (specification, section 1.5).
-     - Per-unit utilization of the placed image, runs/pnr-03-image.md: the
+     - Per-unit utilization of the routed image, runs/pnr-04-routed.md: the
        lane control takes 7,168 LUTs against 3,600 after the area round
        (10,595 before it, runs/synth-02-three-fits.md).
    * - 13
@@ -168,8 +168,10 @@ The findings of the first review are below.
        Built as planned.
      - Timing of the predictor alone out of context, flow/ooc/predictor.sh,
        recorded in runs/predictor-ooc.md, then of the full device, ``make
-       pnr``, which is open: no route of the image has finished
-       (runs/pnr-03-image.md). The arithmetic of the
+       pnr``, runs/pnr-04-routed.md: the predictor has 61 of the 4,918
+       failing core_clk endpoints, worst -1.58 ns in the loop's high
+       quotient clip, and core_clk is limited to 46.27 MHz by paths between
+       units. The arithmetic of the
        rearranged loop is compared with the model by ``tb/run.py
        unit-predictor``, and the reciprocal by
        model/tests/test_reciprocal.py.

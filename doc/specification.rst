@@ -1977,8 +1977,8 @@ because the placer's legaliser never rips up a placed cluster and would
 otherwise leave a region no room for its copy. ``scripts/check_floorplan.py``
 reads the placed netlist and fails unless the bounding boxes of every two
 copies of a group are at least 10 tiles apart (the larger of the x and y
-gaps). No placement of the image with these regions has finished yet
-(section 14, point 7).
+gaps). No placement of the image with these regions has finished yet, so
+``make pnr`` places without them and the check fails (section 14, point 7).
 
 11 Crossing and Hold Checks
 ---------------------------
@@ -2320,12 +2320,15 @@ No.    Point
        neither reported nor repaired, and the lanes take the uncorrected
        limit into the header and the quantizer (runs/fault-injection.md,
        run host-table2-voted-flagged).
-7      No place and route of the full device has finished. With the copy
-       regions the placer stops (runs/pnr-02-floorplan-fixes.md). Without
-       them the image places, but the router does not clear its
-       congestion, and the placer's estimate of core_clk is far below
-       75 MHz (runs/pnr-03-image.md). The predictor alone meets 75 MHz out
-       of context (runs/predictor-ooc.md).
+7      The image is placed and routed without the copy regions, because
+       with them the placer stops (runs/pnr-02-floorplan-fixes.md), so the
+       copies of each group are not separated. core_clk reaches 46.27 MHz
+       against 75 MHz and rx_sclk 85.17 MHz against 100 MHz
+       (runs/pnr-04-routed.md). The failing paths cross units in one cycle:
+       the lane controller's actions return through the read-ahead into its
+       next state, and the packetizer's lane choice drives the selected
+       lane's output FIFO read. The predictor alone meets 75 MHz out of
+       context (runs/predictor-ooc.md).
 8      A double-bit error in an output FIFO word that leaves after its
        segment's descriptor is charged to the segment then open. The
        segment that owns the word leaves with a clean trailer, and a sound

@@ -32,7 +32,8 @@ Runs outside CI:
 | Target | What it does |
 |---|---|
 | `make ooc-pred` | predictor alone, out of context, seeds 1 and 2 |
-| `make pnr SEED=n` | full place and route of one seed with every routed check |
+| `make pnr SEED=n` | full place and route of one seed (static placer, router1, no copy regions) with every routed check; `PNR_PLACEMENT=placed.json` routes a kept placement again |
+| `make pnr-regions SEED=n` | the same with the copy regions of flow/floorplan.py and the heap placer |
 | `make pnr-seeds` | seeds 1 to 4 side by side, committed seed and one other must pass |
 | `make full-segment` | 64-line segments of all eight taps against the model |
 | `make coverage` | line coverage of every bench, at least 90 % of the RTL lines |
@@ -74,18 +75,27 @@ Met:
   separate through synthesis.
 - The packet ordering and replay protocol passes its model check
   (runs/model-check.md).
+- The image places and routes on the device: utilization per unit, the Fmax
+  of every clock, the worst paths, and routed crossing (1,404 crossings) and
+  hold (110,159 endpoints, worst 0.305 ns) checks that pass are recorded
+  for the routing of f1db121's placement in runs/pnr-04-routed.md.
 
 Open (see also section 14 of the specification, section 5 of the design
 review and tests/known_misses.txt):
-- No full place and route has finished. With the triplicated copies in their
-  regions the placer stops in every layout tried (runs/pnr-02-floorplan-fixes.md).
-  Without regions the image places, but router2 stalls at 10,000 to 13,000
-  overused wires and the placer's estimate of core_clk is 34 to 44 MHz
-  against 75 MHz (runs/pnr-03-image.md), so no routed Fmax, crossing, hold
-  or floorplan result exists for the image.
+- The image of f1db121 is placed and routed once, with the static placer and
+  router1 but without the copy regions, in which the placer stops in every
+  layout tried (runs/pnr-02-floorplan-fixes.md). core_clk reaches 46.27 MHz
+  against 75 MHz and rx_sclk 85.17 MHz against 100 MHz; tx_sclk (112.49 MHz),
+  osc_clk and spi_sck are met (run pnr-lock2, runs/pnr-04-routed.md). Of
+  4,918 failing core endpoints most lie on paths that cross units in one
+  cycle: the lane controllers' actions back through the read-ahead into their
+  own next state, and the packetizer's lane choice into the selected lane's
+  output FIFO read. The crossing and hold checks pass on that run; the
+  floorplan check fails, because the copies are not separated.
 - The predictor alone routes at 85.5 and 92.1 MHz out of context on seeds 1
   and 2 against the 100 MHz aim, and meets 75 MHz (commit 78366fb,
-  runs/predictor-ooc.md).
+  runs/predictor-ooc.md). In the routed image it has 61 failing endpoints,
+  worst -1.58 ns (runs/pnr-04-routed.md).
 - Segments open at a PLL loss of lock get no closing trailer.
 - The row buffer, neighbour store and band state have no scrub walk, and the
   packet FIFO has none; FIFO pointers and the receiver's line states are
@@ -97,4 +107,4 @@ review and tests/known_misses.txt):
   review, findings C1 to C3, R3, R4 and R6).
 - The 176-band image packs into 73.7 % of the logic cells with 181 block
   RAMs on commit 7e839d5 (runs/synth-03-area.md), but was neither placed nor
-  run at full length.
+  run at full length. Only seed 1 of the 160-band image was placed.
