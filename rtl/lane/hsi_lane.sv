@@ -72,27 +72,33 @@ module hsi_lane
   // takes the second sample of a word three cycles after the first and pops
   // at the odd band, so two words are held ahead of it. A double-bit error
   // stays with its word and reaches the controller when that word is popped.
+  //
+  // The pop is registered before it moves the pair, so that the controller's
+  // voted action reaches no register of the lane in its own cycle. In the
+  // cycle after a pop the pair has not yet moved, and the second word is
+  // shown as the head instead.
   logic        rd_valid;
   logic [28:0] rd_data;
   logic        rd_pop;
-  logic        rd_double;
   logic        rd_head_double;
+  logic        pop_pending;
   logic [1:0]  ahead_count;
   logic [29:0] ahead_word [2];
-  logic        ahead_give;
+  logic [29:0] head_word;
 
-  assign fifo_pop   = fifo_valid && ahead_count != 2'd2;
-  assign ahead_give = rd_pop && ahead_count != 2'd0;
-  assign rd_valid   = ahead_count != 2'd0;
-  assign rd_data    = ahead_word[0][28:0];
-  assign rd_double      = ahead_give && ahead_word[0][29];
-  assign rd_head_double = rd_valid && ahead_word[0][29];
+  assign fifo_pop       = fifo_valid && (ahead_count != 2'd2 || pop_pending);
+  assign rd_valid       = ahead_count != {1'b0, pop_pending};
+  assign head_word      = pop_pending ? ahead_word[1] : ahead_word[0];
+  assign rd_data        = head_word[28:0];
+  assign rd_head_double = rd_valid && head_word[29];
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
+      pop_pending <= 1'b0;
       ahead_count <= 2'd0;
     end else begin
-      case ({fifo_pop, ahead_give})
+      pop_pending <= rd_pop && rd_valid;
+      case ({fifo_pop, pop_pending})
         2'b10: ahead_count <= ahead_count + 2'd1;
         2'b01: ahead_count <= ahead_count - 2'd1;
         default: ;
@@ -100,10 +106,10 @@ module hsi_lane
     end
 
   always_ff @(posedge core_clk) begin
-    if (ahead_give)
+    if (pop_pending)
       ahead_word[0] <= ahead_word[1];
     if (fifo_pop) begin
-      if (ahead_count == 2'd0 || (ahead_count == 2'd1 && ahead_give))
+      if (ahead_count == {1'b0, pop_pending})
         ahead_word[0] <= {fifo_double, fifo_data};
       else
         ahead_word[1] <= {fifo_double, fifo_data};
@@ -143,7 +149,6 @@ module hsi_lane
     .rd_valid,
     .rd_data,
     .rd_pop,
-    .rd_double,
     .rd_head_double,
     .fifo_reset,
     .seg_request,

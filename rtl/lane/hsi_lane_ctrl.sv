@@ -133,7 +133,6 @@ package hsi_lane_ctrl_pkg;
 
   typedef struct packed {
     logic                   rd_pop;
-    logic                   take;
     logic                   seg_request;
   } ctrl_act_t;
 
@@ -177,6 +176,7 @@ module hsi_lane_ctrl_copy
     logic [7:0] fault_cause;
     logic       fault_now;
     logic       line_fault;
+    logic       pop_double;
 
     n       = v;
     act     = '0;
@@ -194,6 +194,7 @@ module hsi_lane_ctrl_copy
     fault_cause = '0;
     fault_now   = 1'b0;
     line_fault  = 1'b0;
+    pop_double  = 1'b0;
 
     // descriptor handshake
     if (in.desc_pop)
@@ -282,6 +283,7 @@ module hsi_lane_ctrl_copy
             // so the segment is charged to the RAM and not to a frame jump.
             if (in.head_double) begin
               act.rd_pop = 1'b1;
+              pop_double = 1'b1;
             end else begin
               restart = 1'b1;
               if (!in.header || !in.frame_good) begin
@@ -300,8 +302,8 @@ module hsi_lane_ctrl_copy
             fault_now = 1'b1;
             fault_cause[CAUSE_SYNC_BROKEN] = 1'b1;
           end else if (in.issue_room) begin
-            act.take   = 1'b1;
             act.rd_pop = v.band[0];
+            pop_double = v.band[0] && in.head_double;
             n.issue    = 1'b1;
             n.pace     = 2'd2;
             restart    = 1'b1;
@@ -402,6 +404,14 @@ module hsi_lane_ctrl_copy
     if (in.open && v.phase != PHASE_CLOSE && in.event_cause != '0)
       fault_now = 1'b1;
 
+    // A popped word with a double-bit error is charged from this copy's own
+    // pop rather than the voted one, so that the voter and the read-ahead
+    // stay out of the path to the next state.
+    if (pop_double) begin
+      fault_now = 1'b1;
+      fault_cause[CAUSE_RAM_DOUBLE] = 1'b1;
+    end
+
     if (v.phase == PHASE_CLOSE && !in.seg_done && in.event_cause != '0)
       fault_now = 1'b1;
 
@@ -501,7 +511,6 @@ module hsi_lane_ctrl
   input  logic                  rd_valid,
   input  logic [28:0]           rd_data,
   output logic                  rd_pop,
-  input  logic                  rd_double,
   input  logic                  rd_head_double,
   input  logic                  fifo_reset,
 
@@ -657,7 +666,7 @@ module hsi_lane_ctrl
   logic [7:0] event_cause;
 
   assign header        = rd_data[28];
-  assign hunt_done     = header && rd_data[LINE_BITS-1:0] == '0 && !rd_double
+  assign hunt_done     = header && rd_data[LINE_BITS-1:0] == '0 && !rd_head_double
                          && !sensor_lost && !sync_missing;
   assign last_band     = v.band == 8'(NBANDS - 1);
   assign last_column   = v.column == 7'(NCOLS - 1);
@@ -670,7 +679,7 @@ module hsi_lane_ctrl
     event_cause = '0;
     event_cause[CAUSE_CLOCK_LOST]   = sensor_lost;
     event_cause[CAUSE_SYNC_BROKEN]  = sync_missing;
-    event_cause[CAUSE_RAM_DOUBLE]   = rd_double || pred_double || coder_double;
+    event_cause[CAUSE_RAM_DOUBLE]   = pred_double || coder_double;
     event_cause[CAUSE_SIZE_LIMIT]   = limit_hit && v.coder_open && !v.start;
     event_cause[CAUSE_OUT_OVERFLOW] = overflow;
     event_cause[CAUSE_FIFO_RESET]   = fifo_reset;
@@ -774,9 +783,10 @@ module hsi_lane_ctrl
   assign init_valid  = v.init_valid;
   assign pred_clear  = v.pred_clear;
 
+  // The sample is loaded in every cycle, because the predictor reads it only
+  // with issue, one cycle after the sample is taken.
   always_ff @(posedge clk)
-    if (action.take)
-      sample <= v.band[0] ? rd_data[27:14] : rd_data[13:0];
+    sample <= v.band[0] ? rd_data[27:14] : rd_data[13:0];
 
   always_ff @(posedge clk) begin
     init_band  <= table_band;
@@ -830,7 +840,8 @@ module hsi_lane_ctrl
     if (v.sent && v.truncated)
       fault_cause = v.cause;
     if (v.phase inside {PHASE_HUNT, PHASE_REQUEST}) begin
-      fault_cause[CAUSE_RAM_DOUBLE] |= rd_double || pred_double || coder_double;
+      fault_cause[CAUSE_RAM_DOUBLE] |= (v.phase == PHASE_HUNT && rd_head_double)
+                                       || pred_double || coder_double;
       fault_cause[CAUSE_FIFO_RESET] |= fifo_reset;
     end
   end
