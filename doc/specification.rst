@@ -591,9 +591,11 @@ closes, the last word is completed with zeros.
 
 The output FIFO holds 512 words of 64 data bits and 8 check bits. It is read
 first-word-fall-through. ``out_valid`` and the corrected ``out_data`` show
-the oldest word, and ``out_pop`` removes it. Three words beyond the 512 can
-wait in the read pipeline. ``fifo_free`` reports 512 minus the words held in
-the RAM. A word that arrives while the RAM is full is dropped, and
+the oldest word, and ``out_pop`` removes it. The pop moves only a two-word
+output stage, and the read pipeline behind it advances from registered
+state, so the packetizer's pop reaches no RAM address. Four words beyond the
+512 can wait in the read pipeline and the output stage. ``fifo_free``
+reports 512 minus the words held in the RAM. A word that arrives while the RAM is full is dropped, and
 ``overflow`` is pulsed once for it.
 
 2.9 Segment Close and Size Limit
@@ -1131,7 +1133,7 @@ the coder, including those whose codewords fell beyond the limit.
 The descriptor of a segment is presented only after every word of the
 segment is in the output FIFO, and no word of the next segment enters the
 FIFO before it is presented. A pop lowers the output FIFO level seen by the
-packetizer from the next cycle on, and ``desc_valid`` and ``desc`` show the
+packetizer one or two cycles later, and ``desc_valid`` and ``desc`` show the
 next descriptor from the cycle after ``desc_pop``.
 
 5.6 Register File to Lanes
@@ -2308,8 +2310,9 @@ No.    Point
        has no walk. The walks of the input FIFO, the accumulators and the
        output FIFO are not triplicated.
 3      The pointers of the input FIFO and of the output FIFO, the input
-       FIFO's reset states and the receiver's line state machines are
-       control state that is not triplicated. An upset of an output FIFO
+       FIFO's reset states, the lane's read-ahead count and pending pop,
+       and the receiver's line state machines are control state that is
+       not triplicated. An upset of an output FIFO
        pointer shifts every later segment against its descriptor word
        count until a core reset.
 4      After an rx reset the frame counter restarts at 0, so segment
@@ -2347,4 +2350,9 @@ No.    Point
        core reset the tx-domain copies, through one synchronizer each, so
        a single upset there is not masked (Design Review, section 5,
        finding R6).
+12     A segment that the coder fails to close takes its word count from
+       the output FIFO's free count (own_words in the lane controller),
+       which counts the up to four words waiting outside the RAM as free.
+       The count is short by those words, and they are charged to the next
+       segment. No testbench scenario abandons a segment this way.
 =====  ======================================================================

@@ -116,11 +116,15 @@ module hsi_coder_fifo (
   end
 
   // ---------------------------------------------------------------------------
-  // Read pipeline: RAM output, raw register, corrected output register
+  // Read pipeline: RAM output, raw register, two-word output stage
   // ---------------------------------------------------------------------------
 
-  // Each stage advances when the next one is empty or advancing. The RAM
-  // output holds its word while the raw register is blocked.
+  // Each stage advances when the next one is empty or advancing, and the raw
+  // word enters the output stage while its spare entry is empty. The pop then
+  // moves only the output stage, and every load behind it comes from
+  // registered state, so a late pop never reaches the RAM address. The RAM
+  // output holds its word while the raw register is blocked. A stalled reader
+  // keeps four words outside the RAM, and free counts them as free.
 
   logic        ram_valid;
   logic        ram_held;
@@ -128,13 +132,22 @@ module hsi_coder_fifo (
   logic        raw_valid;
   logic [71:0] raw_word;
   logic        raw_load;
-  logic        out_load;
   logic [63:0] corrected;
   logic        corrected_single;
   logic        corrected_double;
 
-  assign out_load   = raw_valid && (!out_valid || pop);
-  assign raw_load   = ram_valid && (!raw_valid || out_load);
+  logic        out_push;
+  logic        out_load;
+  logic        spare_valid;
+  logic [63:0] spare_data;
+  logic        spare_single;
+  logic        spare_double;
+  logic [63:0] next_data;
+  logic        next_single;
+  logic        next_double;
+
+  assign out_push   = raw_valid && !spare_valid;
+  assign raw_load   = ram_valid && (!raw_valid || out_push);
   assign read_issue = readable != '0 && (!ram_valid || raw_load);
 
   hsi_secded_dec #(.DATA(64)) decoder (
@@ -143,6 +156,12 @@ module hsi_coder_fifo (
     .single (corrected_single),
     .double (corrected_double)
   );
+
+  // Head word and its spare
+  assign out_load    = spare_valid ? pop : out_push && (!out_valid || pop);
+  assign next_data   = spare_valid ? spare_data   : corrected;
+  assign next_single = spare_valid ? spare_single : corrected_single;
+  assign next_double = spare_valid ? spare_double : corrected_double;
 
   // A walk write-back repairs a live word, so it counts as a corrected error
   // one cycle later. A read issue of the word in the write-back cycle takes
@@ -159,26 +178,33 @@ module hsi_coder_fifo (
       ram_valid      <= 1'b0;
       raw_valid      <= 1'b0;
       out_valid      <= 1'b0;
+      spare_valid    <= 1'b0;
       ecc_single     <= 1'b0;
       ecc_double     <= 1'b0;
       repair_count   <= 1'b0;
       repair_waiting <= 1'b0;
     end else begin
       ram_valid      <= read_issue || (ram_valid && !raw_load);
-      raw_valid      <= raw_load || (raw_valid && !out_load);
-      out_valid      <= out_load || (out_valid && !pop);
-      ecc_single     <= (out_load && corrected_single) || repair_single;
-      ecc_double     <= out_load && corrected_double;
+      raw_valid      <= raw_load || (raw_valid && !out_push);
+      out_valid      <= spare_valid || out_push || (out_valid && !pop);
+      spare_valid    <= spare_valid ? !pop : out_push && out_valid && !pop;
+      ecc_single     <= (out_load && next_single) || repair_single;
+      ecc_double     <= out_load && next_double;
       repair_count   <= scrub_write;
-      repair_waiting <= repair_single && out_load && corrected_single;
+      repair_waiting <= repair_single && out_load && next_single;
     end
   end
 
   always_ff @(posedge clk) begin
     if (raw_load)
       raw_word <= ram_held ? held_word : memory_q;
+    if (out_push) begin
+      spare_data   <= corrected;
+      spare_single <= corrected_single;
+      spare_double <= corrected_double;
+    end
     if (out_load)
-      out_data <= corrected;
+      out_data <= next_data;
   end
 
   // A scrub read while the RAM output waits for the raw register first moves

@@ -98,8 +98,11 @@ review and tests/known_misses.txt):
   worst -1.58 ns (runs/pnr-04-routed.md).
 - Segments open at a PLL loss of lock get no closing trailer.
 - The row buffer, neighbour store and band state have no scrub walk, and the
-  packet FIFO has none; FIFO pointers and the receiver's line states are
-  not triplicated.
+  packet FIFO has none; FIFO pointers, the read-ahead count and the
+  receiver's line states are not triplicated.
+- A segment that the coder fails to close is counted short by the output
+  FIFO words waiting outside the RAM (up to four), which are charged to the
+  next segment; no scenario covers it (specification, section 14, point 12).
 - The copies of each triplicated group share one vote, and the host,
   lane-controller and packetizer copies now also share next-value logic
   formed once from it; the scrub walks, FIFO pointers, time-stamp counter
