@@ -77,25 +77,29 @@ Met:
   (runs/model-check.md).
 - The image places and routes on the device: utilization per unit, the Fmax
   of every clock, the worst paths, and routed crossing (1,404 crossings) and
-  hold (110,159 endpoints, worst 0.305 ns) checks that pass are recorded
-  for the routing of f1db121's placement in runs/pnr-04-routed.md.
+  hold checks that pass are recorded for f1db121 (runs/pnr-04-routed.md)
+  and for 40c0a7c (runs/pnr-05-readahead.md, worst hold slack 0.336 ns
+  over 110,080 endpoints).
 
 Open (see also section 14 of the specification, section 5 of the design
 review and tests/known_misses.txt):
-- The image of f1db121 is placed and routed once, with the static placer and
-  router1 but without the copy regions, in which the placer stops in every
-  layout tried (runs/pnr-02-floorplan-fixes.md). core_clk reaches 46.27 MHz
-  against 75 MHz and rx_sclk 85.17 MHz against 100 MHz; tx_sclk (112.49 MHz),
-  osc_clk and spi_sck are met (run pnr-lock2, runs/pnr-04-routed.md). Of
-  4,918 failing core endpoints most lie on paths that cross units in one
-  cycle: the lane controllers' actions back through the read-ahead into their
-  own next state, and the packetizer's lane choice into the selected lane's
-  output FIFO read. The crossing and hold checks pass on that run; the
-  floorplan check fails, because the copies are not separated.
+- The image is placed and routed with the static placer and router1 but
+  without the copy regions, in which the placer stops in every layout tried
+  (runs/pnr-02-floorplan-fixes.md), so the floorplan check fails. On commit
+  40c0a7c (seed 2, runs/pnr-05-readahead.md) core_clk reaches 53.21 MHz
+  against 75 MHz and rx_sclk 83.35 MHz against 100 MHz; tx_sclk
+  (122.74 MHz), osc_clk and spi_sck are met, and the crossing and hold
+  checks pass. 3,039 core endpoints fail, almost all on paths that start in
+  the packetizer's core copies and reach a lane's controller or output FIFO
+  in the same cycle. The first routed image, of f1db121, reached 46.27 MHz
+  (runs/pnr-04-routed.md). Seed 1 of 40c0a7c did not finish routing. The
+  output FIFO change of 9f92c4f, which takes one of those paths out, has
+  not been placed.
 - The predictor alone routes at 85.5 and 92.1 MHz out of context on seeds 1
   and 2 against the 100 MHz aim, and meets 75 MHz (commit 78366fb,
-  runs/predictor-ooc.md). In the routed image it has 61 failing endpoints,
-  worst -1.58 ns (runs/pnr-04-routed.md).
+  runs/predictor-ooc.md). In the routed images it has 61 and 56 failing
+  endpoints, worst -1.58 and -1.16 ns (runs/pnr-04-routed.md,
+  runs/pnr-05-readahead.md).
 - Segments open at a PLL loss of lock get no closing trailer.
 - The row buffer, neighbour store and band state have no scrub walk, and the
   packet FIFO has none; FIFO pointers, the read-ahead count and the
