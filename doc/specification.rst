@@ -917,6 +917,13 @@ its input FIFO, then the line's samples in pairs, one word every 7 rx_sclk
 cycles at most. The header word's flags are cleared when the FIFO accepts it
 and kept when the FIFO refuses it, and an rx reset clears them.
 
+The line-sync rise and the sensor-idle flag are formed once and read by all
+eight lanes, which lie across the die. Each lane takes them, with its tap's
+four bits, into a register of its own (``hsi_copy_reg``, which keeps its
+hierarchy so that synthesis does not merge the eight copies), so a rise
+keeps its place in the lane's bit stream and reaches the line states one
+rx_sclk cycle later.
+
 4.3 Receiver Settings
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -1133,8 +1140,22 @@ the coder, including those whose codewords fell beyond the limit.
 The descriptor of a segment is presented only after every word of the
 segment is in the output FIFO, and no word of the next segment enters the
 FIFO before it is presented. A pop lowers the output FIFO level seen by the
-packetizer one or two cycles later, and ``desc_valid`` and ``desc`` show the
-next descriptor from the cycle after ``desc_pop``.
+packetizer one or two cycles later.
+
+``desc_pop`` and ``packet_double`` leave the packetizer from registers of its
+core copies, a cycle after the decision, and each controller copy takes them
+into a register of its own before they act, so that no packetizer decision
+reaches a lane's next state in its own cycle. ``desc_valid`` is a register
+of the controller: it falls in the cycle after ``desc_pop``, and a
+descriptor pushed in reply is shown from the third cycle after ``desc_pop``
+at the earliest, once its time stamp has been taken. The packetizer hides
+the descriptor of a lane that it closed in the previous cycle, so it never
+acts on a descriptor that it has popped. A pop that arrives in the cycle of
+a time-out push (section 5.1) or in the cycle after it belonged to the
+descriptor that the push replaced, and is dropped. A ``packet_double`` pulse
+acts two cycles after the damaged packet's acknowledgement, so a segment
+that reaches PUSH in between is not truncated but its trailer is marked
+(section 6.6).
 
 5.6 Register File to Lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1810,7 +1831,7 @@ boundary. A header word that ended RUN stays in the input FIFO, so that a
 frame jump onto a boundary starts the next segment there.
 
 ``fault_cause`` pulses once per truncated segment with its cause bits, in the
-cycle in which its descriptor becomes valid. While no segment is open it also
+cycle after its descriptor is pushed, a cycle before the packetizer sees it. While no segment is open it also
 pulses bit 2 for a double-bit error of any lane RAM and bit 6 for
 ``reset_fault``, which set FAULT bits but truncate nothing. A
 ``packet_double`` pulse while no segment is open is ignored, because the
@@ -1881,11 +1902,13 @@ host.copy_0..2                              hsi_regs_copy           710    regis
                                                                            and scrub, command response
 supervisor.copy_0..2                        hsi_supervisor_copy     84     reset sequencer, clock and sync monitors
 receiver.frame_0..2                         hsi_rx_frame_copy       26     frame counter
-lane[i].lane.ctrl.copy_0..2 (i = 0 to 7)    hsi_lane_ctrl_copy      231    lane phase, position, pace, wait count,
-                                                                           segment result, segment settings
-packetizer.core_0..2                        hsi_pkt_core_copy       243    packet state, scan decisions, lane
-                                                                           flags and packet FIFO write pointer
-                                                                           (99 flip-flops), per-lane counts and
+lane[i].lane.ctrl.copy_0..2 (i = 0 to 7)    hsi_lane_ctrl_copy      235    lane phase, position, pace, wait count,
+                                                                           segment result, segment settings,
+                                                                           packetizer handshake
+packetizer.core_0..2                        hsi_pkt_core_copy       259    packet state, scan decisions, lane
+                                                                           flags, pop and lost-packet flags and
+                                                                           packet FIFO write pointer
+                                                                           (115 flip-flops), per-lane counts and
                                                                            last entries (144 bits)
 packetizer.tx_0..2                          hsi_pkt_tx_copy         59     tx sequencer, packet FIFO read pointer
 packetizer.desc_0..2                        hsi_pkt_desc_copy       272    descriptor queue (192 bits) and its

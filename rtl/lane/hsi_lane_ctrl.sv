@@ -50,6 +50,12 @@ package hsi_lane_ctrl_pkg;
     logic [7:0]             cause;
     logic                   desc_valid;
 
+    // packetizer handshake, a cycle after the packetizer's own register
+    logic                   popped;
+    logic                   desc_shown;
+    logic                   packet_lost;
+    logic                   sent_before;
+
     // strobes
     logic                   issue;
     logic                   last;
@@ -100,6 +106,7 @@ package hsi_lane_ctrl_pkg;
     logic                   start_room;
     logic                   issue_room;
     logic                   desc_pop;
+    logic                   packet_double;
 
     // position
     logic                   table_match;
@@ -159,8 +166,7 @@ module hsi_lane_ctrl_copy
   output logic [WAIT_BITS-1:0] wait_count,
   output ctrl_hold_t           hold_q,
   output ctrl_desc_t           desc_q,
-  output ctrl_act_t            act,
-  output logic                 push
+  output ctrl_act_t            act
 );
 
   localparam int LINE_BITS = $clog2(SEG_LINES);
@@ -168,8 +174,10 @@ module hsi_lane_ctrl_copy
   ctrl_state_t v;
   ctrl_state_t n;
   logic        restart;
+  logic        pop_taken;
 
-  assign v = voted;
+  assign v         = voted;
+  assign pop_taken = v.popped && !v.sent && !v.sent_before;
 
   // Next state
   always_comb begin
@@ -196,8 +204,17 @@ module hsi_lane_ctrl_copy
     line_fault  = 1'b0;
     pop_double  = 1'b0;
 
-    // descriptor handshake
-    if (in.desc_pop)
+    // Descriptor handshake
+    // The pop and the lost-packet pulse come from registers in the
+    // packetizer and are taken into registers here before they act, so
+    // that no packetizer decision reaches this next state in its own cycle.
+    // The packetizer decides a pop a cycle before it arrives, so a pop that
+    // arrives in the cycle of a time-out push or the cycle after belonged
+    // to the descriptor that the push replaced, and is dropped.
+    n.popped      = in.desc_pop;
+    n.packet_lost = in.packet_double;
+    n.sent_before = v.sent;
+    if (pop_taken)
       n.desc_valid = 1'b0;
 
     // position, after an issue or a band-table entry
@@ -385,7 +402,7 @@ module hsi_lane_ctrl_copy
       // never taken is overwritten after the timeout.
       PHASE_PUSH: begin
         n.coder_open = 1'b0;
-        if (!v.desc_valid || in.desc_pop || in.timeout) begin
+        if (!v.desc_valid || pop_taken || in.timeout) begin
           n.desc_valid = 1'b1;
           n.sent       = 1'b1;
           n.phase      = PHASE_HUNT;
@@ -434,6 +451,11 @@ module hsi_lane_ctrl_copy
 
     if (fault_now)
       restart = 1'b1;
+
+    // The packetizer sees the descriptor from the cycle after its push, when
+    // the time stamp has been taken, and no longer from the cycle after a
+    // pop has arrived.
+    n.desc_shown = n.desc_valid && !n.sent && !in.desc_pop;
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -441,8 +463,6 @@ module hsi_lane_ctrl_copy
       state_q <= '0;
     else
       state_q <= n;
-
-  assign push = n.sent;
 
   // Wait count
   // The count has no reset and is cleared synchronously, so the clear uses
@@ -586,8 +606,6 @@ module hsi_lane_ctrl
   ctrl_desc_t            desc_voted;
   ctrl_act_t             act [3];
   ctrl_act_t             action;
-  logic [2:0]            pushes;
-  logic                  push;
   logic [63:0]           segment_time;
   logic [63:0]           desc_time;
   logic [WORDS_BITS-1:0] balance;
@@ -607,21 +625,21 @@ module hsi_lane_ctrl
   hsi_lane_ctrl_copy #(.NBANDS(NBANDS), .SEG_LINES(SEG_LINES)) copy_0 (
     .clk, .rst, .voted(v), .wait_voted(wait_count), .in,
     .state_q(state[0]), .wait_count(waits[0]), .hold_q(hold[0]), .desc_q(descs[0]),
-    .act(act[0]), .push(pushes[0])
+    .act(act[0])
   );
 
   (* keep_hierarchy *)
   hsi_lane_ctrl_copy #(.NBANDS(NBANDS), .SEG_LINES(SEG_LINES)) copy_1 (
     .clk, .rst, .voted(v), .wait_voted(wait_count), .in,
     .state_q(state[1]), .wait_count(waits[1]), .hold_q(hold[1]), .desc_q(descs[1]),
-    .act(act[1]), .push(pushes[1])
+    .act(act[1])
   );
 
   (* keep_hierarchy *)
   hsi_lane_ctrl_copy #(.NBANDS(NBANDS), .SEG_LINES(SEG_LINES)) copy_2 (
     .clk, .rst, .voted(v), .wait_voted(wait_count), .in,
     .state_q(state[2]), .wait_count(waits[2]), .hold_q(hold[2]), .desc_q(descs[2]),
-    .act(act[2]), .push(pushes[2])
+    .act(act[2])
   );
 
   // Voters
@@ -645,10 +663,6 @@ module hsi_lane_ctrl
 
   hsi_vote #(.WIDTH($bits(ctrl_act_t))) vote_action (
     .a(act[0]), .b(act[1]), .c(act[2]), .y(action)
-  );
-
-  hsi_vote #(.WIDTH(1)) vote_push (
-    .a(pushes[0]), .b(pushes[1]), .c(pushes[2]), .y(push)
   );
 
   // Conditions shared by the copies
@@ -683,7 +697,7 @@ module hsi_lane_ctrl
     event_cause[CAUSE_SIZE_LIMIT]   = limit_hit && v.coder_open && !v.start;
     event_cause[CAUSE_OUT_OVERFLOW] = overflow;
     event_cause[CAUSE_FIFO_RESET]   = fifo_reset;
-    event_cause[CAUSE_PACKET_ECC]   = packet_double;
+    event_cause[CAUSE_PACKET_ECC]   = v.packet_lost;
   end
 
   assign in = '{
@@ -709,6 +723,7 @@ module hsi_lane_ctrl
     start_room:        fifo_free >= 10'(START_ROOM),
     issue_room:        fifo_free >= 10'(ISSUE_ROOM),
     desc_pop:          desc_pop,
+    packet_double:     packet_double,
 
     // position
     table_match:       table_band == v.band,
@@ -754,7 +769,7 @@ module hsi_lane_ctrl
     end else begin
       if (v.phase == PHASE_LATCH)
         segment_time <= time_stamp;
-      if (push)
+      if (v.sent)
         desc_time <= segment_time;
     end
 
@@ -831,7 +846,7 @@ module hsi_lane_ctrl
   // Packetizer and register file
   assign open_valid   = !(v.phase inside {PHASE_HUNT, PHASE_REQUEST});
   assign open_frame   = seg_frame;
-  assign desc_valid   = v.desc_valid;
+  assign desc_valid   = v.desc_shown;
   assign segment_sent = v.sent;
 
   // One pulse per truncated segment, and RAM and FIFO faults while idle

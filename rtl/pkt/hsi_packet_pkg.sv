@@ -52,6 +52,8 @@ package hsi_packet_pkg;
     logic [7:0]        fresh;
     logic [7:0]        busy;
     logic [7:0]        damaged;
+    logic [7:0]        closed;
+    logic [7:0]        lost;
     scan_view_t        view;
     logic              room_data;
     logic              room_trailer;
@@ -75,8 +77,6 @@ package hsi_packet_pkg;
   typedef struct packed {
     logic        pop;
     logic        write;
-    logic [7:0]  lost;
-    logic [7:0]  close;
   } core_action_t;
 
   // ------------------------------------------------------------------------

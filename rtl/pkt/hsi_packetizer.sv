@@ -178,6 +178,7 @@ module hsi_packetizer
   localparam int LANE_BITS = 64 + REST_BITS + 16 + 3;
 
   logic [2:0]       lane;
+  logic [7:0]       desc_seen;
   logic [2:0]       scan_next;
   logic [7:0]       lane_idle;
   logic [7:0]       lane_burst;
@@ -203,6 +204,7 @@ module hsi_packetizer
   );
 
   assign lane      = core_voted.lane;
+  assign desc_seen = desc_valid & ~core_voted.closed;
   assign scan_next = tx_down ? scan_down_v : scan_up_v;
 
   // The word count leads the descriptor. Whether it holds any word or any
@@ -213,7 +215,7 @@ module hsi_packetizer
     assign words          = desc[i][$bits(hsi_pkg::seg_desc_t)-1 -: hsi_pkg::WORDS_BITS];
     assign lane_idle[i]   = !core_voted.busy[i];
     assign lane_burst[i]  = out_level[10*i +: 10] >= 10'(PAYLOAD_WORDS);
-    assign scan_record[i] = {core_voted.phase[i], lane_idle[i], desc_valid[i], open_valid[i],
+    assign scan_record[i] = {core_voted.phase[i], lane_idle[i], desc_seen[i], open_valid[i],
                              lane_burst[i], core_voted.fresh[i], words != '0,
                              words[18:6] != '0, words};
   end
@@ -239,7 +241,7 @@ module hsi_packetizer
 
     assign segment        = 16'(open_frame[26*i +: 26] >> SEG_SHIFT);
     assign lane_record[i] = {out_data[64*i +: 64], desc[i][REST_BITS-1:0], segment,
-                             out_valid[i], desc_valid[i], core_voted.damaged[i]};
+                             out_valid[i], desc_seen[i], core_voted.damaged[i]};
   end
 
   hsi_pkt_select #(.WIDTH(LANE_BITS)) lane_select (
@@ -337,7 +339,7 @@ module hsi_packetizer
 
   hsi_pkt_core_copy core_0 (
     .clk (core_clk), .rst (core_rst), .voted (core_voted),
-    .lane_valid, .desc_valid, .view (scan_view),
+    .lane_valid, .desc_valid (desc_seen), .view (scan_view),
     .counted, .tx_down, .room_data, .room_trailer, .desc_room, .retire_valid,
     .retire_tap (desc_retire_tap_v), .retire_trailer (desc_retire_trailer_v),
     .retire_damaged (desc_retire_damaged_v), .push_index (desc_wr_v[DESC_ADDR-1:0]),
@@ -347,7 +349,7 @@ module hsi_packetizer
   );
   hsi_pkt_core_copy core_1 (
     .clk (core_clk), .rst (core_rst), .voted (core_voted),
-    .lane_valid, .desc_valid, .view (scan_view),
+    .lane_valid, .desc_valid (desc_seen), .view (scan_view),
     .counted, .tx_down, .room_data, .room_trailer, .desc_room, .retire_valid,
     .retire_tap (desc_retire_tap_v), .retire_trailer (desc_retire_trailer_v),
     .retire_damaged (desc_retire_damaged_v), .push_index (desc_wr_v[DESC_ADDR-1:0]),
@@ -357,7 +359,7 @@ module hsi_packetizer
   );
   hsi_pkt_core_copy core_2 (
     .clk (core_clk), .rst (core_rst), .voted (core_voted),
-    .lane_valid, .desc_valid, .view (scan_view),
+    .lane_valid, .desc_valid (desc_seen), .view (scan_view),
     .counted, .tx_down, .room_data, .room_trailer, .desc_room, .retire_valid,
     .retire_tap (desc_retire_tap_v), .retire_trailer (desc_retire_trailer_v),
     .retire_damaged (desc_retire_damaged_v), .push_index (desc_wr_v[DESC_ADDR-1:0]),
@@ -450,8 +452,13 @@ module hsi_packetizer
   // ========================================================================
 
   assign out_pop       = 8'(core_act.pop) << lane;
-  assign desc_pop      = core_act.close;
-  assign packet_double = core_act.lost;
+  // The pop and the lost-packet pulse leave from registers in the core
+  // copies, a cycle after the decision. A lane takes them into registers
+  // again and lowers desc_valid in the cycle after the pop arrives, so the
+  // descriptor of a lane closed in the previous cycle is hidden here for
+  // that cycle.
+  assign desc_pop      = core_voted.closed;
+  assign packet_double = core_voted.lost;
 
   // ========================================================================
   // Packet words

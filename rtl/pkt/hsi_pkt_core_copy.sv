@@ -9,7 +9,10 @@ module hsi_pkt_core_copy
 (
   input  logic                 clk,
   input  logic                 rst,
+  // The registered pop and lost-packet flags are read only at the vote.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  core_state_t          voted,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                 lane_valid,
   input  logic [7:0]           desc_valid,
   input  scan_view_t           view,
@@ -230,6 +233,8 @@ module hsi_pkt_core_copy
     next.fresh          = fresh_next;
     next.busy           = busy_next;
     next.damaged        = damaged_next;
+    next.closed         = closed;
+    next.lost           = lost;
     next.view           = view;
     next.room_data      = room_data;
     next.room_trailer   = room_trailer;
@@ -251,8 +256,6 @@ module hsi_pkt_core_copy
 
     action.pop   = pop;
     action.write = write;
-    action.lost  = lost;
-    action.close = closed;
   end
 
   always_ff @(posedge clk or posedge rst)

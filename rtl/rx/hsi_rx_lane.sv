@@ -45,6 +45,22 @@ module hsi_rx_lane
   } line_state_t;
 
   // -------------------------------------------------------------------------
+  // Inputs
+  // -------------------------------------------------------------------------
+
+  // The line sync and the idle flag are shared by the eight receivers, which
+  // lie across the die, so each receiver takes them into a register of its
+  // own. The tap bits are delayed with them, so that a line sync keeps its
+  // place in the bit stream.
+  logic [3:0] tap_bits;
+  logic       line_sync;
+  logic       idle;
+
+  hsi_copy_reg #(.WIDTH (6)) inputs (
+    .clk, .rst, .d ({nibble, sync_rise, sensor_idle}), .q ({tap_bits, line_sync, idle})
+  );
+
+  // -------------------------------------------------------------------------
   // Gearbox
   // -------------------------------------------------------------------------
 
@@ -59,7 +75,7 @@ module hsi_rx_lane
   logic [13:0] word;
   logic        word_valid;
 
-  assign bits_next = {bits[13:0], nibble[0], nibble[1], nibble[2], nibble[3]};
+  assign bits_next = {bits[13:0], tap_bits[0], tap_bits[1], tap_bits[2], tap_bits[3]};
   assign available = fill + 5'd4;
 
   always_ff @(posedge clk or posedge rst)
@@ -140,7 +156,7 @@ module hsi_rx_lane
   // last reset, or with the sensor idle, takes it anywhere in blanking.
   assign apply_start = pending
                        && (line_end || state == HUNT
-                           || (state == BLANK && (!settings_ok || sensor_idle)));
+                           || (state == BLANK && (!settings_ok || idle)));
 
   assign slip = word_valid && !apply_start
                 && ((state == HUNT && !is_train)
@@ -169,7 +185,7 @@ module hsi_rx_lane
         train_count <= '0;
         settings_ok <= 1'b1;
       end
-    end else if (sync_rise && (state == LINE || state == SKIP))
+    end else if (line_sync && (state == LINE || state == SKIP))
       state <= BLANK;
     else if (dropped && state == LINE)
       state <= SKIP;
@@ -261,7 +277,7 @@ module hsi_rx_lane
         abnormal <= 1'b0;
         changed  <= 1'b0;
       end
-      if (sync_rise && state == LINE)
+      if (line_sync && state == LINE)
         abnormal <= 1'b1;
       if (state == TAIL && word_valid && !is_train && tail_of_line)
         abnormal <= 1'b1;
@@ -277,7 +293,7 @@ module hsi_rx_lane
     else
       fifo_valid <= word_valid && !apply_start
                     && ((state == BLANK && is_start && settings_ok)
-                        || (state == LINE && half && !sync_rise && !dropped));
+                        || (state == LINE && half && !line_sync && !dropped));
 
   always_ff @(posedge clk)
     if (state == BLANK)

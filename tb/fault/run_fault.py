@@ -30,7 +30,7 @@ VERILATOR = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno
              "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD",
              "--x-assign", "0", "--x-initial", "0"]
 COMMON = ["rtl/common/hsi_pkg.sv", "rtl/common/hsi_secded.sv", "rtl/common/hsi_vote.sv",
-          "rtl/common/hsi_sync.sv"]
+          "rtl/common/hsi_sync.sv", "rtl/common/hsi_copy_reg.sv"]
 
 
 class RunError(Exception):
