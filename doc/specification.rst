@@ -1919,9 +1919,11 @@ The bits are those of one copy in the RTL. The descriptor queue and the
 per-lane counts and last entries of the packetizer are distributed RAM, and
 the other bits are flip-flops. runs/fault-injection.md flipped every bit of
 every group in one copy with no change at any output, and the same bit
-flipped in two copies was seen at an output in every group. That record was
-taken on an earlier version of the lane controller (229 bits) and of the
-packetizer core side (303 bits).
+flipped in two copies was seen at an output in every group. Its main runs
+were taken on an earlier version of the lane controller (229 bits) and of
+the packetizer core side (303 bits); its section 8 flips every bit of the
+present copies (235 and 259 bits) once, with no change at any output, and
+the two-copy runs were not repeated.
 
 Logic that depends only on the vote and on the group's inputs is formed once
 and shared by the three copies in three groups. In the register file these

@@ -185,3 +185,29 @@ table.
   bands with 2 lines a segment. Raw mode, resets during a flip and
   upsets of clocks, resets or combinational logic were not run.
 - One word address was flipped per memory and case, not every word.
+
+## 8 Run on the Registered Packetizer Handshake
+
+Commit 1a8e66d adds four flip-flops to each lane controller copy (the
+arrived pop, the shown descriptor, the lost-packet pulse and the delayed
+push) and sixteen to each packetizer core copy (the registered pop and
+lost-packet flags of every lane). The default set was run again on that
+commit with `python3 tb/fault/run_fault.py --jobs 6` and a build folder of
+its own:
+
+| Bench | Copy bits | Runs | Passed | Failed | Time |
+|---|---:|---:|---:|---:|---|
+| lane | 235 | 929 | 928 | 1 | 153 s |
+| host | 710 | 751 | 750 | 1 | 35 s |
+| supervisor | 84 | 90 | 90 | 0 | 17 s |
+| receiver | 26 | 28 | 28 | 0 | 12 s |
+| packetizer | core 259, tx 59, desc 272, top 240 | 850 | 850 | 0 | 131 s |
+| total | | 2,648 | 2,646 | 2 | |
+
+Every flip of a copy bit left the outputs unchanged. The two failures are
+`lane-ram2-outfifo_tail-0-bits5-40` and `host-table2-voted-flagged` of
+section 6, both listed in tests/known_misses.txt. The two single-bit runs
+of section 6, `lane-ram-outfifo_tail-0-bit5` and `-bit70`, are among the 42
+single-bit lane runs and passed; this record does not say which earlier
+commit changed their outcome. The full set was not run on this commit, and
+the bit counts of section 2 are those of the earlier version.
