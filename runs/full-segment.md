@@ -27,3 +27,13 @@ scenarios were run again on a clean checkout of commit 013c054 with
 counts as before (lossless 12,034, raw 44,816, incompressible 46,442), 16
 exact segments each and no truncation, in 22 min 18 s of wall time.
 
+
+## Run on commit 86cab64
+
+The registered read-ahead pop of the lane (commit 40c0a7c) and the two-word
+output stage of the output FIFO (commit 9f92c4f) change the lane's timing,
+so `make full-segment` was run again on a clean checkout of commit 86cab64,
+which holds both. All three scenarios passed with the same packet counts as
+before, 16 exact segments each and no truncation. The run took 59 minutes
+of wall time, because four place-and-route runs and a CI run shared the
+machine.
