@@ -1142,20 +1142,22 @@ segment is in the output FIFO, and no word of the next segment enters the
 FIFO before it is presented. A pop lowers the output FIFO level seen by the
 packetizer one or two cycles later.
 
-``desc_pop`` and ``packet_double`` leave the packetizer from registers of its
-core copies, a cycle after the decision, and each controller copy takes them
-into a register of its own before they act, so that no packetizer decision
-reaches a lane's next state in its own cycle. ``desc_valid`` is a register
-of the controller: it falls in the cycle after ``desc_pop``, and a
-descriptor pushed in reply is shown from the third cycle after ``desc_pop``
-at the earliest, once its time stamp has been taken. The packetizer hides
-the descriptor of a lane that it closed in the previous cycle, so it never
-acts on a descriptor that it has popped. A pop that arrives in the cycle of
-a time-out push (section 5.1) or in the cycle after it belonged to the
-descriptor that the push replaced, and is dropped. A ``packet_double`` pulse
-acts two cycles after the damaged packet's acknowledgement, so a segment
-that reaches PUSH in between is not truncated but its trailer is marked
-(section 6.6).
+``desc_pop`` and ``packet_double`` are votes of registers in the
+packetizer's core copies, set a cycle after the decision, so no packetizer
+decision reaches a lane in its own cycle. Each controller copy takes both
+into a register of its own before they act on its phase and descriptor. Only
+the copy's shown flag, whose vote is ``desc_valid``, reads the arriving pop
+directly. ``desc_valid`` is therefore low in the two cycles after
+``desc_pop``, and a descriptor pushed in reply is shown from the third cycle
+after ``desc_pop`` at the earliest, once its time stamp has been taken. The
+packetizer hides the descriptor of a lane that it closed in the previous
+cycle, so it never acts on a descriptor that it has popped.
+
+A pop that arrives in the cycle of a time-out push (section 9.3) or in the
+cycle after it belonged to the descriptor that the push replaced, and is
+dropped. A ``packet_double`` pulse acts two cycles after the damaged
+packet's acknowledgement, so a segment that reaches PUSH in between is not
+truncated, but its trailer is marked (section 6.6).
 
 5.6 Register File to Lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1861,7 +1863,8 @@ CLOSE,      ``seg_done``              pulses ``clear`` to predictor and coder, s
 DRAIN                                 and goes to ABANDON
 ABANDON     3 cycles                  takes the size from the lane's own count, then SETTLE
 SETTLE      idle predictor            goes on
-PUSH        descriptor taken          overwrites the descriptor that was not taken
+PUSH        descriptor taken          overwrites the descriptor that was not taken, whose segment then
+                                      has no trailer
 ==========  ========================  =====================================================================
 
 After a coder time-out the lane counts the segment's size itself, so that the

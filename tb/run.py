@@ -181,6 +181,11 @@ def test_top_planted(args):
     return top_case.run_planted(args, sys.modules[__name__])
 
 
+def test_top_handshake_planted(args):
+    from top import top_case
+    return top_case.run_handshake_planted(args, sys.modules[__name__])
+
+
 def test_top_x(args):
     from top import top_case
     return top_case.run_four_state(args, sys.modules[__name__])
@@ -201,13 +206,14 @@ TESTS = {
     "unit-coder-planted": planted(test_coder, "lossless"),
     "top": test_top,
     "top-planted": test_top_planted,
+    "top-handshake-planted": test_top_handshake_planted,
     "top-x": test_top_x,
 }
 
 # The four-state run is left out of CI: Icarus takes over half an hour to
 # build the elaborated design.
 CI = ["unit-secded", "unit-secded-planted", "unit-predictor", "unit-predictor-planted",
-      "unit-coder", "unit-coder-planted", "top", "top-planted"]
+      "unit-coder", "unit-coder-planted", "top", "top-planted", "top-handshake-planted"]
 
 
 def listed_misses():

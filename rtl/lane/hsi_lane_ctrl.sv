@@ -453,9 +453,10 @@ module hsi_lane_ctrl_copy
       restart = 1'b1;
 
     // The packetizer sees the descriptor from the cycle after its push, when
-    // the time stamp has been taken, and no longer from the cycle after a
-    // pop has arrived.
-    n.desc_shown = n.desc_valid && !n.sent && !in.desc_pop;
+    // the time stamp has been taken. The arriving pop hides it at once,
+    // ahead of its own register, and for one cycle more, so that a
+    // descriptor kept after a dropped pop is also hidden for two cycles.
+    n.desc_shown = n.desc_valid && !n.sent && !in.desc_pop && !v.popped;
   end
 
   always_ff @(posedge clk or posedge rst)

@@ -57,6 +57,60 @@ module tb_top #(
   endtask
 
   // ---------------------------------------------------------------------------
+  // Descriptor handshake of every lane
+  // ---------------------------------------------------------------------------
+
+  logic run_over = 1'b0;
+  int   handshake_violations [8];
+
+  // The flattened netlist keeps neither the lane ports nor the core reset.
+`ifdef NETLIST
+  initial begin
+    handshake_violations = '{default: 0};
+    if ($test$plusargs("plant_handshake"))
+      $fatal(1, "TEST FAILED the planted handshake error needs the RTL");
+  end
+`else
+  for (genvar i = 0; i < 8; i++) begin : handshake
+    handshake_monitor #(.LANE(i)) monitor (
+      .clk           (dut.core_clk),
+      .rst           (dut.core_rst),
+      .desc_valid    (dut.desc_valid[i]),
+      .desc          (dut.desc[i]),
+      .desc_pop      (dut.desc_pop[i]),
+      .packet_double (dut.packet_double[i]),
+      .segment_sent  (dut.segment_sent[i]),
+      .run_over      (run_over),
+      .violations    (handshake_violations[i])
+    );
+  end
+
+  // Planted error
+  // Lane 0 shows its descriptor for one more cycle after its first pop.
+  // The force follows the controller's own register, because Verilator
+  // keeps a released net at its forced value until its driver changes.
+  logic planted_valid = 1'b0;
+
+  initial
+    if ($test$plusargs("plant_handshake")) begin
+      do
+        @(negedge dut.core_clk);
+      while (dut.core_rst || !dut.desc_pop[0]);
+      force dut.desc_valid[0] = dut.lane[0].lane.ctrl.v.desc_shown | planted_valid;
+      @(posedge dut.core_clk);
+      #1;
+      planted_valid = 1'b1;
+      $display("planted desc_valid high on lane 0 after its first pop at %0t ns", $time);
+      @(posedge dut.core_clk);
+      #1;
+      planted_valid = 1'b0;
+      @(posedge dut.core_clk);
+      #1;
+      release dut.desc_valid[0];
+    end
+`endif
+
+  // ---------------------------------------------------------------------------
   // SPI master, mode 0, 10 MHz
   // ---------------------------------------------------------------------------
 
@@ -428,6 +482,12 @@ module tb_top #(
 `endif
     if (capture.unknown != 0)
       fail("unknown value on the downlink");
+
+    run_over = 1'b1;
+    #1;
+    foreach (handshake_violations[i])
+      if (handshake_violations[i] != 0)
+        fail($sformatf("HANDSHAKE %0d violations on lane %0d", handshake_violations[i], i));
     if (errors == 0) begin
       $display("TEST PASSED tb_top");
       $finish;

@@ -183,7 +183,8 @@ def top_sources(runner, rtl_root):
     prims = sorted((Path(rtl_root) / "sim/prims").glob("*.sv"))
     if not prims:
         raise runner.BenchError("no primitive models in %s/sim/prims" % rtl_root)
-    bench = [ROOT / "tb/top/sensor_source.sv", ROOT / "tb/top/downlink_capture.sv", ROOT / "tb/top/tb_top.sv"]
+    bench = [ROOT / "tb/top/sensor_source.sv", ROOT / "tb/top/downlink_capture.sv",
+             ROOT / "tb/top/handshake_monitor.sv", ROOT / "tb/top/tb_top.sv"]
     return sources + prims + bench
 
 
@@ -509,3 +510,23 @@ def run_planted(args, runner):
     if not passed:
         detail += "\n    " + "\n    ".join(clean.splitlines()[-4:])
     return [("top-planted", passed and caught, detail)]
+
+
+def run_handshake_planted(args, runner):
+    """Lossless run with lane 0's desc_valid forced high after its first pop.
+
+    The handshake monitor must report it and fail the bench.
+    """
+    global NBANDS
+    NBANDS = args.nbands
+    label = "top" + ("" if NBANDS == 160 else "-%d" % NBANDS)
+    binary = runner.verilate(label, "tb_top", top_sources(runner, args.rtl_root),
+                             parameters={"NBANDS": NBANDS, "SEG_LINES": SHORT["seg_lines"]},
+                             defines={"LINES_MAX": SHORT["lines_max"]}, extra=["--timescale", "1ns/1ps"])
+    folder = runner.build_dir(label) / "handshake-planted"
+    plusargs = prepare(folder, "lossless", SCENARIOS["lossless"], SHORT, args.seed) + ["plant_handshake"]
+    log = folder / "run.log"
+    code, text = runner.simulate(binary, plusargs, log, timeout=3600)
+    if "planted desc_valid high" not in text:
+        return [("top-handshake-planted", False, "the planted force never happened (%s)" % log)]
+    return [runner.planted_result("top-handshake", code, text, "HANDSHAKE", log)]

@@ -50,6 +50,33 @@ one cycle (3.5 cycles a sample). The input backlog then outgrew the FIFO and
 the receiver broke the line. A two-word read-ahead in hsi_lane removed the
 stall; the same lossless run then passed.
 
+## Descriptor handshake monitor
+
+From commit 1a8e66d the packetizer's pop and lost-packet pulse reach each
+lane a cycle later, through registers at both ends (specification, section
+5.5). tb/top/handshake_monitor.sv watches the descriptor ports of every lane
+on the core clock in every top-level run and fails the bench on any of the
+rules below. The checks are skipped while the core is in reset and for two
+cycles after it.
+
+| Rule | Check |
+|---|---|
+| gap | `desc_valid` is low in the two cycles after `desc_pop` |
+| pop | `desc_pop` only after a cycle with `desc_valid` high, once per shown descriptor |
+| stable | `desc` does not change while `desc_valid` stays high |
+| lost | `packet_double` only without a pending descriptor in the cycle before, or with one popped then |
+| sent | one `segment_sent` pulse per shown descriptor, no later than its first cycle |
+| end | no descriptor shown or announced and not shown when the run ends |
+
+`top-handshake-planted` runs the short lossless scenario with lane 0's
+`desc_valid` forced high for one cycle after its first pop, and passes only
+when the monitor reports it. With the monitor in, `python3 tb/run.py ci` gave
+30 passed, 0 failed, and the reset-tx scenario, outside CI, also passed. The
+number of `packet_double` pulses in that run was not counted, and no CI
+scenario sends a damaged packet, so the lost rule may not have been
+exercised. The monitor cannot tell a dropped pop after a time-out push
+(section 5.5) from a wrong pop, and no scenario reaches that time-out.
+
 ## Not run
 
 The 176-band top-level run and the four-state top-level run were not run.
