@@ -1064,8 +1064,10 @@ whose frame number is the segment's first frame plus the row, with the
 abnormal-end bit clear.
 
 A sample gives at most 32 coded bits, so 32 free words hold 64 samples in
-flight and the last partial word. The latency from ``issue`` to the output
-FIFO write must therefore stay below 180 cycles. The 64 words required at
+flight and the last partial word. The controller copies take both room
+tests into registers, so they see the free count of the previous cycle,
+which can be one word high. The latency from ``issue`` to the output FIFO
+write must therefore stay below 174 cycles. The 64 words required at
 START cover the segment header, fewer than 20 words at 176 bands, plus the
 same 32 words.
 
@@ -1178,7 +1180,9 @@ The lane then latches the active mode, size limit and time stamp, and takes
 the band table from the broadcast. The register file presents the active
 table continuously, one entry per cycle (``table_band`` from 0 to
 NBANDS - 1 and ``table_limit``), and the lane forwards NBANDS consecutive
-entries from band 0 on as ``init_valid``.
+entries from band 0 on as ``init_valid``. Each lane takes the broadcast into
+a register of its own before it compares the band, so its entries arrive a
+cycle later than the register file presents them.
 
 6 Downlink
 ----------
@@ -1905,9 +1909,9 @@ host.copy_0..2                              hsi_regs_copy           710    regis
                                                                            and scrub, command response
 supervisor.copy_0..2                        hsi_supervisor_copy     84     reset sequencer, clock and sync monitors
 receiver.frame_0..2                         hsi_rx_frame_copy       26     frame counter
-lane[i].lane.ctrl.copy_0..2 (i = 0 to 7)    hsi_lane_ctrl_copy      235    lane phase, position, pace, wait count,
+lane[i].lane.ctrl.copy_0..2 (i = 0 to 7)    hsi_lane_ctrl_copy      237    lane phase, position, pace, wait count,
                                                                            segment result, segment settings,
-                                                                           packetizer handshake
+                                                                           packetizer handshake, output FIFO room
 packetizer.core_0..2                        hsi_pkt_core_copy       259    packet state, scan decisions, lane
                                                                            flags, pop and lost-packet flags and
                                                                            packet FIFO write pointer
@@ -1925,8 +1929,8 @@ every group in one copy with no change at any output, and the same bit
 flipped in two copies was seen at an output in every group. Its main runs
 were taken on an earlier version of the lane controller (229 bits) and of
 the packetizer core side (303 bits); its section 8 flips every bit of the
-present copies (235 and 259 bits) once, with no change at any output, and
-the two-copy runs were not repeated.
+copies of commit 1a8e66d (235 and 259 bits) once, with no change at any
+output, and the two-copy runs were not repeated.
 
 Logic that depends only on the vote and on the group's inputs is formed once
 and shared by the three copies in three groups. In the register file these
@@ -2339,7 +2343,8 @@ No.    Point
        output FIFO are not triplicated.
 3      The pointers of the input FIFO and of the output FIFO, the input
        FIFO's reset states, the lane's read-ahead count and pending pop,
-       and the receiver's line state machines are control state that is
+       the lane's register of the band-table broadcast, and the receiver's
+       input registers and line state machines are control state that is
        not triplicated. An upset of an output FIFO
        pointer shifts every later segment against its descriptor word
        count until a core reset.

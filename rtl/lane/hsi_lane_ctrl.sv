@@ -56,6 +56,10 @@ package hsi_lane_ctrl_pkg;
     logic                   packet_lost;
     logic                   sent_before;
 
+    // output FIFO room, a cycle old
+    logic                   start_room;
+    logic                   issue_room;
+
     // strobes
     logic                   issue;
     logic                   last;
@@ -211,6 +215,8 @@ module hsi_lane_ctrl_copy
     // The packetizer decides a pop a cycle before it arrives, so a pop that
     // arrives in the cycle of a time-out push or the cycle after belonged
     // to the descriptor that the push replaced, and is dropped.
+    n.start_room  = in.start_room;
+    n.issue_room  = in.issue_room;
     n.popped      = in.desc_pop;
     n.packet_lost = in.packet_double;
     n.sent_before = v.sent;
@@ -269,14 +275,14 @@ module hsi_lane_ctrl_copy
 
       // Coder start once the predictor is idle and the header fits
       PHASE_START: begin
-        if (!in.pred_busy && in.start_room) begin
+        if (!in.pred_busy && v.start_room) begin
           n.start      = 1'b1;
           n.coder_open = 1'b1;
           n.phase      = PHASE_INIT;
           restart      = 1'b1;
         end else if (in.timeout) begin
           fault_now = 1'b1;
-          fault_cause[CAUSE_OUT_OVERFLOW] = !in.start_room;
+          fault_cause[CAUSE_OUT_OVERFLOW] = !v.start_room;
         end
       end
 
@@ -318,7 +324,7 @@ module hsi_lane_ctrl_copy
           if (in.header) begin
             fault_now = 1'b1;
             fault_cause[CAUSE_SYNC_BROKEN] = 1'b1;
-          end else if (in.issue_room) begin
+          end else if (v.issue_room) begin
             act.rd_pop = v.band[0];
             pop_double = v.band[0] && in.head_double;
             n.issue    = 1'b1;
@@ -666,6 +672,19 @@ module hsi_lane_ctrl
     .a(act[0]), .b(act[1]), .c(act[2]), .y(action)
   );
 
+  // Band-table broadcast
+  // The broadcast comes from the register file's vote across the die, so the
+  // lane takes it into a register before the band compare. The match and
+  // the forwarded entry both read the register, so they stay in step.
+  struct packed {
+    logic [7:0] band;
+    logic [5:0] limit;
+  } table_entry;
+
+  hsi_copy_reg #(.WIDTH(14)) table_register (
+    .clk, .rst, .d ({table_band, table_limit}), .q (table_entry)
+  );
+
   // Conditions shared by the copies
   // Each is a function of the vote and of the lane inputs only, so a copy
   // that flipped is still outvoted in the next cycle. Like the voters, this
@@ -685,7 +704,7 @@ module hsi_lane_ctrl
                          && !sensor_lost && !sync_missing;
   assign last_band     = v.band == 8'(NBANDS - 1);
   assign last_column   = v.column == 7'(NCOLS - 1);
-  assign band_step     = v.issue || (v.phase == PHASE_INIT && table_band == v.band);
+  assign band_step     = v.issue || (v.phase == PHASE_INIT && table_entry.band == v.band);
   assign column_step   = v.issue && last_band;
   assign phase_open    = v.phase inside {PHASE_LATCH, PHASE_START, PHASE_INIT, PHASE_RUN, PHASE_CLOSE};
   assign phase_closing = v.phase inside {PHASE_STOP, PHASE_DRAIN, PHASE_ABANDON, PHASE_SETTLE};
@@ -727,7 +746,7 @@ module hsi_lane_ctrl
     packet_double:     packet_double,
 
     // position
-    table_match:       table_band == v.band,
+    table_match:       table_entry.band == v.band,
     band_zero:         v.band == '0,
     last_band:         last_band,
     last_column:       last_column,
@@ -805,8 +824,8 @@ module hsi_lane_ctrl
     sample <= v.band[0] ? rd_data[27:14] : rd_data[13:0];
 
   always_ff @(posedge clk) begin
-    init_band  <= table_band;
-    init_limit <= table_limit;
+    init_band  <= table_entry.band;
+    init_limit <= table_entry.limit;
   end
 
   // Output FIFO words written since the coder start

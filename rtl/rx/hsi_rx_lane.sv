@@ -72,8 +72,11 @@ module hsi_rx_lane
   logic [4:0]  fill;
   logic [4:0]  available;
   logic        slip;
+  logic [13:0] word_next;
   logic [13:0] word;
   logic        word_valid;
+  logic        is_train;
+  logic        is_start;
 
   assign bits_next = {bits[13:0], tap_bits[0], tap_bits[1], tap_bits[2], tap_bits[3]};
   assign available = fill + 5'd4;
@@ -90,15 +93,22 @@ module hsi_rx_lane
         fill <= available + 5'(slip);
     end
 
-  always_ff @(posedge clk) begin
-    bits <= bits_next[13:0];
+  always_comb
     case (available)
-      5'd14:   word <= bits_next[13:0];
-      5'd15:   word <= bits_next[14:1];
-      5'd16:   word <= bits_next[15:2];
-      5'd17:   word <= bits_next[16:3];
-      default: word <= bits_next[17:4];
+      5'd14:   word_next = bits_next[13:0];
+      5'd15:   word_next = bits_next[14:1];
+      5'd16:   word_next = bits_next[15:2];
+      5'd17:   word_next = bits_next[16:3];
+      default: word_next = bits_next[17:4];
     endcase
+
+  // The word compares are registered with the word, to keep them out of the
+  // slip decision that closes the loop through the fill count.
+  always_ff @(posedge clk) begin
+    bits     <= bits_next[13:0];
+    word     <= word_next;
+    is_train <= word_next == TRAIN_WORD;
+    is_start <= word_next == START_WORD;
   end
 
   // -------------------------------------------------------------------------
@@ -137,15 +147,11 @@ module hsi_rx_lane
   logic                  settings_ok;
   logic [APPLY_BITS-1:0] apply_cycle;
   logic [APPLY_BITS-1:0] apply_end;
-  logic                  is_train;
-  logic                  is_start;
   logic                  last_sample;
   logic                  line_end;
   logic                  apply_start;
   logic                  dropped;
 
-  assign is_train    = word == TRAIN_WORD;
-  assign is_start    = word == START_WORD;
   assign last_sample = sample_count == COUNT_BITS'(SAMPLES - 1);
   assign line_end    = state == TAIL && word_valid && is_train;
   assign dropped     = fifo_valid && !fifo_ready;

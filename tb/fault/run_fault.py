@@ -14,6 +14,7 @@ import concurrent.futures
 import hashlib
 import json
 import os
+import re
 import subprocess
 import sys
 import time
@@ -173,6 +174,38 @@ def bit_index(listing, name, bit):
     raise RunError("%s has no bit %s[%d]" % (listing["module"], name, bit))
 
 
+def state_bit(field, bit):
+    """Bit of a field of the lane controller state, from its packed struct."""
+    text = (ROOT / "rtl/lane/hsi_lane_ctrl.sv").read_text()
+    match = re.search(r"typedef struct packed \{(.*?)\} ctrl_state_t;", text, re.S)
+    if not match:
+        raise RunError("hsi_lane_ctrl.sv has no ctrl_state_t")
+    widths = {"phase_t": 4}
+    fields = []
+    for line in match.group(1).splitlines():
+        line = line.split("//")[0].strip()
+        if not line:
+            continue
+        typed = re.fullmatch(r"(logic(?:\s*\[(\d+):(\d+)\])?|\w+)\s+(\w+);", line)
+        if not typed:
+            raise RunError("unparsed ctrl_state_t line: %s" % line)
+        if typed.group(1).startswith("logic"):
+            width = int(typed.group(2)) - int(typed.group(3)) + 1 if typed.group(2) else 1
+        elif typed.group(1) in widths:
+            width = widths[typed.group(1)]
+        else:
+            raise RunError("unknown type in ctrl_state_t: %s" % typed.group(1))
+        fields.append((typed.group(4), width))
+    offset = sum(width for _, width in fields)
+    for name, width in fields:
+        offset -= width
+        if name == field:
+            if not 0 <= bit < width:
+                raise RunError("ctrl_state_t.%s has no bit %d" % (field, bit))
+            return offset + bit
+    raise RunError("ctrl_state_t has no field %s" % field)
+
+
 def read_dump(path):
     words = {0: [], 1: []}
     descs = {0: [], 1: []}
@@ -279,10 +312,11 @@ def lane_runs(args, binary, listing):
                  lambda result, name, dump=dump: check_truncation(
                      result, read_dump(dump), cause=0x80, memory=False), "packet"))
 
-    # the same bit in two copies must show
-    for index, at in ((bit_index(listing, "state_q", 9), 6000),
+    # the same bit in two copies must show: cause bit 0, a settings bit and
+    # band bit 7
+    for index, at in ((bit_index(listing, "state_q", state_bit("cause", 0)), 6000),
                       (bit_index(listing, "hold_q", 45), 6000),
-                      (bit_index(listing, "state_q", 44), 12000)):
+                      (bit_index(listing, "state_q", state_bit("band", 7)), 12000)):
         def check_double(result, name):
             if result["mismatches"] == 0:
                 return "flip of two copies was not seen at any output"
