@@ -37,3 +37,11 @@ which holds both. All three scenarios passed with the same packet counts as
 before, 16 exact segments each and no truncation. The run took 59 minutes
 of wall time, because four place-and-route runs and a CI run shared the
 machine.
+
+## Run on commit ad3bee6
+
+Commit 1a8e66d registers the packetizer handshake at both ends and the
+receivers' shared inputs, so `make full-segment` was run again on a clean
+checkout of commit ad3bee6, which holds it. All three scenarios passed with
+the same packet counts, 16 exact segments each and no truncation, in
+66 min 50 s of wall time beside place-and-route and testbench runs.
