@@ -211,3 +211,16 @@ of section 6, `lane-ram-outfifo_tail-0-bit5` and `-bit70`, are among the 42
 single-bit lane runs and passed; this record does not say which earlier
 commit changed their outcome. The full set was not run on this commit, and
 the bit counts of section 2 are those of the earlier version.
+
+Commit de9d522 adds the two room flags to each lane controller copy (237
+bits), and its default set gave 2,666 passed of 2,668 runs, with the same two
+listed failures. In a first run of that set, the lane controller's two-copy
+runs still named their state bits by fixed index, which the new fields had
+moved onto other fields. One of them, band bit 1 flipped in two copies at
+cycle 12,000, stopped the simulation with the predictor's assertion that a
+neighbour-store read and write collide (`hsi_predictor.sv`, "neighbour read
+and write collide"). A double upset of the band count, outside the single-
+upset model of the copies, therefore drives the predictor into a hazard
+that the hardware does not detect, and what then reaches the downlink was
+not examined. The two-copy runs now pick cause bit 0 and band bit 7 by
+field name, as intended.
