@@ -2390,4 +2390,9 @@ No.    Point
        which counts the up to four words waiting outside the RAM as free.
        The count is short by those words, and they are charged to the next
        segment. No testbench scenario abandons a segment this way.
+13     The same bit of the band count upset in two lane controller copies
+       can make the predictor read and write one neighbour-store address in
+       one cycle. The simulation stops on that hazard, the hardware does
+       not detect it, and its effect on the downlink was not examined
+       (runs/fault-injection.md, section 8).
 =====  ======================================================================
