@@ -45,3 +45,11 @@ receivers' shared inputs, so `make full-segment` was run again on a clean
 checkout of commit ad3bee6, which holds it. All three scenarios passed with
 the same packet counts, 16 exact segments each and no truncation, in
 66 min 50 s of wall time beside place-and-route and testbench runs.
+
+## Run on commit de9d522
+
+Commit de9d522 registers the output FIFO room tests and the band-table
+broadcast in each lane and the receiver's word compares. On a clean
+checkout of that commit the three scenarios passed again with the same
+packet counts, 16 exact segments each and no truncation, in 65 min 32 s of
+wall time beside place-and-route and testbench runs.
