@@ -90,7 +90,7 @@ The pop needs a registered form: a lane's output stage can offer its
 second word, so that the packetizer pops from the previous cycle's
 decision, and the balance can count pops a cycle late. The delay sequence's
 end count can be registered when the target is taken, because the sequence
-runs at least 20 cycles before it is compared. The copy regions would keep
+runs at least 19 cycles before it is compared. The copy regions would keep
 every copy near its vote.
 
 ## Not checked
