@@ -168,13 +168,14 @@ The findings of the first review are below.
        Built as planned.
      - Timing of the predictor alone out of context, flow/ooc/predictor.sh,
        recorded in runs/predictor-ooc.md, then of the full device, ``make
-       pnr``, runs/pnr-04-routed.md and runs/pnr-05-readahead.md: the
-       predictor has 61 of 4,918 and 56 of 3,039 failing core_clk
-       endpoints, worst -1.58 and -1.16 ns in the loop's quotient clip,
-       where a multiplier's product crosses about 40 columns, and
-       core_clk is limited to 46.27 and 53.21 MHz by paths between units. The arithmetic of the
-       rearranged loop is compared with the model by ``tb/run.py
-       unit-predictor``, and the reciprocal by
+       pnr``, runs/pnr-04-routed.md to runs/pnr-07-room.md: the predictor
+       had 61 of 4,918 failing core_clk endpoints on the first routed
+       image, worst -1.58 ns in the loop's quotient clip, where a
+       multiplier's product crosses about 40 columns, and has 2 of 49,
+       worst -0.18 ns, on seed 3 of de9d522. core_clk is limited to
+       46.27 MHz on the first image and to 71.98 MHz now by paths between
+       units. The arithmetic of the rearranged loop is compared with the
+       model by ``tb/run.py unit-predictor``, and the reciprocal by
        model/tests/test_reciprocal.py.
 
 3 Second Review

@@ -2358,15 +2358,14 @@ No.    Point
        run host-table2-voted-flagged).
 7      The image is placed and routed without the copy regions, because
        with them the placer stops (runs/pnr-02-floorplan-fixes.md), so the
-       copies of each group are not separated. core_clk reaches 53.21 MHz
-       against 75 MHz and rx_sclk 83.35 MHz against 100 MHz
-       (runs/pnr-05-readahead.md). The failing paths start in the
-       packetizer's core copies and reach a lane in the same cycle: the
-       descriptor pop through the lane controller's next state and push,
-       the descriptor valid flag back as the lost-packet cause, and the pop
-       into the output FIFO, which commit 9f92c4f takes out but which has
-       not been placed. The predictor alone meets 75 MHz out of context
-       (runs/predictor-ooc.md).
+       copies of each group are not separated. core_clk reaches 71.98 MHz
+       against 75 MHz and rx_sclk 93.89 MHz against 100 MHz on the best
+       seed (runs/pnr-07-room.md). The failing core paths are the
+       packetizer's pop of a lane's output word, which reaches the lane's
+       output stage and its popped-word count in the cycle of the
+       decision. The rx_sclk paths run through the end count of a
+       receiver's delay sequence. The predictor alone meets 75 MHz out of
+       context (runs/predictor-ooc.md).
 8      A double-bit error in an output FIFO word that leaves after its
        segment's descriptor is charged to the segment then open. The
        segment that owns the word leaves with a clean trailer, and a sound

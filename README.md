@@ -63,47 +63,55 @@ Met:
   39 runs on commit 013c054 in runs/coverage.md).
 - Full 64-line segments of all eight taps match the model byte for byte in
   lossless, raw and incompressible runs at the full line rate, last on
-  commit 013c054 (runs/full-segment.md).
+  commit de9d522 (runs/full-segment.md).
 - The RTL lines are 96.2 % covered by the benches (runs/coverage.md), the
   lossless scenario passes on the synthesized netlist (runs/netlist-smoke.md,
   RTL of 11dec86), and the four-state run shows no unknown output after
   reset (runs/four-state.md).
-- The image packs into 61,779 of the 83,640 logic cells (73.9 %), 55,458
-  flip-flops, 181 block RAMs and 104 multipliers on commit f1db121
-  (runs/pnr-03-image.md), from 99.6 % before the area round
+- The image packs into 63,874 of the 83,640 logic cells (76.4 %), 56,566
+  flip-flops, 181 block RAMs and 104 multipliers on commit de9d522
+  (runs/pnr-07-room.md), from 99.6 % before the area round
   (runs/synth-03-area.md); the copies of every triplicated group stay
   separate through synthesis.
 - The packet ordering and replay protocol passes its model check
   (runs/model-check.md).
 - The image places and routes on the device: utilization per unit, the Fmax
-  of every clock, the worst paths, and routed crossing (1,404 crossings) and
-  hold checks that pass are recorded for f1db121 (runs/pnr-04-routed.md)
-  and for 40c0a7c (runs/pnr-05-readahead.md, worst hold slack 0.336 ns
-  over 110,080 endpoints).
+  of every clock, the worst paths, and routed crossing (1,404 crossings),
+  hold and pin checks that pass are recorded for each routed run, last for
+  de9d522 on seeds 3 and 4 (runs/pnr-07-room.md, worst hold slack
+  0.305 ns over 112,063 endpoints). tx_sclk, osc_clk and spi_sck are met
+  on every routed run.
+- Every lane's descriptor handshake with the packetizer is checked in
+  every top-level run (tb/top/handshake_monitor.sv, runs/top-level-bench.md).
 
 Open (see also section 14 of the specification, section 5 of the design
 review and tests/known_misses.txt):
-- The image is placed and routed with the static placer and router1 but
-  without the copy regions, in which the placer stops in every layout tried
-  (runs/pnr-02-floorplan-fixes.md), so the floorplan check fails. On commit
-  40c0a7c (seed 2, runs/pnr-05-readahead.md) core_clk reaches 53.21 MHz
-  against 75 MHz and rx_sclk 83.35 MHz against 100 MHz; tx_sclk
-  (122.74 MHz), osc_clk and spi_sck are met, and the crossing and hold
-  checks pass. 3,039 core endpoints fail, almost all on paths that start in
-  the packetizer's core copies and reach a lane's controller or output FIFO
-  in the same cycle. The first routed image, of f1db121, reached 46.27 MHz
-  (runs/pnr-04-routed.md). Seed 1 of 40c0a7c did not finish routing. The
-  output FIFO change of 9f92c4f, which takes one of those paths out, has
-  not been placed.
+- core_clk misses 75 MHz and rx_sclk misses 100 MHz. On commit de9d522
+  core_clk reaches 71.98 MHz on seed 3 with 49 failing endpoints (worst
+  -0.56 ns) and 59.28 MHz on seed 4, and rx_sclk 93.89 and 99.33 MHz
+  (runs/pnr-07-room.md). The remaining core paths are the packetizer's pop
+  of a lane's output word, which reaches the lane's output stage and its
+  popped-word count in the cycle of the decision, and the rx_sclk paths run
+  through the end count of a receiver's delay sequence. The routed images
+  went from 46.27 MHz (f1db121, runs/pnr-04-routed.md) through 53.21,
+  59.66 and 66.22 MHz (runs/pnr-05-readahead.md, runs/pnr-06-handshake.md)
+  as paths between units were registered. Seed 1 stalls in router1, and
+  seed 2 of de9d522 had not finished routing when its record was written.
+- The image is placed without the copy regions, in which the placer stops
+  in every layout tried (runs/pnr-02-floorplan-fixes.md), so the floorplan
+  check fails and the copies of a group may lie far apart.
 - The predictor alone routes at 85.5 and 92.1 MHz out of context on seeds 1
   and 2 against the 100 MHz aim, and meets 75 MHz (commit 78366fb,
-  runs/predictor-ooc.md). In the routed images it has 61 and 56 failing
-  endpoints, worst -1.58 and -1.16 ns (runs/pnr-04-routed.md,
-  runs/pnr-05-readahead.md).
+  runs/predictor-ooc.md). In the routed image of de9d522 it keeps two
+  failing endpoints on seed 3, worst -0.18 ns (runs/pnr-07-room.md).
 - Segments open at a PLL loss of lock get no closing trailer.
 - The row buffer, neighbour store and band state have no scrub walk, and the
-  packet FIFO has none; FIFO pointers, the read-ahead count and the
-  receiver's line states are not triplicated.
+  packet FIFO has none; FIFO pointers, the read-ahead count, the lane's
+  band-table register and the receiver's input registers and line states
+  are not triplicated.
+- The same band-count bit upset in two lane controller copies drives the
+  predictor into a neighbour-store hazard that the hardware does not
+  detect (specification, section 14, point 13).
 - A segment that the coder fails to close is counted short by the output
   FIFO words waiting outside the RAM (up to four), which are charged to the
   next segment; no scenario covers it (specification, section 14, point 12).
@@ -114,4 +122,4 @@ review and tests/known_misses.txt):
   review, findings C1 to C3, R3, R4 and R6).
 - The 176-band image packs into 73.7 % of the logic cells with 181 block
   RAMs on commit 7e839d5 (runs/synth-03-area.md), but was neither placed nor
-  run at full length. Only seed 1 of the 160-band image was placed.
+  run at full length.
