@@ -23,6 +23,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 CHECK = ROOT / "scripts" / "check_tmr.py"
 SOURCES = [ROOT / "rtl" / "common" / "hsi_pkg.sv",
            ROOT / "rtl" / "common" / "hsi_vote.sv",
+           ROOT / "rtl" / "common" / "hsi_copy_reg.sv",
            ROOT / "rtl" / "lane" / "hsi_lane_ctrl.sv"]
 TOP = "hsi_lane_ctrl"
 
