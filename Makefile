@@ -52,8 +52,10 @@ model-test:
 check-selftest:
 	$(PYTHON) scripts/check_selftest.py
 
+# The six short top-level scenarios run side by side, so that CI stays near
+# twenty minutes.
 tb:
-	$(PYTHON) tb/run.py ci
+	$(PYTHON) tb/run.py ci --jobs 6
 
 # ---------------------------------------------------------------------------
 # Synthesis and packing
