@@ -95,8 +95,8 @@ review and tests/known_misses.txt):
   through the end count of a receiver's delay sequence. The routed images
   went from 46.27 MHz (f1db121, runs/pnr-04-routed.md) through 53.21,
   59.66 and 66.22 MHz (runs/pnr-05-readahead.md, runs/pnr-06-handshake.md)
-  as paths between units were registered. Seed 1 stalls in router1, and
-  seed 2 of de9d522 had not finished routing when its record was written.
+  as paths between units were registered. router1 stalled on seed 1 of
+  40c0a7c and 1a8e66d and on seed 2 of de9d522.
 - The image is placed without the copy regions, in which the placer stops
   in every layout tried (runs/pnr-02-floorplan-fixes.md), so the floorplan
   check fails and the copies of a group may lie far apart.

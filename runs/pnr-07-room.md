@@ -14,7 +14,7 @@ regions), seeds 2, 3 and 4 side by side.
 
 | Run | Outcome |
 |---|---|
-| seed 2 | placed; router1 left 59,425 arcs after 404,000 iterations and 4,044 s when this record was written |
+| seed 2 | placed; router1 stalled: 59,425 arcs left after 404,000 iterations and 4,044 s, 60,763 after 411,000 and 5,950 s; stopped by hand |
 | seed 3 | routed, 4,176 s of routing, every report written |
 | seed 4 | routed, 1,799 s of routing, every report written |
 
@@ -95,7 +95,6 @@ every copy near its vote.
 
 ## Not checked
 
-No copy regions. Seed 2 had not finished routing when this record was
-written. The netlist was checked in the testbenches before the runs
+No copy regions. Seed 2 did not finish routing. The netlist was checked in the testbenches before the runs
 (tb/run.py ci, 30 passed; the default fault set, runs/fault-injection.md,
 section 8; full 64-line segments, runs/full-segment.md), not as routed.
