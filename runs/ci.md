@@ -1,0 +1,26 @@
+# Clean-Clone CI Runs
+
+Each run below is `env -i PATH="$PATH" HOME= .ci/run` in a fresh worktree of
+the named commit, with an empty build folder, so that it starts as CI does.
+
+| Commit | Result | Wall time | Machine load |
+|---|---|---|---|
+| 86cab64 | pass: check-selftest 21 checks, tb ci 29 of 29, 6 mutants caught | 8 min 55 s | none recorded |
+| ad3bee6 | pass: same checks, tb ci 29 of 29, 6 mutants caught | about 27 min | four place-and-route runs and a full-segment run beside it |
+| 402dac7 | fail: `check_tmr_selftest.py` could not elaborate the lane controller | stopped after the failure | one place-and-route run |
+| eb15e36 | pass: check-selftest 21 checks, tb ci 30 of 30, 6 mutants caught | 1,419 s | one place-and-route run |
+| 3c9a995 | pass: check-selftest 21 checks, model tests 84, tb ci 30 of 30, 6 mutants caught | 1,159 s | none |
+
+The failure of 402dac7 came from commit de9d522, which made the lane
+controller instantiate `hsi_copy_reg`. The copy check's self-test
+elaborates `hsi_lane_ctrl.sv` alone from its own list of sources, which
+lacked the new module, so the self-test failed, as a check that cannot run
+must. Commit eb15e36 adds the module to that list.
+
+The run of eb15e36 took longer than the twenty-minute aim. Its six short
+top-level scenarios ran at two jobs in three rounds of about 220 s, and the
+planted handshake run of about 200 s followed them. Commit 3c9a995 runs the
+six scenarios side by side, and its run finished the testbenches about 14
+minutes in. Synthesis, at about 13 minutes, and the netlist checks and
+planted faults after it then set the total of 19 min 19 s, close to the
+aim.
