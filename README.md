@@ -75,6 +75,8 @@ Met:
   separate through synthesis.
 - The packet ordering and replay protocol passes its model check
   (runs/model-check.md).
+- `.ci/run` passes from a clean clone with an empty HOME in 19 min 19 s on
+  commit 3c9a995 (runs/ci.md).
 - The image places and routes on the device: utilization per unit, the Fmax
   of every clock, the worst paths, and routed crossing (1,404 crossings),
   hold and pin checks that pass are recorded for each routed run, last for

@@ -20,7 +20,7 @@ must. Commit eb15e36 adds the module to that list.
 The run of eb15e36 took longer than the twenty-minute aim. Its six short
 top-level scenarios ran at two jobs in three rounds of about 220 s, and the
 planted handshake run of about 200 s followed them. Commit 3c9a995 runs the
-six scenarios side by side, and its run finished the testbenches about 14
+six scenarios side by side, and its run finished the testbenches about 15
 minutes in. Synthesis, at about 13 minutes, and the netlist checks and
 planted faults after it then set the total of 19 min 19 s, close to the
 aim.
