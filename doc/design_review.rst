@@ -396,10 +396,12 @@ and the frame count), with the results below.
        lane keeps the codeword in ``segment_time`` and ``desc_time``, and the
        packetizer corrects it when it forms the trailer. Built (commit
        26d9f35).
-     - Open: no run flips a bit of ``segment_time`` and compares the trailer
-       time stamp. The lane fault bench compares the lane's descriptor output,
-       which carries the codeword before correction, so it cannot show the
-       masking.
+     - ``tb/run.py top --scenario stamp-upset`` (outside CI) flips one bit of
+       the codeword in ``segment_time`` of tap 3 and two bits of tap 5 in
+       mid-segment. The downlink check must report the time stamps of tap 5
+       and nothing else, which it does on commit 1ae1be5
+       (runs/top-level-bench.md). The lane fault bench compares the lane's
+       descriptor output, which carries the codeword before correction.
    * - C5
      - The read-ahead count of the lane (``ahead_count``) and its two words
        are one copy, and the words are held decoded, without check bits. A
@@ -621,17 +623,21 @@ worked through.
        the closing trailer is sent again after the reset. The segment number
        repeats, and LANE_STATUS and FAULT count the closing twice.
      - minor
-     - The pop returns as a toggle whose source flop is cleared only at
-       power-on, and section 9.1 gives the remaining window of the
-       trailer's acknowledgement. Not done.
-     - Open. A unit testbench of the lock record that applies a core reset
-       in each of the first eight cycles after the pop.
+     - The pop returns as a toggle that no core reset clears, formed in
+       the cycle of the pop (specification, section 9.1). Built.
+     - ``tb/run.py unit-lock-record`` (in CI) pops the closing descriptor
+       and applies a 16-cycle core reset in each of the eight core cycles
+       after the pop. On the previous record it fails at offsets 0 and 1
+       (the descriptor is offered again); with the toggle it passes. Its
+       planted twin sets the pending flag after the reset and must see the
+       second offer.
    * - L3
      - The closing trailer takes the active CAMERA_MODE when it is offered.
        A loss of lock after one lane has been granted the next segment with
        a new mode gives the trailers of the lanes still closing the old
        segment the new mode.
      - minor
-     - The record keeps the open segment's mode, or section 9.1 states the
-       case. Not done.
-     - Open.
+     - Section 9.1 states the case. The record keeps no mode, because the
+       window is one line in a change of CAMERA_MODE and the image has no
+       logic cells to spare.
+     - None: a documented limit.

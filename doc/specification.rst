@@ -2046,10 +2046,14 @@ samples       zero
 
 The packetizer treats the words of a descriptor with cause bit 5 as sent
 already. It sends the trailer at once, with the data packets taken as its
-sequence number and packet count, and the size 0xFFFFFFFF. The pop returns
-to the oscillator domain through a two-flop synchronizer and clears the
-pending flag. The pop also pulses cause bit 5 into FAULT and counts a
-segment in LANE_STATUS. The record does not cover the following cases:
+sequence number and packet count, and the size 0xFFFFFFFF. The pop flips a
+toggle in the core domain that no core reset clears, and the toggle reaches
+the oscillator domain through a two-flop synchronizer and clears the
+pending flag three oscillator cycles later. A core reset lasts at least 16
+oscillator cycles, so a reset that falls between the pop and its arrival
+cannot offer the closing descriptor again. The pop also pulses cause bit 5
+into FAULT and counts a segment in LANE_STATUS. The record does not cover
+the following cases:
 
 - a data packet that was taken but had not left the downlink when the tx
   reset cut it, which leaves a gap before the closing trailer;
@@ -2057,7 +2061,11 @@ segment in LANE_STATUS. The record does not cover the following cases:
   packets and trailer are lost;
 - the core clock between the loss of lock and the detection by the
   supervisor, about four oscillator cycles, in which the core runs on the
-  unlocked PLL.
+  unlocked PLL;
+- a loss of lock within the line in which the lanes open the segments of a
+  new CAMERA_MODE, when one lane has already been granted its next segment
+  and another is still closing the old one. The closing trailers then carry
+  the new mode, because the record keeps no mode.
 
 9.2 Lane Events
 ~~~~~~~~~~~~~~~

@@ -162,6 +162,21 @@ def test_secded(args, planted=False):
     return [("unit-secded", ok, "" if ok else "%s\n    %s" % (log, failure_lines(text)))]
 
 
+def test_lock_record(args, planted=False):
+    sources = [ROOT / "rtl/common/hsi_pkg.sv", ROOT / "rtl/common/hsi_sync.sv",
+               Path(args.rtl_root) / "rtl/top/hsi_lock_record.sv", ROOT / "tb/unit/tb_lock_record.sv"]
+    binary = verilate("lock-record", "tb_lock_record", sources, extra=["--timescale", "1ns/1ps"])
+    log = build_dir("lock-record") / ("planted.log" if planted else "run.log")
+    code, text = simulate(binary, ["plant"] if planted else [], log)
+    if planted:
+        # Every trial must see the planted second closing.
+        caught = code == 0 and "TEST FAILED tb_lock_record: 8 errors" in text
+        return [("unit-lock-record-planted", caught,
+                 "planted error caught" if caught else "planted error not caught (%s)" % log)]
+    ok = bench_passed(code, text)
+    return [("unit-lock-record", ok, "" if ok else "%s\n    %s" % (log, failure_lines(text)))]
+
+
 def test_io_eye(args):
     sources = rtl_files(args.rtl_root, ["rtl/common", "rtl/rx"])
     sources += [Path(args.rtl_root) / "sim/prims" / (cell + ".sv")
@@ -241,13 +256,15 @@ TESTS = {
     "top-ports-planted": test_top_ports_planted,
     "top-x": test_top_x,
     "io-eye": test_io_eye,
+    "unit-lock-record": test_lock_record,
+    "unit-lock-record-planted": lambda args: test_lock_record(args, planted=True),
 }
 
 # The four-state run is left out of CI: Icarus takes over half an hour to
 # build the elaborated design. The delay sweep is left out because its two
 # runs take about a minute and a half.
 CI = ["unit-secded", "unit-secded-planted", "unit-predictor", "unit-predictor-planted",
-      "unit-coder", "unit-coder-planted", "top", "top-planted", "top-handshake-planted",
+      "unit-coder", "unit-coder-planted", "unit-lock-record", "unit-lock-record-planted", "top", "top-planted", "top-handshake-planted",
       "top-ports-planted"]
 
 

@@ -69,11 +69,26 @@ module hsi_lock_record
   logic [RECORD_BITS-1:0] previous [8];
   logic [RECORD_BITS-1:0] stored   [8];
   logic [7:0]             pending;
-  logic [7:0]             done;
+  // verilator lint_off PROCASSINIT
+  logic [7:0]             done_toggle = '0;
+  // verilator lint_on PROCASSINIT
+  logic [7:0]             done_level;
+  logic [7:0]             done_last;
   logic [7:0]             done_seen;
   logic                   locked_before;
 
-  hsi_sync2 #(.WIDTH (8)) done_sync (.clk (osc_clk), .rst (por), .d (done), .q (done_seen));
+  // The pop returns as a toggle that no core reset clears, because a core
+  // reset between the pop and its arrival here would otherwise leave the
+  // flag pending and send the closing trailer twice.
+  hsi_sync2 #(.WIDTH (8)) done_sync (.clk (osc_clk), .rst (por), .d (done_toggle), .q (done_level));
+
+  always_ff @(posedge osc_clk or posedge por)
+    if (por)
+      done_last <= '0;
+    else
+      done_last <= done_level;
+
+  assign done_seen = done_level ^ done_last;
 
   always_ff @(posedge osc_clk or posedge por)
     if (por)
@@ -121,6 +136,7 @@ module hsi_lock_record
   // a segment whose packets are leaving. It is then dropped as if popped.
   logic [7:0] armed;
   logic [7:0] offering;
+  logic [7:0] done;
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst)
@@ -138,6 +154,12 @@ module hsi_lock_record
       closed <= offering & ~done & desc_pop;
       done   <= offered & (done | desc_pop | ~armed);
     end
+
+  // The toggle has no reset and starts from its configuration value of
+  // zero. It flips in the cycle in which done is set, so a core reset in
+  // the next cycle cannot lose it.
+  always_ff @(posedge core_clk)
+    done_toggle <= done_toggle ^ (offered & ~done & (desc_pop | ~armed));
 
   for (genvar i = 0; i < NLANES; i++) begin : offer
     seg_desc_t closing;

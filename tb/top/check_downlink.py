@@ -318,6 +318,8 @@ def compare_tap(case, tap, groups, expected, frame0, cubes, check):
             else:
                 exact += 1
                 stamps.append((number, trailer["time_stamp"]))
+                check.note("tap %d segment %d (frame %d) exact, lines %d to %d" % (
+                    tap, number, trailer["frame"], first_line, first_line + seg_lines - 1))
             continue
 
         # A segment the model does not have complete: it must be an allowed truncation.

@@ -346,6 +346,29 @@ module tb_top #(
 
   // The accumulator RAM of one lane's coder is reached by hierarchical name,
   // so this build depends on the instance names of the lane and the coder.
+  // Time-stamp codeword of an open segment
+  // One flip is corrected in the trailer and two are not, which shows that
+  // the downlink check sees a wrong time stamp.
+  task automatic flip_stamp(int lane, int first, int second);
+    logic [71:0] bits;
+    bits = 72'(1) << first;
+    if (second >= 0)
+      bits |= 72'(1) << second;
+    @(negedge dut.core_clk);
+    case (lane)
+      0: dut.lane[0].lane.ctrl.segment_time = dut.lane[0].lane.ctrl.segment_time ^ bits;
+      1: dut.lane[1].lane.ctrl.segment_time = dut.lane[1].lane.ctrl.segment_time ^ bits;
+      2: dut.lane[2].lane.ctrl.segment_time = dut.lane[2].lane.ctrl.segment_time ^ bits;
+      3: dut.lane[3].lane.ctrl.segment_time = dut.lane[3].lane.ctrl.segment_time ^ bits;
+      4: dut.lane[4].lane.ctrl.segment_time = dut.lane[4].lane.ctrl.segment_time ^ bits;
+      5: dut.lane[5].lane.ctrl.segment_time = dut.lane[5].lane.ctrl.segment_time ^ bits;
+      6: dut.lane[6].lane.ctrl.segment_time = dut.lane[6].lane.ctrl.segment_time ^ bits;
+      7: dut.lane[7].lane.ctrl.segment_time = dut.lane[7].lane.ctrl.segment_time ^ bits;
+      default: $fatal(1, "TEST FAILED no lane %0d", lane);
+    endcase
+    $display("flipped time-stamp codeword bits %h of lane %0d at %0t ns", bits, lane, $time);
+  endtask
+
 `ifdef INJECT_LANE
   task automatic flip_ram(int address, logic [29:0] bits);
     dut.lane[`INJECT_LANE].lane.coder.adapt.ram[address] =
@@ -1027,6 +1050,10 @@ module tb_top #(
         "delay_reset": begin
           void'($fscanf(fd, "%d %h %d", k, a, n));
           delay_in_reset(k, a, n);
+        end
+        "flip_stamp": begin
+          void'($fscanf(fd, "%d %d %d", n, k, m));
+          flip_stamp(n, k, m);
         end
         "flip_pending": begin
           void'($fscanf(fd, "%d", n));

@@ -59,6 +59,9 @@ SCENARIOS = {
     "settings": dict(kind="smooth", limits=1, mode=0x00, ppm=-40, lane_delay=(3, 4, 5),
                      settings=dict(taps=[3], line=6)),
     "lock-upset": dict(kind="smooth", limits=0, mode=0x00, ppm=20, pending=(3, 5)),
+    # One codeword bit of tap 3 and two of tap 5 flipped in segment 1. Only
+    # the time stamps of tap 5 may be reported wrong.
+    "stamp-upset": dict(kind="smooth", limits=0, mode=0x00, ppm=20, stamp=[(3, 5, 45, -1), (5, 5, 45, 46)]),
     "pll-unlock": dict(kind="smooth", limits=0, mode=0x00, ppm=20, unlock=(5, 20), tx_reset=True,
                        disturbed=dict(taps=["all"], lines=[4, 6], causes=1 << 5)),
     "ram-double": dict(kind="noisy", limits=0, mode=0x00, ppm=50, inject=(4, 17, 0x3, 5),
@@ -134,6 +137,9 @@ def write_script(path, spec, limits, size):
     if "pending" in spec:
         lane, line = spec["pending"]
         steps += ["wait_lines %d" % (line + 1), "wait 200", "flip_pending %d" % lane]
+    if "stamp" in spec:
+        for lane, line, first, second in spec["stamp"]:
+            steps += ["wait_lines %d" % (line + 1), "wait 200", "flip_stamp %d %d %d" % (lane, first, second)]
     if "inject" in spec:
         lane, address, bits, line = spec["inject"]
         steps += ["wait_lines %d" % (line + 1), "wait 200", "flip %d %08x" % (address, bits)]
@@ -271,6 +277,12 @@ def run_scenario(runner, test, folder, binary, plusargs, spec):
                            capture_output=True, text=True)
     (folder / "check.log").write_text(check.stdout + check.stderr)
     check_ok = check.returncode == 0 and "CHECK PASSED" in check.stdout
+    if "stamp" in spec:
+        # The double flips must be the only mismatches, each a time stamp.
+        doubled = [lane for lane, _, _, second in spec["stamp"] if second >= 0]
+        found = [l for l in check.stdout.splitlines() if l.startswith("MISMATCH")]
+        stamps = [int(t) for t in re.findall(r"MISMATCH tap (\d+): time stamps", check.stdout)]
+        check_ok = bool(found) and len(stamps) == len(found) and sorted(set(stamps)) == sorted(doubled)
     detail = []
     if not bench_ok:
         detail.append("bench: %s\n    %s" % (log, runner.failure_lines(text)))
@@ -485,10 +497,10 @@ def first_window(folder, spec, text):
         # so the segment that it opens may be missing, but not cut.
         case["disturbed"] = dict(taps=["all"], lines=[line - 4, line], causes=0, may_drop=True)
     elif domain == 1:
-        # Cause 6 cuts the open segment. The frame count restarts, so later
-        # segments are located by content, and the segment that the end of
-        # the run cuts with cause 1 is no longer known by its frame number.
-        # first_problems allows cause 1 only there.
+        # Cause 6 cuts the open segment, and the lines before the settings
+        # are applied again are skipped. Later segments are found by number
+        # or by content. first_problems allows cause 1 only on the segment
+        # that the end of the run cuts.
         case["disturbed"] = dict(taps=["all"], lines=[line - 4, 10 ** 6], causes=(1 << 6) | (1 << 1),
                                  may_drop=True, renumber=True)
     elif domain == 2:
@@ -639,14 +651,18 @@ def first_problems(folder, spec, text, planted=False):
     # Segments
     trailers = trailers_by_tap(case)
     if domain == 1:
+        # A whole segment is found by its frame number, or by its content
+        # when the number is not the model's. The planted judgement asks for
+        # one after the end of the run.
         located = [(int(t), int(a)) for t, a in
-                   re.findall(r"tap (\d+) segment \d+ \(frame \d+\) holds lines (\d+) to \d+",
+                   re.findall(r"tap (\d+) segment \d+ \(frame \d+\) (?:holds|exact,) lines (\d+) to \d+",
                               (folder / "check.log").read_text())]
+        after = case["lines"] if planted else line
         for tap in range(TAPS):
             if not any(f["status"] & 1 and f["cause"] & (1 << 6) for _, f in trailers.get(tap, [])):
                 problem("segments", "tap %d: no segment truncated with cause 6 by the rx reset" % tap)
-            if not any(t == tap and first >= line for t, first in located):
-                problem("segments", "tap %d: no whole segment after line %d" % (tap, line))
+            if not any(t == tap and first >= after for t, first in located):
+                problem("segments", "tap %d: no whole segment after line %d" % (tap, after))
             cut = [number for number, f in trailers.get(tap, []) if f["cause"] & (1 << 1)]
             last = max([number for number, _ in trailers.get(tap, [])] or [0])
             if any(number != last for number in cut):
@@ -663,7 +679,8 @@ def first_problems(folder, spec, text, planted=False):
 
     if planted:
         names = set(key for key, _ in problems)
-        return [("sensor", "sensor" in names), ("spi", "spi" in names)]
+        caught = [("sensor", "sensor" in names), ("spi", "spi" in names)]
+        return caught + [("segments", "segments" in names)] if domain == 1 else caught
     return problems
 
 

@@ -138,3 +138,33 @@ before the frame counter was made to advance to the next multiple of
 SEG_LINES after an rx reset. Its check was written for the counter that
 restarted at 0; whether the check or the RTL is at fault was not examined,
 and the scenario is listed in tests/known_misses.txt.
+
+## reset-rx-first Explained, and the Time-Stamp Codeword in the Trailer
+
+The failure of reset-rx-first lay in its check. After the rx reset the lanes
+skip line 4, because no setting has been applied again yet (specification,
+section 4.3), and segment 1 (lines 4 to 7) is dropped on every tap. Segment 2
+(lines 8 to 11) then arrives exact under its own frame number, which since
+the change for finding C6 keeps rising through the reset, so the downlink
+check counted it as exact by number and printed no "holds lines" note, and
+the scenario check found no whole segment after line 4. The check now takes
+a whole segment found by its number as well as one found by its content, and
+its planted twin asks for one after the end of the run, which it must
+report. On the RTL of commit 1ae1be5 reset-rx-first passes (594 packets,
+8 exact segments, 16 truncated), its planted twin catches the sensor, SPI
+and segment plants, and reset-rx still passes (617 packets, 16 exact), so
+the scenario leaves the known misses.
+
+The new scenario stamp-upset (outside CI) covers finding C4 at the top
+level. In mid-segment 1 it flips one bit of the time-stamp codeword
+``segment_time`` of tap 3 and two bits of tap 5. The downlink check must
+then report the time stamps of tap 5 and nothing else. On commit 1ae1be5 it
+did, with every segment otherwise exact (1,136 packets, 16 exact):
+
+```
+MISMATCH tap 5: time stamps 38259 (segment 0) and 105553116367200 (segment 1) differ by 105553116328941, expected about 62499
+```
+
+So the single flip of tap 3 is corrected in the trailer, and the double flip
+shows that the check sees a wrong time stamp. Only bits 45 and 46 of the
+codeword and one seed were run.
