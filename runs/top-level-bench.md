@@ -168,3 +168,8 @@ MISMATCH tap 5: time stamps 38259 (segment 0) and 105553116367200 (segment 1) di
 So the single flip of tap 3 is corrected in the trailer, and the double flip
 shows that the check sees a wrong time stamp. Only bits 45 and 46 of the
 codeword and one seed were run.
+
+With the pop of the lock record returned as a toggle (review finding L2,
+commit 31ee91f), lock-upset (1,136 packets, 16 exact segments) and
+pll-unlock (881 packets, 8 exact, 16 truncated, the closing trailers with
+cause 0x20) pass again.
