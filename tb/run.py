@@ -32,12 +32,6 @@ VERILATOR_FLAGS = ["--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint",
                    "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD",
                    "--x-assign", "unique", "--x-initial", "unique"]
 
-# Simulation threads for long runs (HSI_TB_THREADS), which change the
-# binary and so its stamp
-THREADS = int(os.environ.get("HSI_TB_THREADS", "0") or 0)
-if THREADS > 1:
-    VERILATOR_FLAGS += ["--threads", str(THREADS)]
-
 # Line coverage for make coverage, which gives these runs a build folder of
 # their own
 COVERAGE = bool(os.environ.get("HSI_COVERAGE"))
