@@ -349,6 +349,21 @@ module tb_top #(
   // Time-stamp codeword of an open segment
   // One flip is corrected in the trailer and two are not, which shows that
   // the downlink check sees a wrong time stamp.
+`ifdef NETLIST
+  task automatic flip_stamp(int lane, int first, int second);
+    $fatal(1, "TEST FAILED the time-stamp flip needs the RTL");
+  endtask
+
+  task automatic flip_pending(int lane);
+    $fatal(1, "TEST FAILED the lock record flip needs the RTL");
+  endtask
+`else
+  task automatic flip_pending(int lane);
+    @(negedge osc_clk);
+    dut.lock_record.pending[lane] = 1'b1;
+    $display("Lock record pending flag of tap %0d set at %0t ns", lane, $time);
+  endtask
+
   task automatic flip_stamp(int lane, int first, int second);
     logic [71:0] bits;
     bits = 72'(1) << first;
@@ -368,6 +383,7 @@ module tb_top #(
     endcase
     $display("flipped time-stamp codeword bits %h of lane %0d at %0t ns", bits, lane, $time);
   endtask
+`endif
 
 `ifdef INJECT_LANE
   task automatic flip_ram(int address, logic [29:0] bits);
@@ -1057,9 +1073,7 @@ module tb_top #(
         end
         "flip_pending": begin
           void'($fscanf(fd, "%d", n));
-          @(negedge osc_clk);
-          dut.lock_record.pending[n] = 1'b1;
-          $display("Lock record pending flag of tap %0d set at %0t ns", n, $time);
+          flip_pending(n);
         end
         "unlock": begin
           void'($fscanf(fd, "%d", n));
