@@ -63,7 +63,7 @@ tb:
 
 synth: $(SYNTH_DIR)/hsi_top.json
 
-$(SYNTH_DIR)/hsi_top.json: $(RTL) flow/synth.tcl
+$(SYNTH_DIR)/hsi_top.json: $(RTL) flow/synth.tcl flow/ccu2c_alu_map.v
 	mkdir -p $(SYNTH_DIR)
 	RTL="$(RTL)" NBANDS=$(NBANDS) SEG_LINES=$(SEG_LINES) OUT=$(SYNTH_DIR) \
 	  yosys -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl > /dev/null
@@ -76,9 +76,11 @@ tmr-check: synth
 pack: synth
 	$(PYTHON) scripts/known_miss.py pack -- $(MAKE) --no-print-directory pack-run
 
+# flow/trim_carry_ends.py unconnects unused carry ends before packing, as
+# flow/pnr.sh does, so that the figures of the two runs agree.
 pack-run:
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf $(LPF) \
-	  --json $(SYNTH_DIR)/hsi_top.json --pack-only \
+	  --json $(SYNTH_DIR)/hsi_top.json --pre-pack flow/trim_carry_ends.py --pack-only \
 	  --log $(SYNTH_DIR)/pack.log > /dev/null 2>&1 || (tail -20 $(SYNTH_DIR)/pack.log; exit 1)
 	$(PYTHON) scripts/check_pack.py $(SYNTH_DIR)/pack.log
 

@@ -66,7 +66,7 @@ Output FIFO            512 words of 64 bits          a segment starts only with 
                                                      a sample issues only with 32 words free
 Packet FIFO            512 words of 64 bits          a data packet starts only with room for
                                                      67 words, a trailer with room for 8
-Descriptor FIFO        16 entries                    a packet starts only with 2 entries free
+Descriptor FIFO        8 entries                     a packet starts only with 2 entries free
 Row buffer             6,400 words (7,040 at 176)    80 pixels of NBANDS/2 band pairs
 Band state             2 x NBANDS words of 64 bits   two beats per band
 Accumulators           NBANDS words                  one per band
@@ -157,14 +157,13 @@ multipliers, equal to the estimate. Synthesis of one predictor maps 13
 MULT18X18D and 17 DP16KD at both band counts.
 
 A copy of the lane controller holds 84 bits that are rewritten in every
-cycle (59 bits of control state and a 17-bit wait count, both from the copy's
-own vote, and an 8-bit register of the broadcast band) and 164 bits of
-segment settings, size and descriptor (73 and 91) that are voted where they
-are read. Of these 248 bits, synthesis keeps 236 flip-flops, because the line
-bits of the two stored frame numbers are always zero. Each state bit costs at
-least six LUTs in the three copies (a voter and a next-state LUT in each),
-and each settings bit at least one LUT per copy and a voter at each reader,
-so the lane controller was expected well above the 450 LUTs of the estimate.
+cycle (59 bits of control state from the copy's own vote, a 17-bit wait count
+that each copy steps on its own, and an 8-bit register of the broadcast band)
+and 102 bits of frame number, raw bit, size and descriptor that are voted
+where they are read. Each state bit costs at least six LUTs in the three
+copies (a voter and a next-state LUT in each), and each settings bit at least
+one LUT per copy and a voter at each reader, so the lane controller was
+expected well above the 450 LUTs of the estimate.
 
 The first synthesis of the whole image (runs/synth-01-first-image.md) gave the
 figures below, in which a LUT4 counts as one LUT and a carry or
@@ -609,8 +608,16 @@ the oldest word, and ``out_pop`` removes it. The pop moves only a two-word
 output stage, and the read pipeline behind it advances from registered
 state, so the packetizer's pop reaches no RAM address. Four words beyond the
 512 can wait in the read pipeline and the output stage. ``fifo_free``
-reports 512 minus the words held in the RAM. A word that arrives while the RAM is full is dropped, and
-``overflow`` is pulsed once for it.
+reports 512 minus the words held in the RAM. A word that arrives while the
+RAM is full is dropped, and ``overflow`` is pulsed once for it.
+
+The FIFO state is a 9-bit read pointer, a 10-bit count of the committed
+words behind it and a store flag for the word in the write register. A word
+is committed in the cycle after its store, so the read side never reads an
+address in the cycle it is written. The RAM is full when the count and the
+store flag make 512, and the store address is the read pointer plus the
+count, formed once beside the RAM. These 20 bits are triplicated (section
+10.1).
 
 2.9 Segment Close and Size Limit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -760,27 +767,50 @@ starts again at address 0 and gives a one-cycle pass pulse (``scrub_pass``),
 which is the coverage count for verification.
 
 Every walk is triplicated (section 10.1). Each copy holds the walk's step,
-address, occupancy, cancel and fix flags, votes the three copies itself and
-forms its own next state from that vote. The memory port takes the vote of
-the three copies' read and write requests, and the registers that hold the
-word under check follow the vote of the three states. The steps are one-hot,
-and a step code that is not one-hot returns the walk to IDLE at the same
-address, so no upset can park a walk. A write-back needs the fix flag, which
-IDLE clears and which only the check step of the same address sets, from a
-single error in an occupied word that no cancel has hit. The accumulator
-walk has no step register. Its copies hold the address and the walk flags of
-coder stages 1 to 5, the fix flag being that of stage 5, and an address at
-or above NBANDS - 1 returns to band 0.
+address and flags, votes the three copies itself and forms its own next
+state from that vote. The memory port takes the vote of the three copies'
+read and write requests, and the registers that hold the word under check
+follow the vote of the three states. The steps are one-hot, and a step code
+that is not one-hot returns the walk to IDLE at the same address, so no
+upset can park a walk. A write-back needs the fix flag, which only the check
+step of the same address can leave set, and only for a single error in an
+occupied word that no cancel has hit.
+
+The input FIFO walk copies hold the walk address as its offset from the read
+pointer, which falls by one at every pop, so the address itself stays put.
+The port adds the voted offset to the read pointer. A word found outside the
+occupied window at the read is marked in the cancel flag, which takes the
+place of an occupancy flag.
+
+The output FIFO walk holds its address as an offset from the read pointer.
+The offset falls by one with every read issue, so the address stays put
+while the FIFO drains, and the memory port forms the address once as the
+sum of the two votes. A word is occupied while its offset is below the count
+of committed words. This walk has no separate cancel or occupancy flag. Its
+fix flag is set in the read cycle of an occupied word, cleared in any later
+cycle in which the word is no longer occupied, and kept by the check step
+only for a single error. A store to the word always clears it first,
+because the word must be read and freed before it can be stored again. The
+coder unit testbench (case ecc-free) flips one bit in a free output FIFO
+word every 500 to 1,500 cycles of a segment under a stalling reader and
+fails on any error pulse, which a write-back of a free word would give.
+
+The accumulator walk has no step register. Its copies hold the address and
+the walk flags of coder stages 1 to 5, the fix flag being that of stage 5.
+The read slot (no arriving sample, no coded segment open and no restart)
+depends on the lane inputs alone and is decoded once beside the copies. The
+last band steps to band 0, and an address above it steps back into the band
+range.
 
 Errors found by the walks of the input FIFO, the accumulators and the band
 table are not counted or reported, because a free or dead word is not data
 and the functional read of a live word reports its own errors. A live word
 that one of these walks has already corrected reads clean, so its error is
 never counted in LANE_STATUS. The output FIFO walk writes back only live
-words, and each write-back pulses the coder's ``ecc_single`` one cycle later.
-The word then reads clean, so the error is counted once. A read issue of the
-word in the write-back cycle takes the old word, and the error is counted on
-its way out instead. Each packet FIFO write-back pulses the packetizer's
+words, and each write-back pulses the coder's ``ecc_single`` one cycle
+later. The word then reads clean, so the error is counted once. The
+write-back waits for a cycle without a read issue, so a word never leaves in
+its own write-back cycle. Each packet FIFO write-back pulses the packetizer's
 ``ecc_corrected`` in the same way, and the tx side then reads the word clean.
 The rules of each memory are below.
 
@@ -790,18 +820,19 @@ Memory          Clock      Walk and write-back
 Input FIFO      core       Reads the 1,024 addresses on the core port in cycles without
                            a head fetch or head write-back. Writes back a single error
                            only inside the occupied window, taken from the write
-                           pointer seen before the read. A pop or head write-back of
-                           the address before the write-back cycle cancels it. Free
-                           words are read but never written back.
+                           pointer seen before the read. A word is in the window when
+                           its distance from the read pointer, modulo 1,024, is below
+                           the number of words written and not yet popped. A pop or
+                           head write-back of the address before the write-back cycle
+                           cancels it. Free words are read but never written back.
 Output FIFO     core       Reads the 512 addresses in cycles without a read issue, and
                            recomputes the check bits in a cycle without a store. A word
                            waiting in the RAM output register is first moved to a
                            holding register, so a stalled reader never stops the walk.
                            A failed data bit is found by shifting a one up a 64-bit
-                           register, one codeword position per cycle. Writes back only
-                           a word between the read pointer and the committed write
-                           pointer, in a cycle without a store. A store to the address
-                           or its read issue before the write-back cycle cancels it.
+                           register, one codeword position per cycle. Writes back,
+                           in a cycle without a store or a read issue, only a word that
+                           stayed occupied from its read to the write-back.
 Accumulators    core       Reads one band in every cycle without an arriving sample
                            while no coded sample is in stages 1 to 5 of the coder (raw
                            mode, between lines and segments). The band passes down the
@@ -840,10 +871,10 @@ memories                   neighbour words and the 2 x NBANDS band-state words i
 ==============  =========  ==============================================================
 
 A read and a write-back of the same word in one cycle can occur in the
-output FIFO (read issue) and the input FIFO (pop). Both versions of the word
-decode to the same data, and a freed input FIFO address is seen by the write
-side only after the pointer crossing, so the write-back is kept. In the
-predictor memories a walk read can meet a sample's write of the same word.
+input FIFO (pop). Both versions of the word decode to the same data, and a
+freed input FIFO address is seen by the write side only after the pointer
+crossing, so the write-back is kept. The output FIFO walk waits for a cycle
+without a read issue instead. In the predictor memories a walk read can meet a sample's write of the same word.
 The word read is then not defined, so the write cancels the step.
 
 The packet FIFO is the one memory whose walk writes a word that another
@@ -908,8 +939,9 @@ A write-back adds one cycle to an input FIFO step, and more while the walk
 waits for a cycle that the head leaves free. In the output FIFO a write-back
 adds one cycle for a check or parity bit and up to 70 cycles for a data bit,
 which the shifted one reaches one position per cycle, and the write-back
-waits for a cycle without a store. A packet FIFO write-back adds two cycles
-(the corrected word is registered before the port) and the same seek, and
+waits for a cycle without a store or a read issue. A packet FIFO write-back
+adds two cycles (the corrected word is registered before the port) and the
+same seek, and
 waits for a cycle without a packet write. Accumulator write-backs add no
 cycles. A predictor write-back adds at least two cycles.
 
@@ -977,17 +1009,18 @@ the line states below.
 State     Meaning                            Left when
 ========  =================================  ==========================================
 HUNT      tap not locked                     four training words (to BLANK), a setting
-                                             is applied (to APPLY)
+                                             is applied (to LOAD)
 BLANK     locked, between lines              start-of-line word (to LINE, or to SKIP
                                              without settings), other non-training
-                                             word (to HUNT), a setting (to APPLY)
+                                             word (to HUNT), a setting (to LOAD)
 LINE      line written to the FIFO           last sample (to TAIL), line-sync rise
                                              (to BLANK), write refused (to SKIP)
 SKIP      line counted, not written          last sample (to TAIL), line-sync rise
                                              (to BLANK)
-TAIL      word after the last sample         training word (to BLANK, or to APPLY),
+TAIL      word after the last sample         training word (to BLANK, or to LOAD),
                                              other word (to HUNT)
-APPLY     delay line being set               sequence done (to HUNT)
+LOAD      delay line loaded with tap 0       after 4 cycles (to APPLY)
+APPLY     delay line moved and settling      sequence done (to HUNT)
 ========  =================================  ==========================================
 
 A line-sync rise while the lane is in LINE ends the line early (short line),
@@ -1018,14 +1051,32 @@ which keeps its hierarchy so that synthesis does not merge the eight
 copies), so a rise keeps its place in the lane's bit stream and reaches the
 line states one rx_sclk cycle later.
 
-The line states, the sample and training counts, the delay sequence, the
-header flags and the rx side of the setting handshake of each lane are held
+The line phase, the count of training words and sequence cycles, the quad
+count of the delay sequence, the pair phase, the header flags and the rx
+side of the setting handshake with the applied value of each lane are held
 in three copies (``hsi_rx_line_copy``). Each copy votes the three and forms
-its own next state. The gearbox and the FIFO words, the DELAYF pins and the
-acknowledge toggle each take a vote of their own, and the acknowledge of
-each copy crosses to the core alone and is voted there. The IDDRX2F outputs,
-the gearbox, the input register, the sensor-idle count and the FIFO words
-are single. An upset there spoils at most the line it hits.
+its own next state. The gearbox and the FIFO words, the sample count, the
+DELAYF pins and the acknowledge toggle each take a vote of their own, and
+the acknowledge of each copy crosses to the core alone and is voted there.
+The training and start-of-line compares are formed once in the gearbox,
+valid only with a word, and reach the copies unvoted like the tap bits. The
+shared count rests at zero outside HUNT, LOAD and APPLY, so a lane enters
+HUNT with no training word counted. The IDDRX2F outputs, the gearbox, the
+input register, the sample count, the sensor-idle count and the FIFO words
+are single. An upset in the gearbox or the FIFO words spoils at most the line
+it hits.
+
+The sample count of a lane counts down from 80 x NBANDS - 2 in LINE and
+SKIP, one step a word, and is loaded again in every other phase from the
+lane's own vote of the phase. Its sign bit marks the last sample, which
+ends the line in the copies. An upset of the count moves the end of the line
+it hits. A line that ends early is short, and the tap hunts through the
+rest of it. A line that ends late is long up to the following line sync.
+Either way the lane controller truncates the segment (section 9.2). Only a
+long last line of a segment passes unflagged, and its samples are then intact,
+because the extra words are discarded in HUNT. The pair phase (which sample
+of a pair is due) stays in the copies, because an upset of it alone would
+shift every later pair of the line without changing its length.
 
 4.3 Receiver Settings
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1045,10 +1096,18 @@ delay line move:
 - in HUNT or BLANK while the line sync has been absent for 2^17 rx_sclk
   cycles (1.31 ms).
 
-Applying drives LOADN low for 4 cycles, which loads tap 0, then gives one
-MOVE pulse per tap in steps of 4 cycles and waits 16 cycles, at most 528
-rx_sclk cycles (5.3 us) for a value of 127. The last cycle, 4 x value + 19,
-is registered from the value taken, so the cycle count meets only a compare.
+Applying drives LOADN low for the 4 cycles of LOAD, which loads tap 0, then
+gives one MOVE pulse per tap in steps of 4 cycles and waits 16 cycles, at
+most 528 rx_sclk cycles (5.3 us) for a value of 127. LOAD loads the quad
+count with the value, and APPLY counts it down at the end of every quad of
+4 cycles. MOVE is high in the first two cycles of every quad with a positive
+count, and the sequence ends in the last cycle of the quad at -3, which is
+cycle 4 x value + 19. The value is read from the held core register in
+every step, because the core does not change it while its request is
+pending. In the last cycle the acknowledge toggles and the applied value
+takes the value, and the change flag is set when they differed. The count
+is decremented without a carry chain and meets only compares with
+constants.
 The tap then hunts the word boundary again. After an rx reset a lane writes
 no header word until a setting sent after the reset, or one still pending
 from before it, has been applied, and lines that arrive before are counted
@@ -1063,10 +1122,11 @@ change.
 
 The input FIFO of a lane holds 1,024 words of 36 bits in two DP16KD of
 1,024 x 18, written on rx_sclk and read on the core clock. Pointers are 11
-bits and cross in Gray code through two-flop synchronizers. Both ports write,
-because the core side writes the corrected head word back. The core side
-presents the head word first-word-fall-through (``rd_valid``, ``rd_data``,
-``rd_pop``). Its timing is below.
+bits and cross in Gray code through two-flop synchronizers. The Gray code of
+each pointer copy is registered from that copy's next binary pointer. Both
+ports write, because the core side writes the corrected head word back. The
+core side presents the head word first-word-fall-through (``rd_valid``,
+``rd_data``, ``rd_pop``). Its timing is below.
 
 ========================  =========================================
 Quantity                  Value
@@ -1253,6 +1313,14 @@ samples       20     samples issued, every one of which reached the coder
 After a size-limit truncation the samples field counts every sample handed to
 the coder, including those whose codewords fell beyond the limit.
 
+The words, frame, status and cause fields are held in each controller copy
+and voted by the packetizer's voter, because the words frame the packets and
+the frame labels the segment. The time stamp, mode, lines and samples only
+inform the trailer of their own segment, so they are held once beside the
+copies and loaded in the cycle after the push (section 10.1). The lines and
+samples are formed there from the voted position of the last issue, which is
+the position of the segment's end.
+
 The descriptor of a segment is presented only after every word of the
 segment is in the output FIFO, and no word of the next segment enters the
 FIFO before it is presented. A pop lowers the output FIFO level seen by the
@@ -1421,13 +1489,19 @@ takes 66 cycles with its scan and header cycles, 4.65 Gb/s of payload at
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 For every packet the core side writes an entry into the descriptor FIFO, a
-triplicated queue of 16 entries that alone defines the packet boundaries.
+triplicated queue of 8 entries that alone defines the packet boundaries.
 Each entry holds the tap, the packet length in words with its header and the
 trailer mark. The core side writes an entry one cycle after the packet's last
 word and shows its write pointer to the tx side two cycles later. The tx side
 starts a packet from its entry alone and never looks at the packet FIFO's
 fill level, so a damaged memory word can spoil only its own packet's bytes
 and CRC, never the framing of later packets.
+
+A packet starts only with 2 entries free, from a flag one cycle old, and its
+entry is pushed at least three cycles later, so at most 7 entries are in
+use. Seven data packets of 65 words (455 words) are as many as the room rule
+of the packet FIFO admits, so the queue limits only bursts of short packets
+at segment ends, and the tx side then still has 6 packets to send.
 
 The tx side keeps two pointers into the queue. The read pointer advances
 when a packet starts. The acknowledge pointer advances one cycle after the
@@ -1441,18 +1515,44 @@ retirement of that entry means that every earlier packet of the lane has
 retired too. A segment whose trailer is acknowledged clean is closed with
 ``desc_pop``.
 
-Each core-side copy keeps, per lane, the number of data packets sent for the
-segment and the descriptor index of the last push in its own distributed
-RAM. A count is voted where it is read, and an index acts only on its own
-copy's busy flag, which is voted. Each word is rewritten only at the lane's
-next data packet or push. Each copy forms its own scan decisions for the
-next lane, room flags of the packet FIFO and the descriptor queue, and
-decode of the output FIFO pop, from votes of its own (section 10.1). The
-pop is decoded per lane from the lane's ``out_valid``, so it does not wait
-for the selection of the packet's lane.
+Each core-side copy keeps, per lane, the low four bits of the number of
+data packets sent for the segment and the descriptor index of the last push,
+in registers of its own. A count is voted where it is read, and an index
+acts only on its own copy's busy flag, which is voted. Each word is
+rewritten only at the lane's next data packet or push. Each copy forms its
+own scan decisions for the next lane, room flags of the packet FIFO and the
+descriptor queue, and decode of the output FIFO pop, from votes of its own
+(section 10.1). The pop is decoded per lane from the lane's ``out_valid``,
+so it does not wait for the selection of the packet's lane.
+
+Four bits of the count are enough for the scan decisions. When a descriptor
+is pending, every word of its segment that has not been sent waits in the
+lane's output FIFO, at most 516 words (section 2.8). The whole packets left,
+bits 18 to 6 of the descriptor's word count less the packets sent, therefore
+lie between -1 (after a short last packet) and 8. The copies take bits 9 to 0
+of the word count and form the packets left modulo 16. A result from 1 to 8
+leaves a full data packet, a result of 0 leaves a short last packet when the
+remainder (bits 5 to 0) is not zero, and a result of 0 with a zero
+remainder, or of 15, leaves none. A fresh lane has sent nothing and is
+decided from two flags formed from the lane's ports outside the copies
+(a word count above zero, and of 64 or more).
+
+The full count, which the packet headers and the trailer carry, is held once
+outside the copies, as a distributed RAM of 8 words of 14 bits read at the
+voted lane. It is written in the header cycle of every data packet with the
+value sent plus one, and a fresh lane reads as zero. It informs only the
+sequence numbers and the trailer of its own segment, so an upset of it
+spoils at most that segment, and the next segment starts from zero.
 
 A single-bit error read from the packet FIFO is corrected in the word sent.
 A double-bit error complements the packet's CRC and sets its damage flag.
+The time stamp of a trailer is written into the packet FIFO with the check
+bits of the lane's own codeword, so the tx decoder also corrects a single
+upset of the lane's time register. A trailer of a lane whose damage flag is
+set (a trailer sent again, or one of a segment that lost data) takes check
+bits computed afresh, so a double error in the lane's codeword damages one
+copy of the trailer only. The time stamp of that copy is then sent as
+stored.
 
 6.6 Lost Data
 ~~~~~~~~~~~~~
@@ -1660,6 +1760,11 @@ BAND_LIMIT z     bits [5:0] are stored. Reads and writes for z at or above
 
 The interrupt output is high while any FAULT bit is set.
 
+The fault and correction counts of LANE_STATUS are 8-bit counters that wrap,
+each with a flag that is set when it wraps. A read returns 255 while the flag
+is set, so the count stops at 255 as the table requires without a compare in
+front of the counter.
+
 7.5 Staging, Commit and Segment Grant
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1838,6 +1943,14 @@ there, so an upset of one copy never reaches a lane. The line-sync monitor
 counts changes of a toggle from the receiver that changes once per rising
 edge of the line sync.
 
+The idle counts of the sensor clock and the line sync are loaded with
+2^n - 1 minus their limit when they restart (13 for the 6-bit and 9,329 for
+the 15-bit count). The limit is then reached when the count passes all ones,
+and the carry out of the increment sets the level. The count stops until
+the next restart. The downlink clock count starts from zero and is compared
+with its limit, because its limit acts even in a cycle with a divider
+change.
+
 8.5 Reset of One Domain
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1946,7 +2059,8 @@ testbench reaches it with a faster SCK for the first 23 edges.
 
 The time stamp is a 64-bit count of oscillator cycles from power-on. The
 counter is part of the supervisor state, so each of the three supervisor
-copies holds it and loads the vote of the three counters plus one. A flipped
+copies holds it and loads the vote of the three counters plus one. The vote
+is formed in the LUTs of the copy's own carry chain (section 10.1). A flipped
 counter bit in one copy is outvoted and rewritten in the next oscillator
 cycle. One vote of the three counters outside the copies feeds the SECDED
 encoder and the PPS capture, and the heartbeat output has a vote of its own.
@@ -2188,7 +2302,7 @@ included. The datapath is not triplicated. The groups are below.
 ==========================================  ===============================  ======  =====  ===========  ==================================
 Group (instances)                           Module                           Groups  Bits   Protection   State
 ==========================================  ===============================  ======  =====  ===========  ==================================
-host.copy_0..2                              ``hsi_regs_copy``                1       678    triplicated  register file, grant, band-table
+host.copy_0..2                              ``hsi_regs_copy``                1       680    triplicated  register file, grant, band-table
                                                                                                          copy and scrub, command response
 supervisor.copy_0..2                        ``hsi_supervisor_copy``          1       165    triplicated  power-on count, reset sequencer,
                                                                                                          clock and sync monitors, lock and
@@ -2196,14 +2310,16 @@ supervisor.copy_0..2                        ``hsi_supervisor_copy``          1  
                                                                                                          counter
 receiver.frame_0..2                         ``hsi_rx_frame_copy``            1       29     triplicated  line-sync level, rise and restart
                                                                                                          flag, frame counter
-receiver.lane[i].receiver.line_0..2         ``hsi_rx_line_copy``             8       61     triplicated  line phase, sample and training
-                                                                                                         counts, delay sequence and its
-                                                                                                         last cycle, header flags, setting
-                                                                                                         handshake and applied value
-lane[i].lane.ctrl.copy_0..2 (i = 0 to 7)    ``hsi_lane_ctrl_copy``           8       248    triplicated  lane phase, position, pace,
+receiver.lane[i].receiver.line_0..2         ``hsi_rx_line_copy``             8       27     triplicated  line phase, training and sequence
+                                                                                                         count, quad count, pair phase,
+                                                                                                         header flags, setting handshake
+                                                                                                         and applied value
+lane[i].lane.ctrl.copy_0..2 (i = 0 to 7)    ``hsi_lane_ctrl_copy``           8       186    triplicated  lane phase, position, pace,
                                                                                                          read-ahead count, wait count,
                                                                                                          band-table register, segment
-                                                                                                         result, segment settings,
+                                                                                                         result, frame number and raw bit,
+                                                                                                         segment size, descriptor words,
+                                                                                                         frame, status and cause,
                                                                                                          packetizer handshake, output FIFO
                                                                                                          room
 lane[i].lane.in_fifo.write_0..2             ``hsi_in_fifo_write_copy``       8       26     triplicated  write reset state, write pointer
@@ -2211,29 +2327,29 @@ lane[i].lane.in_fifo.write_0..2             ``hsi_in_fifo_write_copy``       8  
                                                                                                          full flags
 lane[i].lane.in_fifo.read_0..2              ``hsi_in_fifo_read_copy``        8       24     triplicated  read reset state, read pointer and
                                                                                                          its Gray code
-lane[i].lane.in_fifo.walk_0..2              ``hsi_in_fifo_walk_copy``        8       18     triplicated  input FIFO walk step, address,
-                                                                                                         occupancy, cancel and fix flags
-lane[i].lane.coder.fifo.pointer_0..2        ``hsi_coder_fifo_pointer_copy``  8       31     triplicated  output FIFO write, committed and
-                                                                                                         read pointers, store flag
-lane[i].lane.coder.fifo.walk_0..2           ``hsi_coder_fifo_walk_copy``     8       20     triplicated  output FIFO walk step, address,
-                                                                                                         occupancy, cancel and fix flags,
-                                                                                                         read issue of the walk address
+lane[i].lane.in_fifo.walk_0..2              ``hsi_in_fifo_walk_copy``        8       17     triplicated  input FIFO walk step, offset from
+                                                                                                         the read pointer, cancel and fix
+                                                                                                         flags
+lane[i].lane.coder.fifo.pointer_0..2        ``hsi_coder_fifo_pointer_copy``  8       20     triplicated  output FIFO read pointer, count of
+                                                                                                         committed words, store flag
+lane[i].lane.coder.fifo.walk_0..2           ``hsi_coder_fifo_walk_copy``     8       17     triplicated  output FIFO walk step, offset from
+                                                                                                         the read pointer, fix flag
 lane[i].lane.coder.adapt.walk_0..2          ``hsi_coder_adapt_walk_copy``    8       13     triplicated  accumulator walk address, walk
                                                                                                          flags of coder stages 1 to 5
 lane[i].lane.predictor.scrub_0..2           ``hsi_pred_scrub_copy``          8       22     triplicated  predictor scrub walk step, memory,
                                                                                                          address, fix and cancel flags
 packetizer.packet_ram.walk_0..2             ``hsi_pkt_walk_copy``            1       20     triplicated  packet FIFO walk step, address,
                                                                                                          occupancy, cancel and fix flags
-packetizer.core_0..2                        ``hsi_pkt_core_copy``            1       301    triplicated  packet state, scan decisions, lane
+packetizer.core_0..2                        ``hsi_pkt_core_copy``            1       213    triplicated  packet state, scan decisions, lane
                                                                                                          flags, pop and lost-packet flags,
                                                                                                          packet FIFO write pointer, read
                                                                                                          pointer crossing and tx reset
                                                                                                          synchronizer (157 flip-flops),
-                                                                                                         per-lane counts and last entries
-                                                                                                         (144 bits)
-packetizer.tx_0..2                          ``hsi_pkt_tx_copy``              1       61     triplicated  tx sequencer, packet FIFO read
+                                                                                                         low four bits of the per-lane
+                                                                                                         counts and last entries (56 bits)
+packetizer.tx_0..2                          ``hsi_pkt_tx_copy``              1       47     triplicated  tx sequencer, packet FIFO read
                                                                                                          pointer, core reset synchronizer
-packetizer.desc_0..2                        ``hsi_pkt_desc_copy``            1       272    triplicated  descriptor queue (192 bits) and its
+packetizer.desc_0..2                        ``hsi_pkt_desc_copy``            1       160    triplicated  descriptor queue (96 bits) and its
                                                                                                          four pointers
 ==========================================  ===============================  ======  =====  ===========  ==================================
 
@@ -2254,8 +2370,32 @@ words on each port. Each copy receives the command toggle itself, and in the
 supervisor the reset toggles, the PLL lock and the clock and line-sync
 activity, and every copy votes the three results. An upset of one copy's
 voter or next-state logic, a transient or a changed LUT, therefore changes
-that copy alone, and the other two outvote it on the next clock. The readers
-outside the copies and their votes are below.
+that copy alone, and the other two outvote it on the next clock.
+
+The counters of these copies vote inside their carry chains
+(``hsi_vote_counter``). Each bit of the chain is one half of a CCU2C cell
+whose LUT takes the three copies of the bit and forms their majority as the
+propagate term, so the vote and the increment share one LUT. The same LUT
+loads a preset instead of the vote while the counter restarts. A copy's
+chain reads the three copies directly and feeds only that copy's flops, so
+an upset of the chain changes that copy alone, as for any other next-state
+logic. The chains count the LANE_STATUS fields (256 bits), the time stamp
+(64 bits) and the sensor-clock and line-sync idle counts (21 bits). The
+simulation models take the majority and add in plain logic, and the carry
+cells are built only when SYNTHESIS is defined.
+
+The held SPI command and the lanes' fault causes reach the copies unvoted,
+like the other inputs, so they are decoded once outside the copies: the
+write and read selects of the register address, the band address and its
+range check, the lane select, and for each lane whether it raised any cause
+and for each cause whether any lane raised it. An upset of this decode acts
+as an upset of the held command or of a lane's cause would, on all three
+copies alike. The frame numbers of the segment grant keep only the bits
+above the line bits, which are zero at a segment start (LINE_BITS =
+log2(SEG_LINES)). The target band and limit of a commit copy write are read
+from the broadcast register, which holds them while the write is pending.
+
+The readers outside the copies and their votes are below.
 
 ==============================================  ===================================  ====
 Reader                                          Voted fields                         Bits
@@ -2263,8 +2403,10 @@ Reader                                          Voted fields                    
 lanes, segment grant and settings               grant, mode_active, size_active      40
 band-table broadcast                            table_band, table_limit              14
 receivers' delay settings                       lane_delay                           56
-SPI read response                               read_pending2, registers that a      401
-                                                read returns, parked band write
+SPI read response                               registers that a read returns,       401
+                                                each gated by its read select
+SPI response control and band read              read_pending2, park_valid,           16
+                                                park_band, park_limit
 SPI read of a band limit                        port-B words of the band table       13
 interrupt                                       fault                                8
 power-on reset of every domain                  power_reset                          1
@@ -2282,8 +2424,11 @@ An upset of a reader's vote reaches that reader alone, for as long as it
 lasts. The votes of the table are instances of ``hsi_reader_vote``, which
 keeps its hierarchy, because some readers vote the same bits (the read
 response and the interrupt, the status levels and the reset releases) and
-synthesis would merge two plain voters of the same bits. The read multiplexer and the
-read response register (``read_data``) form one copy behind their vote, so
+synthesis would merge two plain voters of the same bits. The vote of the
+registers that a read returns (``hsi_select_vote``) gates each voted bit
+with the read select of its register in the same LUT, so the read
+multiplexer behind it is an OR of the gated bits. The multiplexer and the
+read response register (``read_data``) form one copy behind their votes, so
 an upset there spoils one register read. The tag echo to the SPI side, the
 reset toggles to the supervisor and the lanes' fault levels cross from each
 copy and are voted in the receiving domain.
@@ -2293,7 +2438,13 @@ The groups of the FIFO pointers and of the scrub walks (the copies of
 differ in their votes. Each of their copies votes the three copies itself
 and forms its own next state from its own vote, and every consumer takes a
 vote of its own (the memory ports the vote of the copies' requests), so no
-single voter reaches all three copies. The lane fault bench flips every bit
+single voter reaches all three copies. The output FIFO walk copies take the
+count of committed words, the store flag and the read issue from the
+memory's vote of the pointer copies, and the memory port adds the voted
+read pointer and walk offset. The accumulator walk's read slot is a decode
+of the lane inputs alone, formed once, which the three copies and the
+memory port take like the inputs themselves.
+The lane fault bench flips every bit
 of copy 0 of each of these lane groups once at a spread cycle, and each walk
 bit once more in every step that a clean run passes through, with a live
 word at the walk address. It also flips each step and fix bit of a walk in
@@ -2312,6 +2463,11 @@ two-flop synchronizer instance per direction, one bit per flop, and are
 voted after the crossing. The pointers and reset states of the input FIFO
 keep their configuration value of zero in place of a reset, as before, and
 only the upper state bit of each copy is cleared by the side's own reset.
+An input FIFO pointer copy votes only its reset state, binary pointer and
+flags. Its Gray pointer is not voted, because it is registered from the
+copy's next binary pointer in every cycle. A flipped Gray bit therefore
+lasts one cycle and reaches only that copy's crossing, which the receiving
+side votes.
 
 In the predictor walk each copy
 votes the three states itself and forms its own next state, and the
@@ -2328,17 +2484,35 @@ of a coded run.
 No logic that depends on a vote is formed once and shared by the copies of a
 group.
 
-A lane controller copy votes the state and wait count of the three copies
-and the frame numbers of their settings itself, and forms its next state and
-every condition on it (band step, open event, time-out, word load and word
-count, frame check, line and sample counts) from its own vote. No logic that
-depends on a vote is shared by two copies, so a transient or a configuration
-upset in a copy's voter or conditions changes that copy alone, which is
-outvoted on the next clock. The lane inputs (head word, FIFO valid, free
-count, ``seg_done``, ``seg_words``, the lane's own word count and the
-broadcast band) reach the three copies unvoted. Each copy keeps the lane's
-read-ahead count and pending pop (section 5.2) and a register of the
-broadcast band.
+A lane controller copy votes the state of the three copies itself, and
+forms its next state and every condition on it (band step, open event,
+time-out, word load, line bits of the frame check) from its own vote. No
+logic that depends on a vote is shared by two copies, so a transient or a
+configuration upset in a copy's voter or conditions changes that copy alone,
+which is outvoted on the next clock. Each copy keeps the lane's read-ahead
+count and pending pop (section 5.2) and a register of the broadcast band.
+
+The wait count of section 9.3 is the one exception to the vote. Each copy
+shifts its own count, because the time-out is its only reader. A flipped
+count moves the time-out of its own copy alone, which the other two outvote,
+and the copy clears the count again at the next restart of the voted state,
+at the latest 65,535 cycles later. The short waits of STOP (2 cycles) and
+ABANDON (3 cycles) are counted in the voted pace count. The lane fault bench
+sets the count of one copy to its time-out state in REQUEST, RUN and CLOSE,
+in each copy in turn, and the outputs must stay equal to the clean twin's.
+The same set in all three copies in RUN must fail that check.
+
+The lane inputs reach the three copies unvoted. Those that depend on no
+vote are decoded once, beside the copies: the head word's boundary test
+(a header word with zero line bits, no double-bit error, ``sensor_lost`` and
+``sync_missing`` low), the two room tests of the free count, and the
+segment size offered at a load (``seg_words`` while ``seg_done`` is high,
+the lane's own word count otherwise). The upper part of the frame check,
+the head word's frame above its line bits against ``check_frame`` and the
+abnormal-end bit, is also formed once, and each copy adds the comparison of
+the line bits against its own row. The other lane inputs (FIFO valid, the
+head word's flags and frame, ``seg_done`` and the broadcast band) reach the
+copies as they are.
 
 Every consumer of the lane controller votes the three copies with a voter of
 its own, placed beside it. Each of these voters keeps its hierarchy
@@ -2351,12 +2525,12 @@ numbers are zero and are not voted.
 ==================  ========================================  ==========================================
 Voter               Consumer                                  Bits
 ==================  ========================================  ==========================================
-vote_predictor      predictor, sample and forwarded band      issue, band, column, row, last, raw,
-                                                              init_valid, pred_clear (26)
-vote_coder          coder, own word count                     start, raw, init_valid, word limit and
-                                                              its full flag, flush, clear (25)
-vote_packetizer     packetizer, time stamps                   phase, desc_shown, sent, frame number,
-                                                              descriptor (111)
+vote_predictor      predictor, sample, forwarded band,        issue, band, column, row, last, raw,
+                    descriptor line and sample counts         init_valid, pred_clear (27)
+vote_coder          coder, own word count                     start, raw, init_valid, flush, clear (5)
+vote_packetizer     packetizer, single-copy segment           phase, desc_shown, sent, frame number,
+                    registers                                 descriptor words, frame, status and
+                                                              cause (76)
 vote_registers      register file                             phase, sent, truncated, cause, frame
                                                               number (34)
 vote_ahead          input FIFO pop and read-ahead pair        read-ahead count, pending pop (3)
@@ -2364,17 +2538,26 @@ vote_ahead          input FIFO pop and read-ahead pair        read-ahead count, 
 
 The packetizer groups share no vote and no decision. Every copy takes the
 state of the three copies of its group, the packet counts read from their
-memories, the pointers of the three descriptor-queue copies and the outputs
+registers, the pointers of the three descriptor-queue copies and the outputs
 of the three reset synchronizers of its domain (section 8.2). It votes them
 itself and forms its own next state, scan decisions, room flags and pop
-decode from its own votes. Copy k of the descriptor queue takes its push,
-retire, pop, acknowledgement and clear from copy k of the core and tx
-groups. An upset of one copy's voters or decisions therefore changes that
-copy and at most the queue copy of the same index, and both are outvoted on
-the next clock. Only the per-lane flags decoded from the lanes' ports alone
-(64 or more words in the output FIFO, and a descriptor word count above zero
-and of 64 or more) are formed once and read by the three core copies, like
-the ports themselves.
+decode from its own votes. The registers that a copy rewrites in every cycle
+from its votes alone (in the core copies the scan view, room flags, retire
+event, finish, close and write flags, in the tx copies the start and read
+decisions, the descriptor length, the pop and the acknowledgement) are read
+from the copy's own state and are not voted. An upset of one of them changes
+that copy's next state for one cycle, like an upset of its voter. Copy k of
+the descriptor queue takes its push, retire, pop, acknowledgement and clear
+from copy k of the core and tx groups. An upset of one copy's voters,
+decisions or rewritten registers therefore changes that copy and at most the
+queue copy of the same index, and both are outvoted on the next clock. Only
+the per-lane values decoded from the lanes' ports alone (an open segment
+with 64 or more words in the output FIFO, a descriptor word count above zero
+and of 64 or more, and bits 9 to 0 of that count) are formed once and read
+by the three core copies, like the ports themselves. The eight-way
+selections of the copies and of the packet words end in the slice's PFUMX,
+which ``hsi_pkt_select`` instantiates because the flow maps without wide
+LUTs.
 
 Each consumer outside the packetizer copies votes the three copies in a
 voter of its own (``hsi_pkt_vote``), which keeps its hierarchy so that
@@ -2387,25 +2570,42 @@ Vote          Bits    Consumer
 pop_vote      8       the lanes' ``out_pop``, decoded per lane inside each copy
 close_vote    8       the lanes' ``desc_pop``
 lost_vote     8       the lanes' ``packet_double``
-word_vote     65      packet words, packet FIFO write enable and address
+word_vote     51      packet words, packet FIFO write enable and address
 line_vote     15      packet FIFO read port, emission stage, corrected-error toggle
 ============  ======  ================================================================
 
 Each band-table copy is a block RAM of its own, read with a bitwise vote. The
-segment settings (frame number, mode, size limit), the segment size and the
-descriptor of a lane controller copy are loaded once or twice per segment and
-are voted at every reader, but they are not rewritten from the vote. A
-flipped copy stays masked until it is reloaded in the next segment, so two
-upsets of the same bit in two copies within one segment are not covered. The
-same holds for the packet counts and last entries of the packetizer copies
-until the lane's next packet or push rewrites them. The lane registers with
-a single copy are below. An upset in one of them spoils at most the segment
-it hits, the time stamps only its trailer.
+frame number and raw bit of a lane controller copy, its segment size and the
+words, frame, status and cause of its descriptor are loaded once or twice per
+segment and are voted at every reader, but they are not rewritten from the
+vote. A flipped copy stays masked until it is reloaded in the next segment,
+so two upsets of the same bit in two copies within one segment are not
+covered. The same holds for the low count bits and last entries of the
+packetizer copies until the lane's next packet or push rewrites them. The
+descriptor's word count frames the packets and its frame number labels the
+segment, so both stay in the copies. A lane never sets cause bit 5, which
+the packetizer reads as a closing descriptor, so the copies hold that bit at
+zero.
+
+The lane registers with a single copy are below. An upset in one of them
+spoils at most the segment it hits. The segment registers are loaded from
+the packetizer's vote, in LATCH, in HUNT or at the push, and the descriptor's
+line and sample counts from the predictor's vote of the position, which
+stands still from the last issue until the next LATCH.
 
 ============================  =====  ========================================================
 Register                      Bits   Reason for a single copy
 ============================  =====  ========================================================
 segment_time, desc_time       72     SECDED codeword, corrected in the trailer
+segment_mode, desc_mode       8      trailer only
+desc_lines, desc_samples      7, 20  trailer only
+check_frame                   20     read by the frame check of the line headers alone, and
+                                     loaded in every cycle of HUNT. An upset makes the
+                                     segment's next line header fail the check, which
+                                     truncates that segment with cause 1.
+word_limit                    19     read by the coder only at ``start``. An upset between
+                                     LATCH and ``start`` moves the size limit of that segment
+                                     alone.
 ahead_word[0..1]              37     SECDED codeword, corrected at the head
 sample                        14     datapath, read only with ``issue``
 table_limit_q, init_limit     6      datapath of the init entries
@@ -2414,6 +2614,25 @@ balance                       19     read only after a coder time-out (section 9
                                      the abandoned segment
 ============================  =====  ========================================================
 
+The packetizer register with a single copy besides its datapath is below.
+An upset in it spoils at most the packets of one segment.
+
+============================  =====  ========================================================
+Register                      Bits   Reason for a single copy
+============================  =====  ========================================================
+packet_count[0..7]            112    full packet count, read only into the headers and the
+                                     trailer of its own segment, zero for a fresh lane
+                                     (section 6.5)
+============================  =====  ========================================================
+
+The packetizer fault bench flips each bit of the packet count of the lane
+being written in the first payload word of a data packet. The lanes' ports
+must stay equal to the clean twin's in every cycle, every segment must
+close, and the packets that differ from the clean twin's must all belong to
+one segment. A run that flips the same bit of all eight counts at once must
+fail that check. The bench also sends a time codeword with one flipped bit,
+which must leave the downlink unchanged, and with two, which must damage one
+trailer and send it again marked, with every segment closed.
 The lane fault bench also flips the flip-flops of a lane outside the copies,
 the datapath and the single-copy registers above, at 8 bands and 2 lines a
 segment. Their list is drawn from the elaborated RTL by
@@ -2426,6 +2645,23 @@ segment must equal it, descriptor and words, and the lane must close every
 segment, so that the word stream splits exactly at the descriptors' word
 counts.
 
+The receiver fault bench flips every bit of the line copy once more in
+APPLY, where the quad count runs. The receivers keep one register of their
+line state outside the copies, below. The bench flips each of its bits
+early, in the middle and near the end of a line, and requires every line to
+equal the clean twin's or to be flagged to the lane controller (abnormal-end
+bit, short, or long with the line's samples intact), the other lanes and the
+delay settings to stay equal, and the last line to be clean again. It also
+flips the pair phase in all three copies, which shifts the pairs of a line
+without a flag, and requires the check to report that line.
+
+============================  =====  ========================================================
+Register                      Bits   Reason for a single copy
+============================  =====  ========================================================
+samples_left                  15     datapath, an upset makes its line short or long, and the
+                                     lane controller truncates the segment (section 4.2)
+============================  =====  ========================================================
+
 The synchronizers of triplicated state cross each copy alone and vote after
 the crossing, so no synchronizer is fed through a voter. The packetizer's
 core and tx resets cross the same way, through one synchronizer in each copy
@@ -2434,8 +2670,9 @@ of the receiving side.
 The power-on count and the power-on reset flop are held in the supervisor
 copies and cleared by the reset pin, and the power-on reset of every domain
 is the vote of the three flops. In the host and the supervisor the held SPI
-command, the status-level synchronizers, the clock dividers and the
-registers of the time-stamp crossing (section 8.6) are single copies.
+command and its decode, the decode of the lanes' fault causes, the
+status-level synchronizers, the clock dividers and the registers of the
+time-stamp crossing (section 8.6) are single copies.
 
 10.2 Naming and Checks
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -2632,6 +2869,52 @@ The hold check does not cover I/O timing, applies no derating beyond the
 min and max values of the model, and gives a path between opposite edges of
 one clock no half-period credit. Paths between tx_eclk and tx_sclk, or
 rx_eclk and rx_sclk, inside the I/O logic are not timed by either check.
+
+11.5 Synthesis and Packing Settings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+nextpnr-ecp5 places a CCU2C of its own in front of every carry chain whose
+carry-in is connected, to a constant as well, and behind every chain whose
+last carry-out is connected, whether or not anything reads it. Each such
+cell takes two logic cells. In the triplicated image synthesized with
+``synth_ecp5 -nowidelut`` alone, the packer added 2,960 of them (5,920
+logic cells, 6.0 % of the packed design). In the packed netlist that was
+sorted cell by cell, 1,462 of its 2,956 started a chain with a constant
+carry-in and 1,151 ended a chain whose carry-out nothing read.
+
+The flow therefore has the three settings below. None of them touches the
+hierarchy, so the copies stay separate modules as section 10.2 requires.
+
+================================  =============================================
+Setting                           Effect
+================================  =============================================
+``synth_ecp5 -cmp2softlogic``     a comparison with a constant is made in LUTs,
+                                  without a chain
+``flow/ccu2c_alu_map.v``          an adder wider than 4 bits with a constant
+                                  carry-in makes the carry-in in the first half
+                                  of its first CCU2C and, at an even width,
+                                  brings the carry-out to the sum output of a
+                                  spare last half
+``flow/trim_carry_ends.py``       run by nextpnr before packing, it unconnects
+                                  a COUT that nothing reads and the constant
+                                  CIN of a CCU2C whose first half ignores it
+================================  =============================================
+
+The first half of a CCU2C ignores its CIN when INJECT1_0 is "NO", its LUT4
+is 0 for every value of its non-constant inputs and nothing reads S0. Its
+carry-out is then its LUT2 alone, which is also how the packer's own
+feed-in starts a chain. The Verilog netlist keeps these pins connected, so
+simulations of the netlist are unchanged. ``scripts/check_carry_map.py``
+synthesizes the adders and comparators of tests/cases/carry_map with the
+map and compares the netlist with its source on 100,000 random vectors in
+Icarus. With ``--plant`` it inverts the carry-in half of the map and must
+fail.
+
+With the three settings the image at 160 bands packs into 95,075 logic
+cells (113.7 %) instead of 99,046 (118.4 %), and the packer adds 120
+CCU2C. The LUT equivalents of the synthesized netlist rise from 91,172 to
+92,881, because the carry-in halves that the packer added before are now
+in the netlist.
 
 12 Pin and Bank Plan
 --------------------
@@ -2998,6 +3281,9 @@ IDDRX2F    D is sampled on both ECLK edges, and Q3 to Q0 change at the SCLK
            must be low.
 ODDRX2F    D3 to D0 are taken at the SCLK rising edge and sent in the next
            SCLK period, D0 first.
+CCU2C      Two carry halves, each with its LUT4 as the propagate term and
+           the LUT's entries at C = D = 0 as the generate term. An
+           injecting half ignores its carry in.
 DELAYF     Zero-delay pass-through, or with ``HSI_DELAYF_STEP_PS``
            defined a transport delay of the tap count times that many ps,
            in which an edge keeps the delay it started with. The tap count

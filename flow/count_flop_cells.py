@@ -3,16 +3,24 @@
 # count_flop_cells.py
 # Logic cells that carry only a flip-flop
 # ---------------------------------------------------------------------------
-"""Usage: count_flop_cells.py PLACED_JSON
+"""Usage: count_flop_cells.py PLACED_OR_PACKED_JSON
 
 A logic cell is one LUT and one flip-flop of a slice (SLICEA.K0 with
 SLICEA.FF0, and so on). The placed netlist written by nextpnr-ecp5 gives the
 bel of every cell, so a logic cell whose flip-flop is bound and whose LUT
-is free carries only a flip-flop. Each such cell is counted by unit and by
-what drives the flip-flop's data input. A flip-flop fed by a flip-flop of
-the same clock, enable and LSR that feeds nothing else is one stage of a
-delay line, and the stages from the third on are counted by unit, because
-a distributed RAM can hold such a line.
+is free carries only a flip-flop. A netlist written after packing alone has
+no bels. There the flip-flops that the packer did not pair with the LUT or
+carry cell driving them (data over M, SD "0") are counted instead, which is
+what each such flip-flop costs when the placer cannot fill its LUT. Each
+cell is counted by unit and by what drives the flip-flop's data input.
+
+A flip-flop fed by a flip-flop of the same clock, enable and LSR that feeds
+nothing else is one stage of a delay line, and the stages from the third on
+are counted by unit, because a distributed RAM can hold such a line. Lines
+of one unit with the same control and depth are grouped four to a
+TRELLIS_DPR16X4, which the packer turns into six logic cells (four DPRAM
+and two RAMW), and the flip-flops and logic cells of such a change are
+given, address counters not included.
 """
 import json
 import re
@@ -55,7 +63,7 @@ def source_of(kind):
 
 def main():
     if len(sys.argv) != 2:
-        sys.exit("usage: count_flop_cells.py PLACED_JSON")
+        sys.exit("usage: count_flop_cells.py PLACED_OR_PACKED_JSON")
     try:
         design = json.load(open(sys.argv[1]))
     except (OSError, json.JSONDecodeError) as error:
@@ -88,18 +96,22 @@ def main():
         match = re.match(r"(X\d+/Y\d+/SLICE[A-D])\.(K|FF)([01])$", bel)
         if match:
             used.setdefault((match.group(1), match.group(3)), {})[match.group(2)] = name
-    if not used:
-        sys.exit("count_flop_cells: no placed logic cell in the netlist")
+    flops = [name for name, cell in cells.items() if cell["type"] == "TRELLIS_FF"]
+    if used:
+        only = {parts["FF"] for parts in used.values() if "FF" in parts and "K" not in parts}
+        heading = (f"{len(used)} logic cells used, "
+                   f"{sum('FF' in parts for parts in used.values())} with a flip-flop, "
+                   f"{len(only)} carry only a flip-flop")
+    elif flops:
+        only = {name for name in flops if cells[name]["parameters"].get("SD", "").strip() == "0"}
+        heading = (f"packed netlist without placement: {len(flops)} flip-flops, "
+                   f"{len(flops) - len(only)} paired with their driver, {len(only)} not paired")
+    else:
+        sys.exit("count_flop_cells: no flip-flop in the netlist")
 
     by_unit = Counter()
     by_source = defaultdict(Counter)
-    flops = 0
-    for slot, parts in used.items():
-        if "FF" in parts:
-            flops += 1
-        if "FF" not in parts or "K" in parts:
-            continue
-        name = parts["FF"]
+    for name in only:
         source = driver.get(data_bit(cells[name]))
         unit = unit_of(name)
         by_unit[unit] += 1
@@ -126,14 +138,24 @@ def main():
         for stage, member in enumerate(reversed(chain)):
             depth.setdefault(member, base + stage)
     line_flops = defaultdict(Counter)
-    only = {parts["FF"] for parts in used.values() if "FF" in parts and "K" not in parts}
     for name, stage in depth.items():
         if stage >= 2:
             line_flops[unit_of(name)]["stages"] += 1
             line_flops[unit_of(name)]["only"] += name in only
 
-    total = sum(by_unit.values())
-    print(f"{len(used)} logic cells used, {flops} with a flip-flop, {total} carry only a flip-flop")
+    # Lines as distributed RAM
+    ends = {name for name in depth} - set(previous.values())
+    groups = Counter()
+    for name in ends:
+        if depth[name] >= 2:
+            groups[(unit_of(name), control(cells[name]), depth[name] + 1)] += 1
+    ram = defaultdict(Counter)
+    for (unit, _, length), lines in groups.items():
+        ram[unit]["lines"] += lines
+        ram[unit]["flops"] += lines * length
+        ram[unit]["cells"] += 6 * -(-lines // 4)
+
+    print(heading)
     print()
     print(f"{'Unit':<34} {'FF only':>8}  Data input driven by")
     for unit, count in by_unit.most_common():
@@ -141,10 +163,16 @@ def main():
         print(f"{unit:<34} {count:>8}  {detail}")
     print()
     print("Delay-line stages from the third on (same clock, enable and LSR, one load each):")
-    print(f"  {'Unit':<32} {'stages':>8} {'FF only':>8}")
+    print(f"  {'Unit':<32} {'stages':>8} {'FF only':>8} {'lines':>8} {'line FFs':>9} {'RAM cells':>10}")
     for unit, counts in sorted(line_flops.items(), key=lambda item: -item[1]["stages"]):
-        print(f"  {unit:<32} {counts['stages']:>8} {counts['only']:>8}")
-
+        print(f"  {unit:<32} {counts['stages']:>8} {counts['only']:>8} {ram[unit]['lines']:>8} "
+              f"{ram[unit]['flops']:>9} {ram[unit]['cells']:>10}")
+    total = Counter()
+    for counts in ram.values():
+        total.update(counts)
+    print(f"  {'Total':<32} {sum(c['stages'] for c in line_flops.values()):>8} "
+          f"{sum(c['only'] for c in line_flops.values()):>8} {total['lines']:>8} "
+          f"{total['flops']:>9} {total['cells']:>10}")
 
 if __name__ == "__main__":
     main()

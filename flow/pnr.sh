@@ -15,7 +15,9 @@ python3 flow/buffer_copy_inputs.py "$json" "$out/hsi_top_buffered.json" > "$out/
 cat "$out/buffer.txt"
 
 # Place and route
-# PNR_REGIONS=1 fixes every triplicated copy inside its own region before
+# flow/trim_carry_ends.py unconnects carry ends that nothing reads before
+# packing, so that the packer adds no CCU2C for them. PNR_REGIONS=1 fixes
+# every triplicated copy inside its own region before
 # placement (flow/floorplan.py), and the static placer places the rest of
 # the image around them. Without it the copies are placed freely and the
 # floorplan check below fails. PNR_PLACEMENT names a placed netlist of an
@@ -23,7 +25,7 @@ cat "$out/buffer.txt"
 # so that only the router runs. --timing-allow-fail keeps the reports of a
 # missed clock; report_pnr.py fails the run for it.
 placer=static
-hooks=()
+hooks=(--pre-pack flow/trim_carry_ends.py)
 if [[ "${PNR_REGIONS:-0}" == 1 ]]; then
   hooks+=(--pre-place flow/floorplan.py)
 fi

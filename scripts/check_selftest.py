@@ -29,6 +29,8 @@ RUNS = [
     (f"python3 scripts/report_seeds.py --committed 1 {CASES}/seeds/run-seed1 {CASES}/no_run", False),
     ("python3 scripts/check_floorplan_selftest.py", True),
     ("python3 scripts/check_tmr_selftest.py", True),
+    ("python3 scripts/check_carry_map.py", True),
+    ("python3 scripts/check_carry_map.py --plant", False),
     ("python3 scripts/check_post_route_selftest.py", True),
     ("python3 scripts/check_post_route_selftest.py tests/cases/post_route/missing.py", False),
     ("python3 model/reciprocal.py", True),

@@ -9,8 +9,9 @@ is the expected one.
 The lane controller is synthesized three ways: with the copies kept, with
 keep_hierarchy removed so that synth_ecp5 flattens the copies and opt_merge
 merges them, and with read_slang flattening at elaboration. The merged
-netlist must also have lost at least two copies' worth of flip-flops, so
-that the check is seen to fail on copies that really merged.
+netlist must also have lost more than one copy's worth of flip-flops, so
+that the check is seen to fail on copies that really merged. Each copy's own
+wait count, and the next state that its time-out reaches, cannot merge.
 """
 import json
 import os
@@ -155,7 +156,7 @@ def main():
     merged_flops = total_flops(merged)
     copy_flops = sum(1 for cell in cells.values() if cell["type"] == "TRELLIS_FF") + 1
     print(f"     flip-flops kept {kept_flops}, merged {merged_flops}, one copy {copy_flops}")
-    expect("merged netlist lost two copies", kept_flops - merged_flops >= 2 * copy_flops)
+    expect("merged netlist lost more than a copy", kept_flops - merged_flops > copy_flops)
 
     # Hierarchy dropped by read_slang
     elaborated = synthesize(work, "elaborated", "", [])

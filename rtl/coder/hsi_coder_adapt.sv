@@ -110,11 +110,8 @@ module hsi_coder_adapt #(
   logic [ADDR_BITS-1:0]        scrub_address;
   logic [2:0][WALK_BITS-1:0]   walk_copies;
   logic [WALK_BITS-1:0]        walk_voted;
-  logic [2:0]                  walk_read;
   logic [2:0]                  walk_fix;
-  logic [2:0]                  walk_pass;
   logic                        walk_write;
-  logic                        walk_passed;
   logic                        stored_single;
 
   // Walk events, observed only by testbenches
@@ -133,28 +130,26 @@ module hsi_coder_adapt #(
   logic s2_scrub, s3_scrub, s5_fix;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // The read slot depends on the lane inputs alone, so it is decoded once
+  // here and reaches the copies and the RAM port like the inputs themselves.
+  assign scrub_read = !in_valid && !coding && !restart;
+
   // Address and stage flags of the walk in three copies
   hsi_coder_adapt_walk_copy #(.NBANDS (NBANDS)) walk_0 (
-    .clk, .rst, .copies (walk_copies), .restart, .in_valid, .coding, .single (stored_single),
-    .scrub_read (walk_read[0]), .write (walk_fix[0]), .pass (walk_pass[0]),
-    .state (walk_copies[0])
+    .clk, .rst, .copies (walk_copies), .restart, .coding, .scrub_read, .single (stored_single),
+    .write (walk_fix[0]), .state (walk_copies[0])
   );
   hsi_coder_adapt_walk_copy #(.NBANDS (NBANDS)) walk_1 (
-    .clk, .rst, .copies (walk_copies), .restart, .in_valid, .coding, .single (stored_single),
-    .scrub_read (walk_read[1]), .write (walk_fix[1]), .pass (walk_pass[1]),
-    .state (walk_copies[1])
+    .clk, .rst, .copies (walk_copies), .restart, .coding, .scrub_read, .single (stored_single),
+    .write (walk_fix[1]), .state (walk_copies[1])
   );
   hsi_coder_adapt_walk_copy #(.NBANDS (NBANDS)) walk_2 (
-    .clk, .rst, .copies (walk_copies), .restart, .in_valid, .coding, .single (stored_single),
-    .scrub_read (walk_read[2]), .write (walk_fix[2]), .pass (walk_pass[2]),
-    .state (walk_copies[2])
+    .clk, .rst, .copies (walk_copies), .restart, .coding, .scrub_read, .single (stored_single),
+    .write (walk_fix[2]), .state (walk_copies[2])
   );
 
-  hsi_vote #(.WIDTH (3)) walk_request_vote (
-    .a ({walk_read[0], walk_fix[0], walk_pass[0]}),
-    .b ({walk_read[1], walk_fix[1], walk_pass[1]}),
-    .c ({walk_read[2], walk_fix[2], walk_pass[2]}),
-    .y ({scrub_read, walk_write, walk_passed})
+  hsi_vote #(.WIDTH (1)) walk_request_vote (
+    .a (walk_fix[0]), .b (walk_fix[1]), .c (walk_fix[2]), .y (walk_write)
   );
 
   hsi_vote #(.WIDTH (WALK_BITS)) walk_state_vote (
@@ -167,7 +162,7 @@ module hsi_coder_adapt #(
     if (rst)
       scrub_pass <= 1'b0;
     else
-      scrub_pass <= walk_passed;
+      scrub_pass <= scrub_read && scrub_address == ADDR_BITS'(NBANDS - 1);
 
   // ---------------------------------------------------------------------------
   // Stage 1: input register, accumulator read
@@ -515,16 +510,17 @@ module hsi_coder_adapt_walk_copy #(
   input  logic                      rst,
   input  logic [2:0][WALK_BITS-1:0] copies,
   input  logic                      restart,
-  input  logic                      in_valid,
   input  logic                      coding,
+  input  logic                      scrub_read,
   input  logic                      single,
-  output logic                      scrub_read,
   output logic                      write,
-  output logic                      pass,
   output logic [WALK_BITS-1:0]      state
 );
 
   localparam logic [ADDR_BITS-1:0] LAST = ADDR_BITS'(NBANDS - 1);
+
+  // Added to the last band, this step wraps the address to band 0
+  localparam logic [ADDR_BITS-1:0] WRAP = ADDR_BITS'((1 << ADDR_BITS) - NBANDS + 1);
 
   logic [WALK_BITS-1:0] voted;
   logic [ADDR_BITS-1:0] address_voted;
@@ -535,11 +531,22 @@ module hsi_coder_adapt_walk_copy #(
 
   assign {address_voted, stages_voted, fix_voted} = voted;
 
-  assign scrub_read = !in_valid && !coding && !restart;
-  assign write      = fix_voted && !coding;
-  assign pass       = scrub_read && address_voted == LAST;
+  assign write = fix_voted && !coding;
 
-  // Addresses at or above the last band, used or not, return to band 0
+  // The step is one band, or WRAP from the last band on. Addresses above the
+  // last band, used or not, land back inside the band range. The compare
+  // with LAST is written bit by bit to keep it off a carry chain.
+  logic                 wrap;
+  logic [ADDR_BITS-1:0] advance;
+
+  always_comb begin
+    wrap = 1'b1;
+    for (int i = 0; i < ADDR_BITS; i++)
+      wrap = LAST[i] ? address_voted[i] && wrap : address_voted[i] || wrap;
+  end
+
+  assign advance = scrub_read ? (wrap ? WRAP : ADDR_BITS'(1)) : '0;
+
   logic [ADDR_BITS-1:0] address;
   logic [3:0]           stages;
   logic                 fix;
@@ -550,11 +557,9 @@ module hsi_coder_adapt_walk_copy #(
       stages  <= '0;
       fix     <= 1'b0;
     end else begin
-      address <= address_voted;
-      if (scrub_read)
-        address <= (address_voted >= LAST) ? '0 : address_voted + 1'b1;
-      stages <= {stages_voted[2] && single, stages_voted[1:0], scrub_read} & {4{!restart}};
-      fix    <= stages_voted[3] && !restart;
+      address <= address_voted + advance;
+      stages  <= {{stages_voted[2] && single, stages_voted[1:0]} & {3{!restart}}, scrub_read};
+      fix     <= stages_voted[3] && !restart;
     end
 
   assign state = {address, stages, fix};

@@ -24,27 +24,21 @@ module hsi_coder_fifo (
   // ---------------------------------------------------------------------------
 
   // The written word is registered before the RAM, so a word lands one cycle
-  // after its pointer moves. The read side counts from the committed
-  // pointer to avoid reading an address in the cycle it is written.
+  // after it is accepted. The copies hold the read pointer, the count of
+  // committed words behind it and the store flag. The read side sees only
+  // committed words, to avoid reading an address in the cycle it is written.
 
-  logic [9:0] write_pointer;
-  logic [9:0] committed_pointer;
-  logic [9:0] read_pointer;
+  logic [8:0] read_pointer;
   logic [9:0] readable;
+  logic [8:0] write_pointer;
   logic       read_issue;
   logic       read_room;
   logic       store;
 
-  // Adding 512 modulo 1024 flips bit 9, so the free count takes a single
-  // subtraction and full is a compare.
-  assign readable = committed_pointer - read_pointer;
-  assign full     = (write_pointer ^ read_pointer) == 10'h200;
-  assign free     = (read_pointer ^ 10'h200) - write_pointer;
-
   // Three copies, each advancing its own vote. The store flag is kept with
-  // them because a lost store leaves a stale word behind a moved pointer.
-  logic [2:0][30:0] pointer_copies;
-  logic [30:0]      pointer_voted;
+  // them because a lost store leaves a stale word behind a counted one.
+  logic [2:0][19:0] pointer_copies;
+  logic [19:0]      pointer_voted;
 
   hsi_coder_fifo_pointer_copy pointer_0 (
     .clk, .rst, .copies (pointer_copies), .write, .read_room, .state (pointer_copies[0])
@@ -56,11 +50,18 @@ module hsi_coder_fifo (
     .clk, .rst, .copies (pointer_copies), .write, .read_room, .state (pointer_copies[2])
   );
 
-  hsi_vote #(.WIDTH (31)) pointer_vote (
+  hsi_vote #(.WIDTH (20)) pointer_vote (
     .a (pointer_copies[0]), .b (pointer_copies[1]), .c (pointer_copies[2]), .y (pointer_voted)
   );
 
-  assign {store, write_pointer, committed_pointer, read_pointer} = pointer_voted;
+  assign {store, readable, read_pointer} = pointer_voted;
+
+  // The count and the store flag together never exceed 512, so full is a
+  // compare with constants, and free is 512 - readable - store written as an
+  // increment of the complement.
+  assign write_pointer = read_pointer + readable[8:0] + 9'(store);
+  assign full          = readable[9] || (readable[8:0] == '1 && store);
+  assign free          = {readable[9], ~readable[8:0]} + 10'(!store);
 
   // ---------------------------------------------------------------------------
   // Memory
@@ -87,7 +88,7 @@ module hsi_coder_fifo (
   );
 
   always_ff @(posedge clk) begin
-    store_address <= write_pointer[8:0];
+    store_address <= write_pointer;
     store_data    <= write_data;
   end
 
@@ -106,7 +107,7 @@ module hsi_coder_fifo (
   assign memory_write         = store || scrub_write;
   assign memory_write_address = store ? store_address : scrub_address;
   assign memory_write_word    = encoded;
-  assign memory_read_address  = read_issue ? read_pointer[8:0] : scrub_address;
+  assign memory_read_address  = read_issue ? read_pointer : scrub_address;
 
   always_ff @(posedge clk) begin
     if (memory_write)
@@ -165,15 +166,13 @@ module hsi_coder_fifo (
   assign next_double = spare_valid ? spare_double : corrected_double;
 
   // A walk write-back repairs a live word, so it counts as a corrected error
-  // one cycle later. A read issue of the word in the write-back cycle takes
-  // the old word, which is counted on its way out instead. A walk count that
-  // meets an output correction waits a cycle.
+  // one cycle later. A walk count that meets an output correction waits a
+  // cycle.
   logic repair_count;
   logic repair_waiting;
   logic repair_single;
-  logic walk_issued;
 
-  assign repair_single = (repair_count && !walk_issued) || repair_waiting;
+  assign repair_single = repair_count || repair_waiting;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -228,7 +227,7 @@ module hsi_coder_fifo (
   // Scrubber
   // ---------------------------------------------------------------------------
 
-  // Step, address, occupancy, cancel and fix flags live in three copies
+  // Step, offset and fix flag live in three copies
   // (hsi_coder_fifo_walk_copy). The RAM port takes the vote of their
   // requests, and the datapath below follows the vote of their state.
 
@@ -239,13 +238,14 @@ module hsi_coder_fifo (
   localparam int CHECK    = 4;
   localparam int SEEK     = 5;
 
-  logic [2:0][19:0] walk_copies;
-  logic [19:0]      walk_voted;
+  logic [2:0][16:0] walk_copies;
+  logic [16:0]      walk_voted;
   logic [2:0]       walk_read;
   logic [2:0]       walk_write;
-  logic [2:0]       walk_pass;
-  logic             walk_passed;
+  logic [2:0]       walk_done;
+  logic             walk_stepped;
   logic [6:0]       scrub_step;
+  logic [8:0]       scrub_offset;
   logic             scrub_single;
   logic             scrub_data_error;
   logic             scrub_found;
@@ -255,7 +255,7 @@ module hsi_coder_fifo (
   logic [6:0]       scrub_position;
   logic             scrub_skip;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [2:0]       scrub_flags;
+  logic             scrub_fix;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Walk and write-back events, observed only by testbenches
@@ -265,45 +265,47 @@ module hsi_coder_fifo (
   /* verilator lint_on UNUSEDSIGNAL */
 
   hsi_coder_fifo_walk_copy walk_0 (
-    .clk, .rst, .copies (walk_copies), .read_issue, .read_address (read_pointer[8:0]),
-    .readable, .store, .store_address, .single (scrub_single),
-    .data_error (scrub_data_error), .found (scrub_found), .scrub_read (walk_read[0]),
-    .scrub_write (walk_write[0]), .pass (walk_pass[0]), .state (walk_copies[0])
+    .clk, .rst, .copies (walk_copies), .read_issue, .readable, .store,
+    .single (scrub_single), .data_error (scrub_data_error), .found (scrub_found),
+    .scrub_read (walk_read[0]), .scrub_write (walk_write[0]), .done (walk_done[0]),
+    .state (walk_copies[0])
   );
   hsi_coder_fifo_walk_copy walk_1 (
-    .clk, .rst, .copies (walk_copies), .read_issue, .read_address (read_pointer[8:0]),
-    .readable, .store, .store_address, .single (scrub_single),
-    .data_error (scrub_data_error), .found (scrub_found), .scrub_read (walk_read[1]),
-    .scrub_write (walk_write[1]), .pass (walk_pass[1]), .state (walk_copies[1])
+    .clk, .rst, .copies (walk_copies), .read_issue, .readable, .store,
+    .single (scrub_single), .data_error (scrub_data_error), .found (scrub_found),
+    .scrub_read (walk_read[1]), .scrub_write (walk_write[1]), .done (walk_done[1]),
+    .state (walk_copies[1])
   );
   hsi_coder_fifo_walk_copy walk_2 (
-    .clk, .rst, .copies (walk_copies), .read_issue, .read_address (read_pointer[8:0]),
-    .readable, .store, .store_address, .single (scrub_single),
-    .data_error (scrub_data_error), .found (scrub_found), .scrub_read (walk_read[2]),
-    .scrub_write (walk_write[2]), .pass (walk_pass[2]), .state (walk_copies[2])
+    .clk, .rst, .copies (walk_copies), .read_issue, .readable, .store,
+    .single (scrub_single), .data_error (scrub_data_error), .found (scrub_found),
+    .scrub_read (walk_read[2]), .scrub_write (walk_write[2]), .done (walk_done[2]),
+    .state (walk_copies[2])
   );
 
   // Port requests
   hsi_vote #(.WIDTH (3)) walk_request_vote (
-    .a ({walk_read[0], walk_write[0], walk_pass[0]}),
-    .b ({walk_read[1], walk_write[1], walk_pass[1]}),
-    .c ({walk_read[2], walk_write[2], walk_pass[2]}),
-    .y ({scrub_read, scrub_write, walk_passed})
+    .a ({walk_read[0], walk_write[0], walk_done[0]}),
+    .b ({walk_read[1], walk_write[1], walk_done[1]}),
+    .c ({walk_read[2], walk_write[2], walk_done[2]}),
+    .y ({scrub_read, scrub_write, walk_stepped})
   );
 
-  // Datapath control
-  hsi_vote #(.WIDTH (20)) walk_state_vote (
+  // Datapath control. The copies hold the walk address as an offset from the
+  // read pointer, and the RAM address is formed here once.
+  hsi_vote #(.WIDTH (17)) walk_state_vote (
     .a (walk_copies[0]), .b (walk_copies[1]), .c (walk_copies[2]), .y (walk_voted)
   );
 
-  assign {scrub_step, scrub_address, scrub_flags, walk_issued} = walk_voted;
+  assign {scrub_step, scrub_offset, scrub_fix} = walk_voted;
+  assign scrub_address = read_pointer + scrub_offset;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       scrub_pass      <= 1'b0;
       scrub_corrected <= 1'b0;
     end else begin
-      scrub_pass      <= walk_passed;
+      scrub_pass      <= walk_stepped && scrub_address == '1;
       scrub_corrected <= scrub_write;
     end
   end
@@ -348,8 +350,10 @@ module hsi_coder_fifo (
   always_ff @(posedge clk) begin
     if (pop && !out_valid)
       $error("hsi_coder_fifo: pop while empty");
-    if (store && read_issue && store_address == read_pointer[8:0])
+    if (store && read_issue && store_address == read_pointer)
       $error("hsi_coder_fifo: read and store collide");
+    if (scrub_write && read_issue && scrub_address == read_pointer)
+      $error("hsi_coder_fifo: read and write-back collide");
   end
 `endif
 
@@ -363,47 +367,49 @@ endmodule
 module hsi_coder_fifo_pointer_copy (
   input  logic             clk,
   input  logic             rst,
-  input  logic [2:0][30:0] copies,
+  input  logic [2:0][19:0] copies,
   input  logic             write,
   input  logic             read_room,
-  output logic [30:0]      state
+  output logic [19:0]      state
 );
 
-  logic [30:0] voted;
-  /* verilator lint_off UNUSEDSIGNAL */
+  logic [19:0] voted;
   logic        store_voted;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [9:0]  write_voted;
-  logic [9:0]  committed_voted;
-  logic [9:0]  read_voted;
+  logic [9:0]  count_voted;
+  logic [8:0]  read_voted;
   logic        accept;
   logic        read_issue;
+  logic        grow;
+  logic        shrink;
 
-  hsi_vote #(.WIDTH (31)) vote (.a (copies[0]), .b (copies[1]), .c (copies[2]), .y (voted));
+  hsi_vote #(.WIDTH (20)) vote (.a (copies[0]), .b (copies[1]), .c (copies[2]), .y (voted));
 
-  assign {store_voted, write_voted, committed_voted, read_voted} = voted;
-  assign accept     = write && (write_voted ^ read_voted) != 10'h200;
-  assign read_issue = committed_voted != read_voted && read_room;
+  assign {store_voted, count_voted, read_voted} = voted;
+
+  // Full when the count and the word in flight make 512
+  assign accept     = write && !count_voted[9] && !(count_voted[8:0] == '1 && store_voted);
+  assign read_issue = count_voted != '0 && read_room;
+
+  // Both moves in one adder, the decrement as an all-ones operand
+  assign grow   = store_voted && !read_issue;
+  assign shrink = read_issue && !store_voted;
 
   logic       store;
-  logic [9:0] write_pointer;
-  logic [9:0] committed_pointer;
-  logic [9:0] read_pointer;
+  logic [9:0] count;
+  logic [8:0] read_pointer;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      store             <= 1'b0;
-      write_pointer     <= '0;
-      committed_pointer <= '0;
-      read_pointer      <= '0;
+      store        <= 1'b0;
+      count        <= '0;
+      read_pointer <= '0;
     end else begin
-      store             <= accept;
-      write_pointer     <= write_voted + 10'(accept);
-      committed_pointer <= write_voted;
-      read_pointer      <= read_voted + 10'(read_issue);
+      store        <= accept;
+      count        <= count_voted + {{9{shrink}}, grow || shrink};
+      read_pointer <= read_voted + 9'(read_issue);
     end
 
-  assign state = {store, write_pointer, committed_pointer, read_pointer};
+  assign state = {store, count, read_pointer};
 
 endmodule
 
@@ -411,31 +417,29 @@ endmodule
 // Walk copy
 // ---------------------------------------------------------------------------
 
-// The walk reads in cycles without a read issue, and writes back in cycles
-// without a store. Only a word between the read pointer and the committed
-// pointer is written back, and a store to its address or its read issue
-// before the write-back cycle cancels it. A read issue in the write-back
-// cycle itself is harmless, because both versions decode to the same data.
-// The read issue of the address is taken a cycle late, to keep it off the
-// walk's control, and still blocks the write-back in the following cycle,
-// before the freed address can be stored again.
+// The walk address is held as an offset from the read pointer, which falls
+// by one with every read issue, so that the occupancy is a single compare
+// with the committed count. The walk reads in cycles without a read issue,
+// and writes back in cycles without a store or a read issue. The fix flag is
+// set in the read cycle of an occupied word, cleared in any later cycle in
+// which the word is no longer occupied, and kept by the check only for a
+// single error. A store to the word always clears it first, because the
+// word must be read and freed before it can be stored again.
 (* keep_hierarchy *)
 module hsi_coder_fifo_walk_copy (
   input  logic             clk,
   input  logic             rst,
-  input  logic [2:0][19:0] copies,
+  input  logic [2:0][16:0] copies,
   input  logic             read_issue,
-  input  logic [8:0]       read_address,
   input  logic [9:0]       readable,
   input  logic             store,
-  input  logic [8:0]       store_address,
   input  logic             single,
   input  logic             data_error,
   input  logic             found,
   output logic             scrub_read,
   output logic             scrub_write,
-  output logic             pass,
-  output logic [19:0]      state
+  output logic             done,
+  output logic [16:0]      state
 );
 
   localparam int IDLE     = 0;
@@ -448,55 +452,52 @@ module hsi_coder_fifo_walk_copy (
 
   localparam logic [6:0] AT_IDLE = 7'(1 << IDLE);
 
-  logic [19:0] voted;
+  logic [16:0] voted;
   logic [6:0]  step_voted;
-  logic [8:0]  address_voted;
-  logic        occupied_voted;
-  logic        cancel_voted;
+  logic [8:0]  offset_voted;
   logic        fix_voted;
-  logic        issued_voted;
 
-  hsi_vote #(.WIDTH (20)) vote (.a (copies[0]), .b (copies[1]), .c (copies[2]), .y (voted));
+  hsi_vote #(.WIDTH (17)) vote (.a (copies[0]), .b (copies[1]), .c (copies[2]), .y (voted));
 
-  assign {step_voted, address_voted, occupied_voted, cancel_voted, fix_voted, issued_voted} = voted;
+  assign {step_voted, offset_voted, fix_voted} = voted;
 
   // Any step code that is not one-hot is taken as idle
   logic legal;
-  logic hit;
-  logic done;
-  logic refused;
+  logic seen;
+  logic twice;
 
-  assign legal = step_voted != '0 && (step_voted & (step_voted - 7'd1)) == '0;
-  assign hit   = (store && store_address == address_voted) || issued_voted;
+  always_comb begin
+    seen  = 1'b0;
+    twice = 1'b0;
+    for (int i = 0; i < 7; i++) begin
+      twice = twice || (seen && step_voted[i]);
+      seen  = seen || step_voted[i];
+    end
+    legal = seen && !twice;
+  end
 
-  assign refused     = cancel_voted || !fix_voted || !occupied_voted;
+  logic occupied;
+  logic keep;
+
+  assign occupied    = {1'b0, offset_voted} < readable;
+  assign keep        = fix_voted && occupied;
   assign scrub_read  = legal && step_voted[IDLE] && !read_issue;
-  assign scrub_write = legal && step_voted[WRITE] && !refused && !store && !issued_voted;
-  assign done        = legal && ((step_voted[CHECK] && !(single && occupied_voted && !cancel_voted))
-                                 || (step_voted[WRITE] && refused)
+  assign scrub_write = legal && step_voted[WRITE] && keep && !store && !read_issue;
+  assign done        = legal && ((step_voted[CHECK] && !(keep && single))
+                                 || (step_voted[WRITE] && !keep)
                                  || scrub_write);
-  assign pass        = done && address_voted == '1;
 
   logic [6:0] step;
-  logic [8:0] address;
-  logic       occupied;
-  logic       cancel;
+  logic [8:0] offset;
   logic       fix;
-  logic       issued;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      step    <= AT_IDLE;
-      address <= '0;
-    end else if (!legal) begin
-      step    <= AT_IDLE;
-      address <= address_voted;
-    end else if (done) begin
-      step    <= AT_IDLE;
-      address <= address_voted + 1'b1;
+      step <= AT_IDLE;
+    end else if (!legal || done) begin
+      step <= AT_IDLE;
     end else begin
-      step    <= step_voted;
-      address <= address_voted;
+      step <= step_voted;
       case (1'b1)
         step_voted[IDLE]:     if (scrub_read) step <= 7'(1 << FETCH);
         step_voted[FETCH]:    step <= 7'(1 << ENCODE);
@@ -508,28 +509,24 @@ module hsi_coder_fifo_walk_copy (
       endcase
     end
 
-  // The occupancy is taken in every idle cycle, so its last value is the one
-  // of the read cycle. The fix flag is set only by the check of this address.
+  // The offset keeps the address while the read pointer moves, and a step
+  // that ends moves it to the next address.
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      occupied <= 1'b0;
-      cancel   <= 1'b0;
-      fix      <= 1'b0;
-      issued   <= 1'b0;
-    end else begin
-      occupied <= occupied_voted;
-      cancel   <= cancel_voted || hit;
-      fix      <= fix_voted;
-      if (!legal || step_voted[IDLE]) begin
-        occupied <= 10'(address_voted - read_address) < readable;
-        cancel   <= store && store_address == address_voted;
-        fix      <= 1'b0;
-      end else if (step_voted[CHECK]) begin
-        fix      <= single && occupied_voted && !cancel_voted;
-      end
-      issued <= read_issue && read_address == address_voted;
-    end
+    if (rst)
+      offset <= '0;
+    else
+      offset <= offset_voted + {{8{read_issue && !done}}, read_issue ^ done};
 
-  assign state = {step, address, occupied, cancel, fix, issued};
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      fix <= 1'b0;
+    else if (!legal || step_voted[IDLE])
+      fix <= occupied;
+    else if (step_voted[CHECK])
+      fix <= keep && single;
+    else
+      fix <= keep;
+
+  assign state = {step, offset, fix};
 
 endmodule

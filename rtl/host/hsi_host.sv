@@ -4,7 +4,8 @@
 // ---------------------------------------------------------------------------
 
 module hsi_host #(
-  parameter int NBANDS = 160
+  parameter int NBANDS    = 160,
+  parameter int SEG_LINES = 64
 ) (
   input  logic              core_clk,
   input  logic              core_rst,
@@ -41,9 +42,8 @@ module hsi_host #(
 
   import hsi_host_pkg::*;
 
-  // fields that a register read returns
+  // registers that a read selects
   typedef struct packed {
-    logic         read_pending2;
     logic [7:0]   mode_staging;
     logic [23:0]  size_staging;
     logic         commit_pending;
@@ -52,11 +52,35 @@ module hsi_host #(
     logic [127:0] segments;
     logic [63:0]  faults;
     logic [63:0]  corrected;
+    logic [7:0]   faults_full;
+    logic [7:0]   corrected_full;
     logic [31:0]  time_high;
+  } readable_t;
+
+  // response control and parked band write
+  typedef struct packed {
+    logic         read_pending2;
     logic         park_valid;
     logic [7:0]   park_band;
     logic [5:0]   park_limit;
-  } readable_t;
+  } response_t;
+
+  // read decode of the held address
+  typedef struct packed {
+    logic         id;
+    logic         status;
+    logic         camera_mode;
+    logic         size_limit;
+    logic         band_commit;
+    logic         fault;
+    logic         time_lo;
+    logic         time_hi;
+    logic         pps_lo;
+    logic         pps_hi;
+    logic [7:0]   lane_delay;
+    logic [7:0]   lane_status;
+    logic         band;
+  } read_select_t;
 
   logic                       command_toggle;
   logic                       command_tag;
@@ -73,15 +97,25 @@ module hsi_host #(
   logic [2:0][TABLE_WORD-1:0] words_a;
   logic [2:0][TABLE_WORD-1:0] words_b;
   logic [7:0]                 fault;
+  logic [13:0]                word_address;
+  logic                       band_access;
+  logic                       lane_delay_access;
+  logic                       lane_status_access;
+  logic [7:0]                 lane_select;
+  command_t                   command_select;
+  read_select_t               read_select;
+  logic [7:0]                 lane_faulted;
+  logic [7:0]                 fault_set;
   readable_t [2:0]            readable_copies;
+  readable_t                  readable_select;
   readable_t                  readable;
+  response_t [2:0]            response_copies;
+  response_t                  response_voted;
   logic [TABLE_WORD-1:0]      voted_b;
   logic [7:0]                 data_b;
   logic                       single_b;
   logic                       double_b;
-  logic                       band_access;
-  logic [7:0]                 band;
-  logic [2:0]                 lane;
+  logic [5:0]                 band_limit;
   logic [31:0]                read_value;
   logic [31:0]                read_data;
   logic                       unused;
@@ -123,35 +157,91 @@ module hsi_host #(
   );
 
   // ------------------------------------------------------------------------
+  // Command and lane event decode
+  // ------------------------------------------------------------------------
+
+  // The held command and the lane events reach the copies unvoted, so each
+  // is decoded once here rather than in every copy.
+  assign word_address       = command_address[15:2];
+  assign band_access        = command_address[15:10] == ADDR_BAND_LIMIT[15:10];
+  assign lane_delay_access  = command_address[15:5] == ADDR_LANE_DELAY[15:5];
+  assign lane_status_access = command_address[15:5] == ADDR_LANE_STATUS[15:5];
+
+  always_comb
+    for (int i = 0; i < 8; i++)
+      lane_select[i] = command_address[4:2] == 3'(i);
+
+  always_comb begin
+    command_select             = '0;
+    command_select.camera_mode = word_address == ADDR_CAMERA_MODE[15:2];
+    command_select.size_limit  = word_address == ADDR_SIZE_LIMIT[15:2];
+    command_select.reset_cmd   = word_address == ADDR_RESET_CMD[15:2];
+    command_select.band_commit = word_address == ADDR_BAND_COMMIT[15:2];
+    command_select.fault       = word_address == ADDR_FAULT[15:2];
+    command_select.lane_delay  = lane_delay_access ? lane_select : 8'h00;
+    command_select.time_lo     = word_address == ADDR_TIME_LO[15:2];
+    command_select.band_access = band_access;
+    command_select.band_valid  = band_access && command_address[9:2] <= 8'(NBANDS - 1);
+  end
+
+  always_comb begin
+    read_select             = '0;
+    read_select.id          = word_address == ADDR_ID[15:2];
+    read_select.status      = word_address == ADDR_STATUS[15:2];
+    read_select.camera_mode = command_select.camera_mode;
+    read_select.size_limit  = command_select.size_limit;
+    read_select.band_commit = command_select.band_commit;
+    read_select.fault       = command_select.fault;
+    read_select.time_lo     = command_select.time_lo;
+    read_select.time_hi     = word_address == ADDR_TIME_HI[15:2];
+    read_select.pps_lo      = word_address == ADDR_PPS_LO[15:2];
+    read_select.pps_hi      = word_address == ADDR_PPS_HI[15:2];
+    read_select.lane_delay  = command_select.lane_delay;
+    read_select.lane_status = lane_status_access ? lane_select : 8'h00;
+    read_select.band        = command_select.band_valid;
+  end
+
+  always_comb begin
+    fault_set = '0;
+    for (int i = 0; i < 8; i++) begin
+      lane_faulted[i] = fault_cause[8*i +: 8] != '0;
+      fault_set       = fault_set | fault_cause[8*i +: 8];
+    end
+  end
+
+  // ------------------------------------------------------------------------
   // Register file copies
   // ------------------------------------------------------------------------
 
   // Every copy votes the three states itself and forms its own next state,
   // so an upset of one voter or of one copy's logic changes that copy only.
-  (* keep *) hsi_regs_copy #(.NBANDS(NBANDS)) copy_0 (
+  (* keep *) hsi_regs_copy #(.NBANDS(NBANDS), .SEG_LINES(SEG_LINES)) copy_0 (
     .clk (core_clk), .por (core_por), .rst (core_rst),
     .copies, .state (state_0),
-    .command_toggle, .command_tag, .command_write, .command_address, .command_data,
+    .command_toggle, .command_tag, .command_write, .command_select,
+    .command_band (command_address[9:2]), .command_data,
     .event_seen (event_seen[0]), .events (event_seen), .time_stamp_high (time_stamp[63:32]),
-    .seg_request, .seg_frame, .segment_sent, .fault_cause, .ecc_corrected,
+    .seg_request, .seg_frame, .segment_sent, .lane_faulted, .fault_set, .ecc_corrected,
     .word_a (words_a[0]), .word_b (words_b[0]), .words_a, .words_b
   );
 
-  (* keep *) hsi_regs_copy #(.NBANDS(NBANDS)) copy_1 (
+  (* keep *) hsi_regs_copy #(.NBANDS(NBANDS), .SEG_LINES(SEG_LINES)) copy_1 (
     .clk (core_clk), .por (core_por), .rst (core_rst),
     .copies, .state (state_1),
-    .command_toggle, .command_tag, .command_write, .command_address, .command_data,
+    .command_toggle, .command_tag, .command_write, .command_select,
+    .command_band (command_address[9:2]), .command_data,
     .event_seen (event_seen[1]), .events (event_seen), .time_stamp_high (time_stamp[63:32]),
-    .seg_request, .seg_frame, .segment_sent, .fault_cause, .ecc_corrected,
+    .seg_request, .seg_frame, .segment_sent, .lane_faulted, .fault_set, .ecc_corrected,
     .word_a (words_a[1]), .word_b (words_b[1]), .words_a, .words_b
   );
 
-  (* keep *) hsi_regs_copy #(.NBANDS(NBANDS)) copy_2 (
+  (* keep *) hsi_regs_copy #(.NBANDS(NBANDS), .SEG_LINES(SEG_LINES)) copy_2 (
     .clk (core_clk), .por (core_por), .rst (core_rst),
     .copies, .state (state_2),
-    .command_toggle, .command_tag, .command_write, .command_address, .command_data,
+    .command_toggle, .command_tag, .command_write, .command_select,
+    .command_band (command_address[9:2]), .command_data,
     .event_seen (event_seen[2]), .events (event_seen), .time_stamp_high (time_stamp[63:32]),
-    .seg_request, .seg_frame, .segment_sent, .fault_cause, .ecc_corrected,
+    .seg_request, .seg_frame, .segment_sent, .lane_faulted, .fault_set, .ecc_corrected,
     .word_a (words_a[2]), .word_b (words_b[2]), .words_a, .words_b
   );
 
@@ -190,26 +280,58 @@ module hsi_host #(
   // Read response
   // ------------------------------------------------------------------------
 
-  // The multiplexer and the response register are one copy behind a vote
-  // of their own. An upset there spoils one read.
-  assign readable_copies[0] = '{state_0.read_pending2, state_0.mode_staging, state_0.size_staging,
-                                state_0.commit_pending, state_0.lane_delay, state_0.fault,
-                                state_0.segments, state_0.faults, state_0.corrected,
-                                state_0.time_high, state_0.park_valid, state_0.park_band,
+  // The read multiplexer and the response register are one copy behind
+  // votes of their own. The register vote gates every bit with its read
+  // select, so the multiplexer is an OR of the gated bits. An upset there
+  // spoils one read.
+  assign readable_copies[0] = '{state_0.mode_staging, state_0.size_staging, state_0.commit_pending,
+                                state_0.lane_delay, state_0.fault, state_0.segments, state_0.faults,
+                                state_0.corrected, state_0.faults_full, state_0.corrected_full,
+                                state_0.time_high};
+  assign readable_copies[1] = '{state_1.mode_staging, state_1.size_staging, state_1.commit_pending,
+                                state_1.lane_delay, state_1.fault, state_1.segments, state_1.faults,
+                                state_1.corrected, state_1.faults_full, state_1.corrected_full,
+                                state_1.time_high};
+  assign readable_copies[2] = '{state_2.mode_staging, state_2.size_staging, state_2.commit_pending,
+                                state_2.lane_delay, state_2.fault, state_2.segments, state_2.faults,
+                                state_2.corrected, state_2.faults_full, state_2.corrected_full,
+                                state_2.time_high};
+
+  assign response_copies[0] = '{state_0.read_pending2, state_0.park_valid, state_0.park_band,
                                 state_0.park_limit};
-  assign readable_copies[1] = '{state_1.read_pending2, state_1.mode_staging, state_1.size_staging,
-                                state_1.commit_pending, state_1.lane_delay, state_1.fault,
-                                state_1.segments, state_1.faults, state_1.corrected,
-                                state_1.time_high, state_1.park_valid, state_1.park_band,
+  assign response_copies[1] = '{state_1.read_pending2, state_1.park_valid, state_1.park_band,
                                 state_1.park_limit};
-  assign readable_copies[2] = '{state_2.read_pending2, state_2.mode_staging, state_2.size_staging,
-                                state_2.commit_pending, state_2.lane_delay, state_2.fault,
-                                state_2.segments, state_2.faults, state_2.corrected,
-                                state_2.time_high, state_2.park_valid, state_2.park_band,
+  assign response_copies[2] = '{state_2.read_pending2, state_2.park_valid, state_2.park_band,
                                 state_2.park_limit};
 
-  hsi_reader_vote #(.WIDTH($bits(readable_t))) read_vote (
-    .a (readable_copies[0]), .b (readable_copies[1]), .c (readable_copies[2]), .y (readable)
+  always_comb begin
+    readable_select                = '0;
+    readable_select.mode_staging   = {8{read_select.camera_mode}};
+    readable_select.size_staging   = {24{read_select.size_limit}};
+    readable_select.commit_pending = read_select.band_commit;
+    readable_select.fault          = {8{read_select.fault}};
+    readable_select.time_high      = {32{read_select.time_hi}};
+    for (int i = 0; i < 8; i++) begin
+      readable_select.lane_delay[7*i +: 7]  = {7{read_select.lane_delay[i]}};
+      readable_select.segments[16*i +: 16]  = {16{read_select.lane_status[i]}};
+      readable_select.faults[8*i +: 8]      = {8{read_select.lane_status[i]}};
+      readable_select.corrected[8*i +: 8]   = {8{read_select.lane_status[i]}};
+      readable_select.faults_full[i]        = read_select.lane_status[i];
+      readable_select.corrected_full[i]     = read_select.lane_status[i];
+    end
+  end
+
+  hsi_select_vote #(.WIDTH($bits(readable_t))) read_vote (
+    .a      (readable_copies[0]),
+    .b      (readable_copies[1]),
+    .c      (readable_copies[2]),
+    .select (readable_select),
+    .y      (readable)
+  );
+
+  hsi_reader_vote #(.WIDTH($bits(response_t))) response_vote (
+    .a (response_copies[0]), .b (response_copies[1]), .c (response_copies[2]),
+    .y (response_voted)
   );
 
   hsi_reader_vote #(.WIDTH(TABLE_WORD)) read_word_vote (
@@ -220,40 +342,27 @@ module hsi_host #(
     .word (voted_b), .data (data_b), .single (single_b), .double (double_b)
   );
 
-  assign band_access = command_address[15:10] == ADDR_BAND_LIMIT[15:10];
-  assign band        = command_address[9:2];
-  assign lane        = command_address[4:2];
+  assign band_limit = (response_voted.park_valid && response_voted.park_band == command_address[9:2])
+                      ? response_voted.park_limit : data_b[5:0];
 
   always_comb begin
-    read_value = '0;
-    if (band_access) begin
-      if (band <= 8'(NBANDS - 1))
-        read_value = {26'h0, (readable.park_valid && readable.park_band == band) ? readable.park_limit
-                                                                                 : data_b[5:0]};
-    end else if (command_address[15:5] == ADDR_LANE_DELAY[15:5]) begin
-      for (int i = 0; i < 8; i++)
-        if (lane == 3'(i))
-          read_value = {25'h0, readable.lane_delay[7*i +: 7]};
-    end else if (command_address[15:5] == ADDR_LANE_STATUS[15:5]) begin
-      for (int i = 0; i < 8; i++)
-        if (lane == 3'(i))
-          read_value = {readable.corrected[8*i +: 8], readable.faults[8*i +: 8],
-                        readable.segments[16*i +: 16]};
-    end else begin
-      case ({command_address[15:2], 2'b00})
-        ADDR_ID:          read_value = ID_VALUE;
-        ADDR_STATUS:      read_value = {27'h0, levels};
-        ADDR_CAMERA_MODE: read_value = {24'h0, readable.mode_staging};
-        ADDR_SIZE_LIMIT:  read_value = {8'h0, readable.size_staging};
-        ADDR_BAND_COMMIT: read_value = {31'h0, readable.commit_pending};
-        ADDR_FAULT:       read_value = {24'h0, readable.fault};
-        ADDR_TIME_LO:     read_value = time_stamp[31:0];
-        ADDR_TIME_HI:     read_value = readable.time_high;
-        ADDR_PPS_LO:      read_value = pps_time[31:0];
-        ADDR_PPS_HI:      read_value = pps_time[63:32];
-        default:          read_value = '0;
-      endcase
-    end
+    read_value = {24'h0, readable.mode_staging}
+               | {8'h0, readable.size_staging}
+               | {31'h0, readable.commit_pending}
+               | {24'h0, readable.fault}
+               | readable.time_high
+               | ({32{read_select.id}}      & ID_VALUE)
+               | ({32{read_select.status}}  & {27'h0, levels})
+               | ({32{read_select.time_lo}} & time_stamp[31:0])
+               | ({32{read_select.pps_lo}}  & pps_time[31:0])
+               | ({32{read_select.pps_hi}}  & pps_time[63:32])
+               | ({32{read_select.band}}    & {26'h0, band_limit});
+    for (int i = 0; i < 8; i++)
+      read_value = read_value
+                 | {25'h0, readable.lane_delay[7*i +: 7]}
+                 | {readable.corrected[8*i +: 8] | {8{readable.corrected_full[i]}},
+                    readable.faults[8*i +: 8] | {8{readable.faults_full[i]}},
+                    readable.segments[16*i +: 16]};
   end
 
   // Held from the read until the next command, which the SPI side needs.
@@ -261,12 +370,12 @@ module hsi_host #(
   hsi_copy_reg #(.WIDTH(32)) response (
     .clk (core_clk),
     .rst (core_por),
-    .d   (readable.read_pending2 ? read_value : read_data),
+    .d   (response_voted.read_pending2 ? read_value : read_data),
     .q   (read_data)
   );
 
   // Band-table errors have no register of their own.
-  assign unused = &{1'b0, data_b[7:6], single_b, double_b};
+  assign unused = &{1'b0, command_address[1:0], data_b[7:6], single_b, double_b};
 
   // Each supervisor copy receives the reset toggles of one register-file
   // copy, so no synchronizer is fed through a voter.

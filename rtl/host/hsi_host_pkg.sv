@@ -34,6 +34,22 @@ package hsi_host_pkg;
   localparam int TABLE_WORD = 13;
 
   // ------------------------------------------------------------------------
+  // Held command, decoded once
+  // ------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic         camera_mode;
+    logic         size_limit;
+    logic         reset_cmd;
+    logic         band_commit;
+    logic         fault;
+    logic [7:0]   lane_delay;
+    logic         time_lo;
+    logic         band_access;
+    logic         band_valid;
+  } command_t;
+
+  // ------------------------------------------------------------------------
   // Register file state, one copy
   // ------------------------------------------------------------------------
 
@@ -49,6 +65,8 @@ package hsi_host_pkg;
     logic [127:0] segments;
     logic [63:0]  faults;
     logic [63:0]  corrected;
+    logic [7:0]   faults_full;
+    logic [7:0]   corrected_full;
     logic [2:0]   reset_toggle;
     logic [31:0]  time_high;
 
@@ -82,8 +100,6 @@ package hsi_host_pkg;
     logic         copy_busy;
     logic [8:0]   copy_band;
     logic         copy_valid;
-    logic [7:0]   copy_target;
-    logic [5:0]   copy_limit;
     logic         park_valid;
     logic [7:0]   park_band;
     logic [5:0]   park_limit;

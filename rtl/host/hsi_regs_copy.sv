@@ -5,7 +5,8 @@
 
 (* keep_hierarchy *)
 module hsi_regs_copy #(
-  parameter int NBANDS = 160
+  parameter int NBANDS    = 160,
+  parameter int SEG_LINES = 64
 ) (
   input  logic                        clk,
   input  logic                        por,
@@ -16,7 +17,8 @@ module hsi_regs_copy #(
   input  logic                        command_toggle,
   input  logic                        command_tag,
   input  logic                        command_write,
-  input  logic [15:0]                 command_address,
+  input  hsi_host_pkg::command_t      command_select,
+  input  logic [7:0]                  command_band,
   input  logic [31:0]                 command_data,
   output logic                        event_seen,
   input  logic [2:0]                  events,
@@ -26,7 +28,8 @@ module hsi_regs_copy #(
   input  logic [7:0]                  seg_request,
   input  logic [8*26-1:0]             seg_frame,
   input  logic [7:0]                  segment_sent,
-  input  logic [8*8-1:0]              fault_cause,
+  input  logic [7:0]                  lane_faulted,
+  input  logic [7:0]                  fault_set,
   input  logic [7:0]                  ecc_corrected,
 
   output logic [hsi_host_pkg::TABLE_WORD-1:0]        word_a,
@@ -38,17 +41,14 @@ module hsi_regs_copy #(
   import hsi_host_pkg::*;
 
   localparam logic [7:0] LAST_BAND = 8'(NBANDS - 1);
+  localparam int         LINE_BITS = $clog2(SEG_LINES);
 
   regs_t                  v;
   regs_t                  n;
   logic                   event_voted;
   logic                   write;
   logic                   read;
-  logic [15:0]            register_address;
-  logic                   band_access;
   logic [7:0]             band;
-  logic                   band_valid;
-  logic [2:0]             lane;
   logic                   host_b_write;
   logic                   host_b_read;
   logic                   park_now;
@@ -81,6 +81,11 @@ module hsi_regs_copy #(
   logic [25:0]            request_frame;
   logic                   frame_match;
   logic                   frame_step;
+  logic [7:0][15:0]       segments_next;
+  logic [7:0][7:0]        faults_next;
+  logic [7:0][7:0]        corrected_next;
+  logic [7:0]             faults_over;
+  logic [7:0]             corrected_over;
   logic                   unused;
 
   // ------------------------------------------------------------------------
@@ -116,13 +121,11 @@ module hsi_regs_copy #(
     .event_pulse (event_seen)
   );
 
-  assign write            = event_voted && command_write;
-  assign read             = event_voted && !command_write;
-  assign register_address = {command_address[15:2], 2'b00};
-  assign band_access      = command_address[15:10] == ADDR_BAND_LIMIT[15:10];
-  assign band             = command_address[9:2];
-  assign band_valid       = band_access && band <= LAST_BAND;
-  assign lane             = command_address[4:2];
+  // The held command is decoded once outside the copies, like the command
+  // register itself. Only the event is voted here.
+  assign write = event_voted && command_write;
+  assign read  = event_voted && !command_write;
+  assign band  = command_band;
 
   // ------------------------------------------------------------------------
   // Band table decode
@@ -147,9 +150,9 @@ module hsi_regs_copy #(
 
   // Host access first, because a read must answer within the turnaround
   // byte. A preempted copy write is retried from the same band.
-  assign host_b_write = write && band_valid && !v.copy_busy && !v.clear_busy;
-  assign park_now     = write && band_valid && v.copy_busy;
-  assign host_b_read  = read && band_access;
+  assign host_b_write = write && command_select.band_valid && !v.copy_busy && !v.clear_busy;
+  assign park_now     = write && command_select.band_valid && v.copy_busy;
+  assign host_b_read  = read && command_select.band_access;
   assign host_b       = host_b_write || host_b_read;
   assign park_write   = park_ready && !host_b;
   assign copy_write   = v.copy_valid && !host_b;
@@ -174,8 +177,8 @@ module hsi_regs_copy #(
       other_data    = {2'b00, v.park_limit};
     end else if (v.copy_valid) begin
       other_write   = 1'b1;
-      other_address = {1'b1, v.copy_target};
-      other_data    = {2'b00, v.copy_limit};
+      other_address = {1'b1, v.table_band};
+      other_data    = {2'b00, v.table_limit};
     end else if (writeback_ready) begin
       other_write   = 1'b1;
       other_address = v.writeback_address;
@@ -236,18 +239,61 @@ module hsi_regs_copy #(
   // Segment request of the lane in turn
   // ------------------------------------------------------------------------
 
+  // A lane just granted still holds its request for a cycle and is skipped.
   always_comb begin
     request_valid = 1'b0;
     request_frame = '0;
     for (int i = 0; i < 8; i++)
       if (v.grant_lane == 3'(i)) begin
-        request_valid = seg_request[i];
+        request_valid = seg_request[i] && !v.grant[i];
         request_frame = seg_frame[26*i +: 26];
       end
   end
 
-  assign frame_match = v.active_valid && v.request_frame == v.active_frame;
+  // Segments open at multiples of SEG_LINES, so the line bits of a frame
+  // number are zero and are neither stored nor compared.
+  assign frame_match = v.active_valid
+                       && v.request_frame[25:LINE_BITS] == v.active_frame[25:LINE_BITS];
   assign frame_step  = v.request_valid && !v.clear_busy && !frame_match;
+
+  // ------------------------------------------------------------------------
+  // LANE_STATUS counters
+  // ------------------------------------------------------------------------
+
+  // The counters vote the three copies inside their carry chains. The
+  // fault and correction counts wrap, and a flag set at the wrap makes
+  // them read as 255 from then on.
+  for (genvar i = 0; i < 8; i++) begin : lane_count
+    hsi_vote_counter #(.WIDTH(16)) segments_count (
+      .a      (copies[0].segments[16*i +: 16]),
+      .b      (copies[1].segments[16*i +: 16]),
+      .c      (copies[2].segments[16*i +: 16]),
+      .clear  (1'b0),
+      .enable (segment_sent[i]),
+      .count  (segments_next[i]),
+      .carry  ()
+    );
+
+    hsi_vote_counter #(.WIDTH(8)) faults_count (
+      .a      (copies[0].faults[8*i +: 8]),
+      .b      (copies[1].faults[8*i +: 8]),
+      .c      (copies[2].faults[8*i +: 8]),
+      .clear  (1'b0),
+      .enable (lane_faulted[i]),
+      .count  (faults_next[i]),
+      .carry  (faults_over[i])
+    );
+
+    hsi_vote_counter #(.WIDTH(8)) corrected_count (
+      .a      (copies[0].corrected[8*i +: 8]),
+      .b      (copies[1].corrected[8*i +: 8]),
+      .c      (copies[2].corrected[8*i +: 8]),
+      .clear  (1'b0),
+      .enable (ecc_corrected[i]),
+      .count  (corrected_next[i]),
+      .carry  (corrected_over[i])
+    );
+  end
 
   // ------------------------------------------------------------------------
   // Next state from the own vote
@@ -269,26 +315,24 @@ module hsi_regs_copy #(
     n.a2_copy  = v.a_copy;
     n.a2_band  = v.a_band;
 
+    // The band and limit of a copy write are those of the broadcast
+    // register, which holds them while copy_valid is set.
     n.copy_valid = 1'b0;
     if (v.a2_valid) begin
       n.table_band  = v.a2_band;
       n.table_limit = data_a[5:0];
-      if (v.a2_copy) begin
-        n.copy_valid  = 1'b1;
-        n.copy_target = v.a2_band;
-        n.copy_limit  = data_a[5:0];
-      end
+      n.copy_valid  = v.a2_copy;
     end
 
     // A preempted copy write restarts the copy at its band and drops the
     // two reads behind it.
     if (v.copy_valid) begin
       if (!copy_write) begin
-        n.copy_band  = {1'b0, v.copy_target};
+        n.copy_band  = {1'b0, v.table_band};
         n.copy_valid = 1'b0;
         n.a_valid    = 1'b0;
         n.a2_valid   = 1'b0;
-      end else if (v.copy_target == LAST_BAND) begin
+      end else if (v.table_band == LAST_BAND) begin
         n.copy_busy  = 1'b0;
       end
     end
@@ -297,18 +341,19 @@ module hsi_regs_copy #(
     // the next cycle, and a lane that must wait is seen again 8 cycles later
     n.grant         = '0;
     n.grant_lane    = v.grant_lane + 3'd1;
-    n.request_valid = request_valid && (v.grant & (8'd1 << v.grant_lane)) == '0;
+    n.request_valid = request_valid;
     n.request_lane  = v.grant_lane;
-    n.request_frame = request_frame;
-    if (v.request_valid && !v.clear_busy && frame_match)
-      n.grant = v.copy_busy ? 8'd0 : 8'd1 << v.request_lane;
+    n.request_frame = {request_frame[25:LINE_BITS], LINE_BITS'(0)};
+    n.active_frame[LINE_BITS-1:0] = '0;
+    if (v.request_valid && !v.clear_busy && frame_match && !v.copy_busy)
+      n.grant = 8'd1 << v.request_lane;
 
     // settings of the segment that the next frame number opens
     if (frame_step) begin
       n.active_valid = 1'b1;
       n.mode_active  = v.mode_staging;
       n.size_active  = v.size_staging;
-      n.active_frame = v.request_frame;
+      n.active_frame[25:LINE_BITS] = v.request_frame[25:LINE_BITS];
       if (v.commit_pending) begin
         n.commit_pending = 1'b0;
         n.copy_busy      = 1'b1;
@@ -359,42 +404,40 @@ module hsi_regs_copy #(
     if (v.done_pending || write)
       n.done_tag = command_tag;
 
-    if (v.read_pending2 && register_address == ADDR_TIME_LO)
+    if (v.read_pending2 && command_select.time_lo)
       n.time_high = time_stamp_high;
 
     // register writes
-    if (write) begin
-      case (register_address)
-        ADDR_CAMERA_MODE: n.mode_staging = command_data[7:0];
-        ADDR_SIZE_LIMIT:  n.size_staging = command_data[23:0];
-        ADDR_RESET_CMD:   n.reset_toggle = v.reset_toggle ^ command_data[2:0];
-        ADDR_BAND_COMMIT: if (command_data[0]) n.commit_pending = 1'b1;
-        ADDR_FAULT:       n.fault        = v.fault & ~command_data[7:0];
-        default: ;
-      endcase
-    end
+    if (write && command_select.camera_mode)
+      n.mode_staging = command_data[7:0];
+    if (write && command_select.size_limit)
+      n.size_staging = command_data[23:0];
+    if (write && command_select.reset_cmd)
+      n.reset_toggle = v.reset_toggle ^ command_data[2:0];
+    if (write && command_select.band_commit && command_data[0])
+      n.commit_pending = 1'b1;
+    if (write && command_select.fault)
+      n.fault = v.fault & ~command_data[7:0];
 
     // A lane cause sets its FAULT bit even in a clearing write.
-    for (int i = 0; i < 8; i++)
-      n.fault = n.fault | fault_cause[8*i +: 8];
+    n.fault = n.fault | fault_set;
 
     // lane delays and counters
     for (int i = 0; i < 8; i++) begin
-      if (write && command_address[15:5] == ADDR_LANE_DELAY[15:5] && lane == 3'(i))
+      if (write && command_select.lane_delay[i])
         n.lane_delay[7*i +: 7] = command_data[6:0];
 
-      // The event is the addend, so that no multiplexer follows the adder.
-      n.segments[16*i +: 16] = v.segments[16*i +: 16] + 16'(segment_sent[i]);
-      n.faults[8*i +: 8]     = v.faults[8*i +: 8]
-                               + 8'(fault_cause[8*i +: 8] != '0 && v.faults[8*i +: 8] != 8'hFF);
-      n.corrected[8*i +: 8]  = v.corrected[8*i +: 8]
-                               + 8'(ecc_corrected[i] && v.corrected[8*i +: 8] != 8'hFF);
+      n.segments[16*i +: 16] = segments_next[i];
+      n.faults[8*i +: 8]     = faults_next[i];
+      n.corrected[8*i +: 8]  = corrected_next[i];
+      n.faults_full[i]       = v.faults_full[i] || faults_over[i];
+      n.corrected_full[i]    = v.corrected_full[i] || corrected_over[i];
     end
   end
 
   // Band-table errors have no register of their own.
-  assign unused = &{1'b0, command_address[1:0], command_data[31:24], data_a[7:6],
-                    single_a, double_a};
+  assign unused = &{1'b0, command_data[31:24], data_a[7:6], single_a, double_a,
+                    request_frame[LINE_BITS-1:0]};
 
   // ------------------------------------------------------------------------
   // State register, cleared only at power-on

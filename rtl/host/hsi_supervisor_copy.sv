@@ -32,6 +32,11 @@ module hsi_supervisor_copy #(
 
   import hsi_host_pkg::*;
 
+  // The rx and line-sync idle counts start from a preset that puts their
+  // limit at all ones, so the limit is the carry out of the increment.
+  localparam logic [5:0]  IDLE_PRESET = 6'(64 - CLOCK_LOST - 1);
+  localparam logic [14:0] SYNC_PRESET = 15'(32768 - SYNC_LOST - 1);
+
   supervisor_t v;
   supervisor_t n;
   logic [4:0]  power_voted;
@@ -47,6 +52,14 @@ module hsi_supervisor_copy #(
   logic        rx_request;
   logic        tx_request;
   logic        tx_lost;
+  logic [63:0] counter_next;
+  logic        rx_idle_clear;
+  logic [5:0]  rx_idle_next;
+  logic        rx_idle_full;
+  logic        sync_idle_clear;
+  logic [14:0] sync_idle_next;
+  logic        sync_idle_full;
+  logic        unused;
 
   // ------------------------------------------------------------------------
   // Own vote of the three copies
@@ -127,7 +140,49 @@ module hsi_supervisor_copy #(
   assign core_request = event_voted[0];
   assign rx_request   = event_voted[1];
   assign tx_request   = event_voted[2];
-  assign tx_lost      = v.tx_idle == 6'(CLOCK_LOST);
+
+  // ------------------------------------------------------------------------
+  // Time stamp and idle counters
+  // ------------------------------------------------------------------------
+
+  hsi_vote_counter #(.WIDTH(64)) time_count (
+    .a      (copies[0].counter),
+    .b      (copies[1].counter),
+    .c      (copies[2].counter),
+    .clear  (1'b0),
+    .enable (1'b1),
+    .count  (counter_next),
+    .carry  ()
+  );
+
+  // sensor clock monitor, paused while the edge clock is stopped
+  assign rx_idle_clear = v.rx_phase == PHASE_RESET || v.rx_phase == PHASE_STOP || rx_edge;
+
+  hsi_vote_counter #(.WIDTH(6), .PRESET(IDLE_PRESET)) rx_idle_count (
+    .a      (copies[0].rx_idle),
+    .b      (copies[1].rx_idle),
+    .c      (copies[2].rx_idle),
+    .clear  (rx_idle_clear),
+    .enable (!v.sensor_lost),
+    .count  (rx_idle_next),
+    .carry  (rx_idle_full)
+  );
+
+  assign tx_lost = v.tx_idle == 6'(CLOCK_LOST);
+
+  assign sync_idle_clear = v.rx_assert || sync_edge;
+
+  hsi_vote_counter #(.WIDTH(15), .PRESET(SYNC_PRESET)) sync_idle_count (
+    .a      (copies[0].sync_idle),
+    .b      (copies[1].sync_idle),
+    .c      (copies[2].sync_idle),
+    .clear  (sync_idle_clear),
+    .enable (!v.sync_missing),
+    .count  (sync_idle_next),
+    .carry  (sync_idle_full)
+  );
+
+  assign unused = &{1'b0, v.counter, v.rx_idle, v.sync_idle};
 
   // ------------------------------------------------------------------------
   // Next state from the own vote
@@ -136,8 +191,7 @@ module hsi_supervisor_copy #(
   always_comb begin
     n = v;
 
-    // time stamp
-    n.counter = v.counter + 64'd1;
+    n.counter = counter_next;
 
     // The counters below take their enable as the addend, so that no hold
     // multiplexer follows the adder.
@@ -206,29 +260,17 @@ module hsi_supervisor_copy #(
       end
     endcase
 
-    // sensor clock monitor, paused while the edge clock is stopped
-    if (v.rx_phase == PHASE_RESET || v.rx_phase == PHASE_STOP || rx_edge) begin
-      n.rx_idle     = '0;
-      n.sensor_lost = 1'b0;
-    end else begin
-      n.rx_idle     = v.rx_idle + 6'(v.rx_idle != 6'(CLOCK_LOST));
-      n.sensor_lost = v.sensor_lost || v.rx_idle == 6'(CLOCK_LOST);
-    end
+    // clock and line-sync monitors
+    n.rx_idle      = rx_idle_next;
+    n.sensor_lost  = !rx_idle_clear && (v.sensor_lost || rx_idle_full);
+    n.sync_idle    = sync_idle_next;
+    n.sync_missing = !sync_idle_clear && (v.sync_missing || sync_idle_full);
 
     // tx clock monitor
     if (v.tx_phase != PHASE_RUN || tx_edge)
       n.tx_idle = '0;
     else
       n.tx_idle = v.tx_idle + 6'(!tx_lost);
-
-    // line sync monitor
-    if (v.rx_assert || sync_edge) begin
-      n.sync_idle    = '0;
-      n.sync_missing = 1'b0;
-    end else begin
-      n.sync_idle    = v.sync_idle + 15'(v.sync_idle != 15'(SYNC_LOST));
-      n.sync_missing = v.sync_missing || v.sync_idle == 15'(SYNC_LOST);
-    end
 
     // registered controls
     n.tx_assert   = n.tx_phase != PHASE_RUN || n.tx_timer != 4'hF;

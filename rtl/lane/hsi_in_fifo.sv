@@ -37,17 +37,18 @@ module hsi_in_fifo (
     return binary;
   endfunction
 
-  // Copy states are {reset state, pointer, Gray pointer, header seen, full}
-  // on the write side and {reset state, pointer, Gray pointer} on the read
-  // side, and the walk's {step, address, occupied, cancel, fix}.
+  // Copy states are {reset state, pointer, header seen, full} on the write
+  // side, {reset state, pointer} on the read side and the walk's {step,
+  // offset, cancel, fix}. The Gray pointers of the copies are kept beside
+  // them and are not voted.
 
   // Write side state, voted from the copies
-  logic [2:0][25:0] write_copies;
-  logic [25:0]      write_voted;
-  logic [1:0]       write_state;
+  logic [2:0][14:0]    write_copies;
+  logic [2:0][PTR-1:0] write_grays;
+  logic [14:0]         write_voted;
+  logic [1:0]          write_state;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [PTR-1:0]   write_pointer;
-  logic [PTR-1:0]   write_gray;
+  logic [PTR-1:0]      write_pointer;
   /* verilator lint_on UNUSEDSIGNAL */
   logic             write_synced;
   logic             write_full;
@@ -56,8 +57,9 @@ module hsi_in_fifo (
   logic             write_accept;
 
   // Read side state, voted from the copies
-  logic [2:0][23:0] read_copies;
-  logic [23:0]      read_voted;
+  logic [2:0][12:0]    read_copies;
+  logic [2:0][PTR-1:0] read_grays;
+  logic [12:0]         read_voted;
   logic [2:0]       read_going;
   logic [1:0]       read_state;
   logic [PTR-1:0]   read_pointer;
@@ -80,15 +82,17 @@ module hsi_in_fifo (
   logic             pop;
 
   // Scrubber state
-  logic [2:0][17:0] walk_copies;
-  logic [17:0]      walk_voted;
+  logic [2:0][16:0] walk_copies;
+  logic [16:0]      walk_voted;
   logic [2:0]       walk_read;
   logic [2:0]       walk_write;
-  logic [2:0]       walk_pass;
+  logic [2:0]       walk_done;
   logic             walk_passed;
   logic [4:0]       scrub_step;
+  logic [ADDR-1:0]  scrub_offset;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [2:0]       scrub_flags;
+  logic [1:0]       scrub_flags;
+  logic             scrub_done;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [ADDR-1:0]  scrub_address;
   logic             scrub_slot;
@@ -151,8 +155,8 @@ module hsi_in_fifo (
   logic [2:0][PTR-1:0] read_gray_crossed;
 
   for (genvar k = 0; k < 3; k++) begin : g_read_source
-    assign read_state_copies[k] = read_copies[k][23:22];
-    assign read_gray_copies[k]  = read_copies[k][PTR-1:0];
+    assign read_state_copies[k] = read_copies[k][12:11];
+    assign read_gray_copies[k]  = read_grays[k];
   end
 
   hsi_sync2 #(.WIDTH (6)) read_state_sync (
@@ -173,24 +177,24 @@ module hsi_in_fifo (
   hsi_in_fifo_write_copy write_0 (
     .clk (wr_clk), .rst (wr_rst), .copies (write_copies), .other_state (read_state_seen),
     .other_gray (read_gray_seen), .valid (wr_valid), .header (wr_data[DATA-1]),
-    .state (write_copies[0])
+    .state (write_copies[0]), .gray (write_grays[0])
   );
   hsi_in_fifo_write_copy write_1 (
     .clk (wr_clk), .rst (wr_rst), .copies (write_copies), .other_state (read_state_seen),
     .other_gray (read_gray_seen), .valid (wr_valid), .header (wr_data[DATA-1]),
-    .state (write_copies[1])
+    .state (write_copies[1]), .gray (write_grays[1])
   );
   hsi_in_fifo_write_copy write_2 (
     .clk (wr_clk), .rst (wr_rst), .copies (write_copies), .other_state (read_state_seen),
     .other_gray (read_gray_seen), .valid (wr_valid), .header (wr_data[DATA-1]),
-    .state (write_copies[2])
+    .state (write_copies[2]), .gray (write_grays[2])
   );
 
-  hsi_vote #(.WIDTH (26)) write_vote (
+  hsi_vote #(.WIDTH (15)) write_vote (
     .a (write_copies[0]), .b (write_copies[1]), .c (write_copies[2]), .y (write_voted)
   );
 
-  assign {write_state, write_pointer, write_gray, write_synced, write_full} = write_voted;
+  assign {write_state, write_pointer, write_synced, write_full} = write_voted;
 
   // Data is dropped until the first header word after the reset unit
   // restarted, so the core never sees the tail of a broken line.
@@ -211,8 +215,8 @@ module hsi_in_fifo (
   logic [2:0][PTR-1:0] write_gray_crossed;
 
   for (genvar k = 0; k < 3; k++) begin : g_write_source
-    assign write_state_copies[k] = write_copies[k][25:24];
-    assign write_gray_copies[k]  = write_copies[k][PTR+1:2];
+    assign write_state_copies[k] = write_copies[k][14:13];
+    assign write_gray_copies[k]  = write_grays[k];
   end
 
   hsi_sync2 #(.WIDTH (6)) write_state_sync (
@@ -232,26 +236,30 @@ module hsi_in_fifo (
 
   hsi_in_fifo_read_copy read_0 (
     .clk (rd_clk), .rst (rd_rst), .copies (read_copies), .other_state (write_state_seen),
-    .pop, .running (read_going[0]), .state (read_copies[0])
+    .pop, .running (read_going[0]), .state (read_copies[0]), .gray (read_grays[0])
   );
   hsi_in_fifo_read_copy read_1 (
     .clk (rd_clk), .rst (rd_rst), .copies (read_copies), .other_state (write_state_seen),
-    .pop, .running (read_going[1]), .state (read_copies[1])
+    .pop, .running (read_going[1]), .state (read_copies[1]), .gray (read_grays[1])
   );
   hsi_in_fifo_read_copy read_2 (
     .clk (rd_clk), .rst (rd_rst), .copies (read_copies), .other_state (write_state_seen),
-    .pop, .running (read_going[2]), .state (read_copies[2])
+    .pop, .running (read_going[2]), .state (read_copies[2]), .gray (read_grays[2])
   );
 
-  hsi_vote #(.WIDTH (24)) read_vote (
+  hsi_vote #(.WIDTH (13)) read_vote (
     .a (read_copies[0]), .b (read_copies[1]), .c (read_copies[2]), .y (read_voted)
+  );
+
+  hsi_vote #(.WIDTH (PTR)) read_gray_vote (
+    .a (read_grays[0]), .b (read_grays[1]), .c (read_grays[2]), .y (read_gray)
   );
 
   hsi_vote #(.WIDTH (1)) read_going_vote (
     .a (read_going[0]), .b (read_going[1]), .c (read_going[2]), .y (read_stays)
   );
 
-  assign {read_state, read_pointer, read_gray} = read_voted;
+  assign {read_state, read_pointer} = read_voted;
 
   assign read_running   = read_state == RUN;
   assign read_available = read_gray != write_gray_seen;
@@ -262,7 +270,11 @@ module hsi_in_fifo (
   // corrected copy may be written back. The write-back happens before the
   // word is offered, which keeps it strictly ahead of the pointer update
   // that frees the address.
-  assign read_address  = (scrub_read || scrub_write) ? scrub_address : read_pointer[ADDR-1:0];
+  // The walk address is the read pointer plus the walk's offset, so the
+  // head address is the same sum with the offset held at zero, and no
+  // multiplexer follows the adder.
+  assign read_address  = read_pointer[ADDR-1:0]
+                         + (scrub_read || scrub_write ? scrub_offset : ADDR'(0));
   assign read_enable   = read_running && !head_valid && !fetching && !fetched
                          && !repair_pending && read_available;
   assign repair_enable = read_running && repair_pending;
@@ -321,7 +333,7 @@ module hsi_in_fifo (
   // Scrubber
   // -------------------------------------------------------------------------
 
-  // Step, address, occupancy, cancel and fix flags are kept in three copies
+  // Step, offset, cancel and fix flag are kept in three copies
   // (hsi_in_fifo_walk_copy), and the port takes the vote of their requests.
   // The walk uses only cycles in which a held or fetched head word rules
   // out a fetch. These are known from registers, so the port's address and
@@ -339,40 +351,42 @@ module hsi_in_fifo (
 
   hsi_in_fifo_walk_copy walk_0 (
     .clk (rd_clk), .rst (rd_rst), .copies (walk_copies), .slot (scrub_slot),
-    .running (read_stays), .pop, .repair (repair_enable),
-    .read_address (read_pointer[ADDR-1:0]), .level (scrub_level), .single (decoded_single),
-    .scrub_read (walk_read[0]), .scrub_write (walk_write[0]), .pass (walk_pass[0]),
-    .state (walk_copies[0])
+    .running (read_stays), .pop, .repair (repair_enable), .level (scrub_level),
+    .single (decoded_single), .scrub_read (walk_read[0]), .scrub_write (walk_write[0]),
+    .done (walk_done[0]), .state (walk_copies[0])
   );
   hsi_in_fifo_walk_copy walk_1 (
     .clk (rd_clk), .rst (rd_rst), .copies (walk_copies), .slot (scrub_slot),
-    .running (read_stays), .pop, .repair (repair_enable),
-    .read_address (read_pointer[ADDR-1:0]), .level (scrub_level), .single (decoded_single),
-    .scrub_read (walk_read[1]), .scrub_write (walk_write[1]), .pass (walk_pass[1]),
-    .state (walk_copies[1])
+    .running (read_stays), .pop, .repair (repair_enable), .level (scrub_level),
+    .single (decoded_single), .scrub_read (walk_read[1]), .scrub_write (walk_write[1]),
+    .done (walk_done[1]), .state (walk_copies[1])
   );
   hsi_in_fifo_walk_copy walk_2 (
     .clk (rd_clk), .rst (rd_rst), .copies (walk_copies), .slot (scrub_slot),
-    .running (read_stays), .pop, .repair (repair_enable),
-    .read_address (read_pointer[ADDR-1:0]), .level (scrub_level), .single (decoded_single),
-    .scrub_read (walk_read[2]), .scrub_write (walk_write[2]), .pass (walk_pass[2]),
-    .state (walk_copies[2])
+    .running (read_stays), .pop, .repair (repair_enable), .level (scrub_level),
+    .single (decoded_single), .scrub_read (walk_read[2]), .scrub_write (walk_write[2]),
+    .done (walk_done[2]), .state (walk_copies[2])
   );
 
   // Port requests
   hsi_vote #(.WIDTH (3)) walk_request_vote (
-    .a ({walk_read[0], walk_write[0], walk_pass[0]}),
-    .b ({walk_read[1], walk_write[1], walk_pass[1]}),
-    .c ({walk_read[2], walk_write[2], walk_pass[2]}),
-    .y ({scrub_read, scrub_write, walk_passed})
+    .a ({walk_read[0], walk_write[0], walk_done[0]}),
+    .b ({walk_read[1], walk_write[1], walk_done[1]}),
+    .c ({walk_read[2], walk_write[2], walk_done[2]}),
+    .y ({scrub_read, scrub_write, scrub_done})
   );
 
   // Datapath control
-  hsi_vote #(.WIDTH (18)) walk_state_vote (
+  hsi_vote #(.WIDTH (17)) walk_state_vote (
     .a (walk_copies[0]), .b (walk_copies[1]), .c (walk_copies[2]), .y (walk_voted)
   );
 
-  assign {scrub_step, scrub_address, scrub_flags} = walk_voted;
+  assign {scrub_step, scrub_offset, scrub_flags} = walk_voted;
+
+  // The copies count the walk address from the read pointer, so the port
+  // adds the two.
+  assign scrub_address = read_pointer[ADDR-1:0] + scrub_offset;
+  assign walk_passed   = read_stays && scrub_done && scrub_address == '1;
 
   always_ff @(posedge rd_clk or posedge rd_rst)
     if (rd_rst) begin
@@ -439,22 +453,22 @@ endmodule
 module hsi_in_fifo_write_copy (
   input  logic             clk,
   input  logic             rst,
-  input  logic [2:0][25:0] copies,
+  input  logic [2:0][14:0] copies,
   input  logic [1:0]       other_state,
   input  logic [10:0]      other_gray,
   input  logic             valid,
   input  logic             header,
-  output logic [25:0]      state
+  output logic [14:0]      state,
+  output logic [10:0]      gray
 );
 
   localparam logic [1:0] HOLD  = 2'b00;
   localparam logic [1:0] CLEAR = 2'b01;
   localparam logic [1:0] RUN   = 2'b10;
 
-  logic [25:0] voted;
+  logic [14:0] voted;
   logic [1:0]  state_voted;
   logic [10:0] pointer_voted;
-  logic [10:0] gray_voted;
   logic        synced_voted;
   logic        full_voted;
   logic [1:0]  next;
@@ -464,9 +478,9 @@ module hsi_in_fifo_write_copy (
   logic [10:0] pointer_next;
   logic [10:0] gray_next;
 
-  hsi_vote #(.WIDTH (26)) vote (.a (copies[0]), .b (copies[1]), .c (copies[2]), .y (voted));
+  hsi_vote #(.WIDTH (15)) vote (.a (copies[0]), .b (copies[1]), .c (copies[2]), .y (voted));
 
-  assign {state_voted, pointer_voted, gray_voted, synced_voted, full_voted} = voted;
+  assign {state_voted, pointer_voted, synced_voted, full_voted} = voted;
 
   hsi_in_fifo_step step (.state (state_voted), .other (other_state), .own_reset (rst), .next);
 
@@ -474,27 +488,17 @@ module hsi_in_fifo_write_copy (
   assign accept   = valid && ready && (synced_voted || header);
   assign clearing = state_voted == HOLD && next == CLEAR;
 
-  // The pointers have no reset. They freeze when the side leaves RUN and
-  // return to zero only while the other side is not running, so a reset
-  // never shows the other side a pointer jump.
-  always_comb begin
-    pointer_next = pointer_voted;
-    gray_next    = gray_voted;
-    if (clearing) begin
-      pointer_next = '0;
-      gray_next    = '0;
-    end else if (accept) begin
-      pointer_next = pointer_voted + 1'b1;
-      gray_next    = pointer_next ^ (pointer_next >> 1);
-    end
-  end
+  // The Gray code is formed again from the voted pointer in every cycle, so
+  // it needs no vote of its own.
+  assign pointer_next = pointer_voted + 11'(accept);
+  assign gray_next    = pointer_next ^ (pointer_next >> 1);
 
   // Flops without a reset start from their configuration value of zero
   // verilator lint_off PROCASSINIT
   logic        high;
   logic        low = 1'b0;
   logic [10:0] pointer = '0;
-  logic [10:0] gray = '0;
+  logic [10:0] gray_code = '0;
   logic        synced;
   logic        full = 1'b0;
   // verilator lint_on PROCASSINIT
@@ -508,16 +512,27 @@ module hsi_in_fifo_write_copy (
       synced <= state_voted == RUN && (synced_voted || (valid && ready && header));
     end
 
-  // Full is registered and so sees a freed word one cycle late, which only
-  // delays a write.
+  // The pointers have no reset. They freeze when the side leaves RUN and
+  // return to zero only while the other side is not running, so a reset
+  // never shows the other side a pointer jump.
   always_ff @(posedge clk) begin
-    low     <= next[0];
-    pointer <= pointer_next;
-    gray    <= gray_next;
-    full    <= gray_next == {~other_gray[10:9], other_gray[8:0]};
+    low <= next[0];
+    if (clearing) begin
+      pointer   <= '0;
+      gray_code <= '0;
+    end else begin
+      pointer   <= pointer_next;
+      gray_code <= gray_next;
+    end
   end
 
-  assign state = {high, low, pointer, gray, synced, full};
+  // Full is registered and so sees a freed word one cycle late, which only
+  // delays a write. Outside RUN it is not used and is not cleared.
+  always_ff @(posedge clk)
+    full <= gray_next == {~other_gray[10:9], other_gray[8:0]};
+
+  assign state = {high, low, pointer, synced, full};
+  assign gray  = gray_code;
 
 endmodule
 
@@ -529,53 +544,41 @@ endmodule
 module hsi_in_fifo_read_copy (
   input  logic             clk,
   input  logic             rst,
-  input  logic [2:0][23:0] copies,
+  input  logic [2:0][12:0] copies,
   input  logic [1:0]       other_state,
   input  logic             pop,
   output logic             running,
-  output logic [23:0]      state
+  output logic [12:0]      state,
+  output logic [10:0]      gray
 );
 
   localparam logic [1:0] HOLD  = 2'b00;
   localparam logic [1:0] CLEAR = 2'b01;
   localparam logic [1:0] RUN   = 2'b10;
 
-  logic [23:0] voted;
+  logic [12:0] voted;
   logic [1:0]  state_voted;
   logic [10:0] pointer_voted;
-  logic [10:0] gray_voted;
   logic [1:0]  next;
   logic        clearing;
   logic [10:0] pointer_next;
-  logic [10:0] gray_next;
 
-  hsi_vote #(.WIDTH (24)) vote (.a (copies[0]), .b (copies[1]), .c (copies[2]), .y (voted));
+  hsi_vote #(.WIDTH (13)) vote (.a (copies[0]), .b (copies[1]), .c (copies[2]), .y (voted));
 
-  assign {state_voted, pointer_voted, gray_voted} = voted;
+  assign {state_voted, pointer_voted} = voted;
 
   hsi_in_fifo_step step (.state (state_voted), .other (other_state), .own_reset (rst), .next);
 
-  assign running  = next == RUN;
-  assign clearing = state_voted == HOLD && next == CLEAR;
-
-  always_comb begin
-    pointer_next = pointer_voted;
-    gray_next    = gray_voted;
-    if (clearing) begin
-      pointer_next = '0;
-      gray_next    = '0;
-    end else if (pop) begin
-      pointer_next = pointer_voted + 1'b1;
-      gray_next    = pointer_next ^ (pointer_next >> 1);
-    end
-  end
+  assign running      = next == RUN;
+  assign clearing     = state_voted == HOLD && next == CLEAR;
+  assign pointer_next = pointer_voted + 11'(pop);
 
   // Flops without a reset start from their configuration value of zero
   // verilator lint_off PROCASSINIT
   logic        high;
   logic        low = 1'b0;
   logic [10:0] pointer = '0;
-  logic [10:0] gray = '0;
+  logic [10:0] gray_code = '0;
   // verilator lint_on PROCASSINIT
 
   always_ff @(posedge clk or posedge rst)
@@ -585,12 +588,18 @@ module hsi_in_fifo_read_copy (
       high <= next[1];
 
   always_ff @(posedge clk) begin
-    low     <= next[0];
-    pointer <= pointer_next;
-    gray    <= gray_next;
+    low <= next[0];
+    if (clearing) begin
+      pointer   <= '0;
+      gray_code <= '0;
+    end else begin
+      pointer   <= pointer_next;
+      gray_code <= pointer_next ^ (pointer_next >> 1);
+    end
   end
 
-  assign state = {high, low, pointer, gray};
+  assign state = {high, low, pointer};
+  assign gray  = gray_code;
 
 endmodule
 
@@ -598,30 +607,33 @@ endmodule
 // Walk copy
 // ---------------------------------------------------------------------------
 
+// The walk address is held as its offset from the read pointer, which
+// falls by one at every pop so that the address stays put. The occupancy
+// and the pop test then need no subtraction.
 // A single-bit error is written back only into the occupied window seen
 // from this side, which the write side never touches. The window is taken
 // from the write pointer seen before the walk read, so every word in it was
-// written before it was read. A pop or a repair of the address before the
-// write-back cycle cancels it. A pop in that cycle is harmless, because the
-// write side sees the freed address only after the pointer crossing. The
-// write-back is encoded at the write port, so ENCODE does no work. It is
-// kept to leave the step length alone.
+// written before it was read. A word outside it is marked cancelled at the
+// read. A pop or a repair of the address before the write-back cycle
+// cancels it. A pop in that cycle is harmless, because the write side sees
+// the freed address only after the pointer crossing. The write-back is
+// encoded at the write port, so ENCODE does no work. It is kept to leave
+// the step length alone.
 (* keep_hierarchy *)
 module hsi_in_fifo_walk_copy (
   input  logic             clk,
   input  logic             rst,
-  input  logic [2:0][17:0] copies,
+  input  logic [2:0][16:0] copies,
   input  logic             slot,
   input  logic             running,
   input  logic             pop,
   input  logic             repair,
-  input  logic [9:0]       read_address,
   input  logic [10:0]      level,
   input  logic             single,
   output logic             scrub_read,
   output logic             scrub_write,
-  output logic             pass,
-  output logic [17:0]      state
+  output logic             done,
+  output logic [16:0]      state
 );
 
   localparam int IDLE   = 0;
@@ -632,84 +644,83 @@ module hsi_in_fifo_walk_copy (
 
   localparam logic [4:0] AT_IDLE = 5'(1 << IDLE);
 
-  logic [17:0] voted;
+  logic [16:0] voted;
   logic [4:0]  step_voted;
-  logic [9:0]  address_voted;
-  logic        occupied_voted;
+  logic [9:0]  offset_voted;
   logic        cancel_voted;
   logic        fix_voted;
 
-  hsi_vote #(.WIDTH (18)) vote (.a (copies[0]), .b (copies[1]), .c (copies[2]), .y (voted));
+  hsi_vote #(.WIDTH (17)) vote (.a (copies[0]), .b (copies[1]), .c (copies[2]), .y (voted));
 
-  assign {step_voted, address_voted, occupied_voted, cancel_voted, fix_voted} = voted;
+  assign {step_voted, offset_voted, cancel_voted, fix_voted} = voted;
 
   // Any step code that is not one-hot is taken as idle
-  logic        legal;
-  logic        hit;
-  logic        done;
-  logic        refused;
-  logic [10:0] offset;
+  logic       legal;
+  logic       hit;
+  logic       advance;
+  logic       refused;
+  logic [9:0] offset_change;
 
-  assign legal  = step_voted != '0 && (step_voted & (step_voted - 5'd1)) == '0;
-  assign hit    = (pop || repair) && read_address == address_voted;
-  assign offset = 11'(address_voted - read_address);
+  always_comb
+    case (step_voted)
+      5'b00001, 5'b00010, 5'b00100, 5'b01000, 5'b10000: legal = 1'b1;
+      default:                                          legal = 1'b0;
+    endcase
 
-  assign refused     = cancel_voted || !fix_voted || !occupied_voted;
+  assign hit     = (pop || repair) && offset_voted == '0;
+  assign refused = cancel_voted || !fix_voted;
+
   assign scrub_read  = legal && slot && step_voted[IDLE];
   assign scrub_write = legal && slot && step_voted[WRITE] && !refused;
   assign done        = legal && ((step_voted[ENCODE] && !fix_voted)
                                  || (step_voted[WRITE] && refused)
                                  || scrub_write);
-  assign pass        = running && done && address_voted == '1;
+  assign advance     = running && done;
+
+  // plus one for a finished step, minus one for a pop
+  assign offset_change = {{9{pop && !advance}}, pop ^ advance};
 
   logic [4:0] step;
-  logic [9:0] address;
-  logic       occupied;
+  logic [9:0] offset;
   logic       cancel;
   logic       fix;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      step    <= AT_IDLE;
-      address <= '0;
-    end else if (!running || !legal) begin
-      step    <= AT_IDLE;
-      address <= address_voted;
-    end else if (done) begin
-      step    <= AT_IDLE;
-      address <= address_voted + 1'b1;
+      step   <= AT_IDLE;
+      offset <= '0;
     end else begin
-      step    <= step_voted;
-      address <= address_voted;
-      case (1'b1)
-        step_voted[IDLE]:   if (scrub_read) step <= 5'(1 << FETCH);
-        step_voted[FETCH]:  step <= 5'(1 << CHECK);
-        step_voted[CHECK]:  step <= 5'(1 << ENCODE);
-        step_voted[ENCODE]: step <= 5'(1 << WRITE);
-        default:            ;
-      endcase
+      offset <= offset_voted + offset_change;
+      if (!running || !legal || done)
+        step <= AT_IDLE;
+      else begin
+        step <= step_voted;
+        case (1'b1)
+          step_voted[IDLE]:   if (scrub_read) step <= 5'(1 << FETCH);
+          step_voted[FETCH]:  step <= 5'(1 << CHECK);
+          step_voted[CHECK]:  step <= 5'(1 << ENCODE);
+          step_voted[ENCODE]: step <= 5'(1 << WRITE);
+          default:            ;
+        endcase
+      end
     end
 
   // The fix flag is set only by the check of this address
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      occupied <= 1'b0;
-      cancel   <= 1'b0;
-      fix      <= 1'b0;
+      cancel <= 1'b0;
+      fix    <= 1'b0;
     end else begin
-      occupied <= occupied_voted;
-      cancel   <= cancel_voted || hit;
-      fix      <= fix_voted;
-      if (scrub_read) begin
-        occupied <= offset < level;
-        cancel   <= hit;
-      end
+      cancel <= cancel_voted || hit;
+      fix    <= fix_voted;
+      if (scrub_read)
+        cancel <= hit || 11'(offset_voted) >= level;
       if (!legal || step_voted[IDLE])
         fix <= 1'b0;
       else if (step_voted[CHECK])
-        fix <= single && occupied_voted && !cancel_voted;
+        fix <= single && !cancel_voted;
     end
 
-  assign state = {step, address, occupied, cancel, fix};
+  assign state = {step, offset, cancel, fix};
 
 endmodule

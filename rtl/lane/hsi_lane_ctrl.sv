@@ -14,7 +14,6 @@ package hsi_lane_ctrl_pkg;
   // The count is a 17-bit XNOR shift register (taps 17 and 14) that starts
   // from zero. WAIT_TIMEOUT is its state after 65,535 steps.
   localparam int                   WAIT_BITS    = 17;
-  localparam logic [WAIT_BITS-1:0] WAIT_THREE   = 17'h0_0007;
   localparam logic [WAIT_BITS-1:0] WAIT_TIMEOUT = 17'h1_FF01;
 
   typedef enum logic [3:0] {
@@ -77,20 +76,14 @@ package hsi_lane_ctrl_pkg;
 
   typedef struct packed {
     logic [FRAME_BITS-1:0]  frame;
-    logic                   limit_full;
-    logic [7:0]             mode;
-    logic [WORDS_BITS-1:0]  word_limit;
-    logic [WORDS_BITS-1:0]  words;
+    logic                   raw;
   } ctrl_hold_t;
 
   typedef struct packed {
     logic [WORDS_BITS-1:0]  words;
     logic [FRAME_BITS-1:0]  frame;
-    logic [7:0]             mode;
     logic [2:0]             status;
     logic [7:0]             cause;
-    logic [6:0]             lines;
-    logic [19:0]            samples;
   } ctrl_desc_t;
 
   typedef struct packed {
@@ -106,9 +99,6 @@ package hsi_lane_ctrl_pkg;
 
     // register file and units
     logic                   seg_grant;
-    logic [7:0]             active_mode;
-    logic                   active_limit_full;
-    logic [WORDS_BITS-1:0]  active_limit;
     logic                   settings_changed;
     logic                   pred_busy;
     logic                   seg_done;
@@ -132,8 +122,7 @@ package hsi_lane_ctrl_pkg;
 
     // waits and phase groups
     logic                   timeout;
-    logic                   stop_wait;
-    logic                   abandon_wait;
+    logic                   pace_done;
     logic                   open;
     logic                   closing;
     logic [7:0]             event_cause;
@@ -142,9 +131,6 @@ package hsi_lane_ctrl_pkg;
     // settings, size and descriptor fields
     logic                   frame_load;
     logic                   words_load;
-    logic [WORDS_BITS-1:0]  words;
-    logic [6:0]             lines;
-    logic [19:0]            samples;
   } ctrl_in_t;
 
   // Consumer votes
@@ -152,7 +138,7 @@ package hsi_lane_ctrl_pkg;
     logic                   issue;
     logic [7:0]             band;
     logic [6:0]             column;
-    logic [5:0]             row;
+    logic [6:0]             row;
     logic                   last;
     logic                   raw;
     logic                   init_valid;
@@ -163,8 +149,6 @@ package hsi_lane_ctrl_pkg;
     logic                   start;
     logic                   raw;
     logic                   init_valid;
-    logic                   limit_full;
-    logic [WORDS_BITS-1:0]  word_limit;
     logic                   coder_flush;
     logic                   coder_clear;
   } coder_vote_t;
@@ -220,17 +204,19 @@ module hsi_lane_ctrl_copy
 
   // the three copies
   input  ctrl_state_t [2:0]                             states,
-  input  logic [2:0][WAIT_BITS-1:0]                     waits,
-  input  logic [2:0][FRAME_BITS-1:$clog2(SEG_LINES)]    frames,
 
   // lane inputs
   input  logic                                          fifo_valid,
+  // The abnormal-end bit is read in head_frame, ahead of the copies.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [28:0]                                   rd_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                                          rd_head_double,
+  input  logic                                          head_boundary,
+  input  logic                                          head_frame,
   input  logic                                          fifo_reset,
   input  logic                                          seg_grant,
-  input  logic [7:0]                                    active_mode,
-  input  logic [23:3]                                   active_size_limit,
+  input  logic                                          active_raw,
   input  logic [7:0]                                    table_band,
   input  logic                                          settings_changed,
   input  logic                                          sensor_lost,
@@ -239,16 +225,15 @@ module hsi_lane_ctrl_copy
   input  logic                                          pred_busy,
   input  logic                                          pred_double,
   input  logic                                          seg_done,
-  input  logic [WORDS_BITS-1:0]                         seg_words,
+  input  logic [WORDS_BITS-1:0]                         size_words,
   input  logic                                          limit_hit,
   input  logic                                          overflow,
-  input  logic [9:0]                                    fifo_free,
+  input  logic                                          start_room,
+  input  logic                                          issue_room,
   input  logic                                          coder_double,
-  input  logic [WORDS_BITS-1:0]                         own_words,
   input  logic                                          desc_pop,
 
   output ctrl_state_t                                   state_q,
-  output logic [WAIT_BITS-1:0]                          wait_count,
   output ctrl_hold_t                                    hold_q,
   output ctrl_desc_t                                    desc_q
 );
@@ -256,10 +241,10 @@ module hsi_lane_ctrl_copy
   localparam int LINE_BITS = $clog2(SEG_LINES);
 
   ctrl_state_t                     v;
-  logic [WAIT_BITS-1:0]            wait_voted;
-  logic [FRAME_BITS-1:LINE_BITS]   frame_voted;
+  logic [WAIT_BITS-1:0]            wait_count;
   ctrl_in_t                        in;
   ctrl_state_t                     n;
+  logic [WORDS_BITS-1:0]           segment_words;
   logic [7:0]                      table_q;
   logic                            restart;
   logic                            pop;
@@ -268,14 +253,6 @@ module hsi_lane_ctrl_copy
   // Own vote of the three copies
   hsi_vote #(.WIDTH($bits(ctrl_state_t))) vote_state (
     .a(states[0]), .b(states[1]), .c(states[2]), .y(v)
-  );
-
-  hsi_vote #(.WIDTH(WAIT_BITS)) vote_wait (
-    .a(waits[0]), .b(waits[1]), .c(waits[2]), .y(wait_voted)
-  );
-
-  hsi_vote #(.WIDTH(FRAME_BITS - LINE_BITS)) vote_frame (
-    .a(frames[0]), .b(frames[1]), .c(frames[2]), .y(frame_voted)
   );
 
   // Band-table broadcast
@@ -290,7 +267,6 @@ module hsi_lane_ctrl_copy
   // Conditions
   logic       rd_valid;
   logic       header;
-  logic       hunt_done;
   logic       last_band;
   logic       last_column;
   logic       band_step;
@@ -303,8 +279,6 @@ module hsi_lane_ctrl_copy
   // offered until the pair has moved.
   assign rd_valid      = v.ahead_count != '0 && !v.pop_pending;
   assign header        = rd_data[28];
-  assign hunt_done     = header && rd_data[LINE_BITS-1:0] == '0 && !rd_head_double
-                         && !sensor_lost && !sync_missing;
   assign last_band     = v.band == 8'(NBANDS - 1);
   assign last_column   = v.column == 7'(NCOLS - 1);
   assign band_step     = v.issue || (v.phase == PHASE_INIT && table_q == v.band);
@@ -331,20 +305,16 @@ module hsi_lane_ctrl_copy
     header_settings:   rd_data[27],
     head_double:       rd_head_double,
     header_frame:      rd_data[FRAME_BITS-1:0],
-    hunt_done:         hunt_done,
-    frame_good:        rd_data[FRAME_BITS-1:0] == {frame_voted, v.row[LINE_BITS-1:0]}
-                       && !rd_data[26],
+    hunt_done:         head_boundary,
+    frame_good:        head_frame && rd_data[LINE_BITS-1:0] == v.row[LINE_BITS-1:0],
 
     // register file and units
     seg_grant:         seg_grant,
-    active_mode:       active_mode,
-    active_limit_full: active_size_limit[23:22] != '0,
-    active_limit:      active_size_limit[21:3],
     settings_changed:  settings_changed,
     pred_busy:         pred_busy,
     seg_done:          seg_done,
-    start_room:        fifo_free >= 10'(START_ROOM),
-    issue_room:        fifo_free >= 10'(ISSUE_ROOM),
+    start_room:        start_room,
+    issue_room:        issue_room,
     desc_pop:          desc_pop,
     packet_double:     packet_double,
 
@@ -362,25 +332,17 @@ module hsi_lane_ctrl_copy
     row_clear:         v.phase == PHASE_LATCH,
 
     // waits and phase groups
-    timeout:           wait_voted == WAIT_TIMEOUT,
-    stop_wait:         wait_voted[WAIT_BITS-1:1] != '0,
-    abandon_wait:      wait_voted == WAIT_THREE,
+    timeout:           wait_count == WAIT_TIMEOUT,
+    pace_done:         v.pace == '0,
     open:              phase_open,
     closing:           phase_closing,
     event_cause:       event_cause,
     event_open:        phase_open || phase_closing ? event_cause : '0,
 
     // settings, size and descriptor fields
-    frame_load:        v.phase == PHASE_HUNT && rd_valid && hunt_done,
-    words_load:        v.phase == PHASE_LATCH
-                       || (v.phase inside {PHASE_CLOSE, PHASE_DRAIN} && seg_done)
-                       || (v.phase == PHASE_ABANDON && wait_voted == WAIT_THREE),
-    words:             v.phase == PHASE_LATCH   ? '0
-                     : v.phase == PHASE_ABANDON ? own_words
-                     :                            seg_words,
-    lines:             v.row + 7'(v.band != '0 || v.column != '0),
-    samples:           scaled(20'(v.row), NCOLS * NBANDS) + scaled(20'(v.column), NBANDS)
-                       + 20'(v.band)
+    frame_load:        v.phase == PHASE_HUNT && rd_valid && head_boundary,
+    words_load:        (v.phase inside {PHASE_CLOSE, PHASE_DRAIN} && seg_done)
+                       || (v.phase == PHASE_ABANDON && v.pace == '0)
   };
 
   assign pop_taken = v.popped && !v.sent && !v.sent_before;
@@ -560,13 +522,14 @@ module hsi_lane_ctrl_copy
           n.pred_clear  = 1'b1;
           n.coder_clear = 1'b1;
           n.phase       = PHASE_ABANDON;
+          n.pace        = 2'd3;
           restart       = 1'b1;
         end
       end
 
       // Truncated, samples in flight reach the coder
       PHASE_STOP: begin
-        if (in.stop_wait && (!in.pred_busy || in.timeout)) begin
+        if (in.pace_done && (!in.pred_busy || in.timeout)) begin
           n.unknown     = v.unknown || in.pred_busy;
           n.pred_clear  = 1'b1;
           n.coder_flush = v.coder_open;
@@ -585,13 +548,14 @@ module hsi_lane_ctrl_copy
           n.pred_clear  = 1'b1;
           n.coder_clear = 1'b1;
           n.phase       = PHASE_ABANDON;
+          n.pace        = 2'd3;
           restart       = 1'b1;
         end
       end
 
       // Coder hung. The size is taken from the output FIFO occupancy.
       PHASE_ABANDON: begin
-        if (in.abandon_wait) begin
+        if (in.pace_done) begin
           n.phase = PHASE_SETTLE;
           restart = 1'b1;
         end
@@ -649,7 +613,9 @@ module hsi_lane_ctrl_copy
     // Causes of the segment
     // Every event from LATCH to SETTLE is kept, and the phase's own fault
     // bits are set only where that phase also truncates.
+    // A lane never raises cause bit 5 itself, so its vote is left unread.
     n.cause = (v.phase == PHASE_LATCH ? '0 : v.cause) | in.event_open | fault_cause;
+    n.cause[CAUSE_PLL_LOCK] = 1'b0;
 
     // Truncation
     // A refused line header has already restarted the wait. It is kept out
@@ -661,6 +627,7 @@ module hsi_lane_ctrl_copy
       n.start      = 1'b0;
       n.truncated  = 1'b1;
       n.phase      = PHASE_STOP;
+      n.pace       = 2'd2;
     end
 
     if (fault_now)
@@ -680,34 +647,34 @@ module hsi_lane_ctrl_copy
       state_q <= n;
 
   // Wait count
-  // The count has no reset and is cleared synchronously, so the clear uses
-  // the flip-flops' reset input instead of a LUT per bit. HUNT clears it in
-  // every cycle, so it is zero whenever HUNT is left. The shift register
-  // needs no carry chain.
+  // Each copy shifts its own count and is not voted, because only the
+  // time-out reads it. A flipped count moves the time-out of its own copy
+  // alone, which the other two outvote, and the next restart of the voted
+  // state clears it again. The count has no reset and is cleared
+  // synchronously, so the clear uses the flip-flops' reset input instead
+  // of a LUT per bit. HUNT clears it in every cycle, so it is zero whenever
+  // HUNT is left. The shift register needs no carry chain.
   always_ff @(posedge clk)
     if (restart)
       wait_count <= '0;
     else
-      wait_count <= {wait_voted[WAIT_BITS-2:0], wait_voted[16] ~^ wait_voted[13]};
+      wait_count <= {wait_count[WAIT_BITS-2:0], wait_count[16] ~^ wait_count[13]};
 
-  // Segment settings, size and descriptor
+  // Segment frame, raw bit, size and descriptor
   // These are written once or twice per segment and are voted where they
   // are read, but not rewritten from the vote. Feeding the vote back would
   // double their LUT cost, and a flipped copy is still masked and is
   // reloaded in the next segment. The descriptor takes this copy's own
-  // settings for the same reason.
+  // size and frame for the same reason.
   always_ff @(posedge clk or posedge rst)
     if (rst)
       desc_q <= '0;
     else if (n.sent)
       desc_q <= '{
-        words:      hold_q.words,
+        words:      segment_words,
         frame:      {hold_q.frame[FRAME_BITS-1:LINE_BITS], LINE_BITS'(0)},
-        mode:       hold_q.mode,
         status:     {v.unknown, v.settings, v.truncated},
-        cause:      v.cause,
-        lines:      in.lines,
-        samples:    in.samples
+        cause:      v.cause & ~(8'd1 << CAUSE_PLL_LOCK)
       };
 
   always_ff @(posedge clk or posedge rst)
@@ -717,14 +684,17 @@ module hsi_lane_ctrl_copy
       // The line bits of a boundary frame are zero, so they are not stored.
       if (in.frame_load)
         hold_q.frame <= {in.header_frame[FRAME_BITS-1:LINE_BITS], LINE_BITS'(0)};
-      if (v.phase == PHASE_LATCH) begin
-        hold_q.mode       <= in.active_mode;
-        hold_q.limit_full <= in.active_limit_full;
-        hold_q.word_limit <= in.active_limit;
-      end
-      if (in.words_load)
-        hold_q.words <= in.words;
+      if (v.phase == PHASE_LATCH)
+        hold_q.raw <= active_raw;
     end
+
+  // The size has no reset, because LATCH clears it before any read, so the
+  // clear uses the flip-flops' reset input and the load needs no LUT.
+  always_ff @(posedge clk)
+    if (v.phase == PHASE_LATCH)
+      segment_words <= '0;
+    else if (in.words_load)
+      segment_words <= size_words;
 
 endmodule
 
@@ -815,62 +785,97 @@ module hsi_lane_ctrl
     $error("NBANDS must be even and at most 256");
   end
 
+  // The line bits of both frame numbers are zero and are left out of the
+  // votes, because a kept voter cannot see that its inputs are constant.
+  typedef struct packed {
+    phase_t                        phase;
+    logic                          desc_shown;
+    logic                          sent;
+    logic [FRAME_BITS-1:LINE_BITS] frame;
+    logic [WORDS_BITS-1:0]         words;
+    logic [FRAME_BITS-1:LINE_BITS] desc_frame;
+    logic [2:0]                    status;
+    logic [7:0]                    cause;
+  } pkt_vote_t;
+
+  typedef struct packed {
+    phase_t                        phase;
+    logic                          sent;
+    logic                          truncated;
+    logic [7:0]                    cause;
+    logic [FRAME_BITS-1:LINE_BITS] frame;
+  } regs_vote_t;
+
   ctrl_state_t [2:0]                        states;
-  logic [2:0][WAIT_BITS-1:0]                waits;
-  logic [2:0][FRAME_BITS-1:LINE_BITS]       frames;
   ctrl_desc_t                               descs [3];
+  pred_vote_t                               pred;
+  coder_vote_t                              coder;
+  pkt_vote_t                                pkt;
+  regs_vote_t                               regs;
   logic [71:0]                              segment_time;
   logic [71:0]                              desc_time;
   logic [WORDS_BITS-1:0]                    balance;
   logic [WORDS_BITS-1:0]                    own_words;
+  logic [WORDS_BITS-1:0]                    size_words;
   logic [5:0]                               table_limit_q;
 
-  // The descriptor takes each copy's own size and mode, so only the frame,
-  // the raw bit and the word limit of the settings are read here.
-  /* verilator lint_off UNUSEDSIGNAL */
   ctrl_hold_t                               holds [3];
-  /* verilator lint_on UNUSEDSIGNAL */
+
+  // -------------------------------------------------------------------------
+  // Lane inputs
+  // -------------------------------------------------------------------------
+
+  // Decoded once here, because none of them reads a vote. The frame of a
+  // line header is compared above its line bits against check_frame, and
+  // each copy compares the line bits against its own row.
+  logic                          head_boundary;
+  logic                          head_frame;
+  logic                          start_room;
+  logic                          issue_room;
+  logic [FRAME_BITS-1:LINE_BITS] check_frame;
+
+  assign head_boundary = rd_data[28] && rd_data[LINE_BITS-1:0] == '0 && !rd_head_double
+                         && !sensor_lost && !sync_missing;
+  assign head_frame    = rd_data[FRAME_BITS-1:LINE_BITS] == check_frame && !rd_data[26];
+  assign start_room    = fifo_free >= 10'(START_ROOM);
+  assign issue_room    = fifo_free >= 10'(ISSUE_ROOM);
 
   // -------------------------------------------------------------------------
   // Copies
   // -------------------------------------------------------------------------
 
-  for (genvar i = 0; i < 3; i++) begin : gen_copy_inputs
-    assign frames[i] = holds[i].frame[FRAME_BITS-1:LINE_BITS];
-    assign ahead[i]  = {states[i].ahead_count, states[i].pop_pending};
+  for (genvar i = 0; i < 3; i++) begin : gen_copy_outputs
+    assign ahead[i] = {states[i].ahead_count, states[i].pop_pending};
   end
 
   (* keep_hierarchy *)
   hsi_lane_ctrl_copy #(.NBANDS(NBANDS), .SEG_LINES(SEG_LINES)) copy_0 (
-    .clk, .rst, .states, .waits, .frames,
-    .fifo_valid, .rd_data, .rd_head_double, .fifo_reset, .seg_grant, .active_mode,
-    .active_size_limit (active_size_limit[23:3]),
-    .table_band, .settings_changed, .sensor_lost, .sync_missing, .packet_double,
-    .pred_busy, .pred_double, .seg_done, .seg_words, .limit_hit, .overflow, .fifo_free,
-    .coder_double, .own_words, .desc_pop,
-    .state_q(states[0]), .wait_count(waits[0]), .hold_q(holds[0]), .desc_q(descs[0])
+    .clk, .rst, .states,
+    .fifo_valid, .rd_data, .rd_head_double, .head_boundary, .head_frame, .fifo_reset,
+    .seg_grant, .active_raw (active_mode[0]), .table_band, .settings_changed, .sensor_lost,
+    .sync_missing, .packet_double, .pred_busy, .pred_double, .seg_done, .size_words, .limit_hit,
+    .overflow, .start_room, .issue_room, .coder_double, .desc_pop,
+    .state_q(states[0]), .hold_q(holds[0]), .desc_q(descs[0])
   );
 
   (* keep_hierarchy *)
   hsi_lane_ctrl_copy #(.NBANDS(NBANDS), .SEG_LINES(SEG_LINES)) copy_1 (
-    .clk, .rst, .states, .waits, .frames,
-    .fifo_valid, .rd_data, .rd_head_double, .fifo_reset, .seg_grant, .active_mode,
-    .active_size_limit (active_size_limit[23:3]),
-    .table_band, .settings_changed, .sensor_lost, .sync_missing, .packet_double,
-    .pred_busy, .pred_double, .seg_done, .seg_words, .limit_hit, .overflow, .fifo_free,
-    .coder_double, .own_words, .desc_pop,
-    .state_q(states[1]), .wait_count(waits[1]), .hold_q(holds[1]), .desc_q(descs[1])
+    .clk, .rst, .states,
+    .fifo_valid, .rd_data, .rd_head_double, .head_boundary, .head_frame, .fifo_reset,
+    .seg_grant, .active_raw (active_mode[0]), .table_band, .settings_changed, .sensor_lost,
+    .sync_missing, .packet_double, .pred_busy, .pred_double, .seg_done, .size_words, .limit_hit,
+    .overflow, .start_room, .issue_room, .coder_double, .desc_pop,
+    .state_q(states[1]), .hold_q(holds[1]), .desc_q(descs[1])
   );
 
   (* keep_hierarchy *)
   hsi_lane_ctrl_copy #(.NBANDS(NBANDS), .SEG_LINES(SEG_LINES)) copy_2 (
-    .clk, .rst, .states, .waits, .frames,
-    .fifo_valid, .rd_data, .rd_head_double, .fifo_reset, .seg_grant, .active_mode,
-    .active_size_limit (active_size_limit[23:3]),
-    .table_band, .settings_changed, .sensor_lost, .sync_missing, .packet_double,
-    .pred_busy, .pred_double, .seg_done, .seg_words, .limit_hit, .overflow, .fifo_free,
-    .coder_double, .own_words, .desc_pop,
-    .state_q(states[2]), .wait_count(waits[2]), .hold_q(holds[2]), .desc_q(descs[2])
+    .clk, .rst, .states,
+    .fifo_valid, .rd_data, .rd_head_double, .head_boundary, .head_frame, .fifo_reset,
+    .seg_grant, .active_raw (active_mode[0]), .table_band, .settings_changed, .sensor_lost,
+    .sync_missing, .packet_double, .pred_busy, .pred_double, .seg_done, .size_words, .limit_hit,
+    .overflow, .start_room, .issue_room, .coder_double, .desc_pop,
+    .state_q(states[2]), .hold_q(holds[2]), .desc_q(descs[2])
   );
 
   // -------------------------------------------------------------------------
@@ -878,16 +883,15 @@ module hsi_lane_ctrl
   // -------------------------------------------------------------------------
 
   pred_vote_t pred_copies [3];
-  pred_vote_t pred;
 
   for (genvar i = 0; i < 3; i++) begin : gen_pred_copies
     assign pred_copies[i] = '{
       issue:      states[i].issue,
       band:       states[i].band,
       column:     states[i].column,
-      row:        states[i].row[5:0],
+      row:        states[i].row,
       last:       states[i].last,
-      raw:        holds[i].mode[0],
+      raw:        holds[i].raw,
       init_valid: states[i].init_valid,
       pred_clear: states[i].pred_clear
     };
@@ -900,7 +904,7 @@ module hsi_lane_ctrl
   assign issue      = pred.issue;
   assign band       = pred.band;
   assign column     = pred.column;
-  assign row        = pred.row;
+  assign row        = pred.row[5:0];
   assign last       = pred.last;
   assign raw        = pred.raw;
   assign init_valid = pred.init_valid;
@@ -926,15 +930,12 @@ module hsi_lane_ctrl
   // -------------------------------------------------------------------------
 
   coder_vote_t coder_copies [3];
-  coder_vote_t coder;
 
   for (genvar i = 0; i < 3; i++) begin : gen_coder_copies
     assign coder_copies[i] = '{
       start:       states[i].start,
-      raw:         holds[i].mode[0],
+      raw:         holds[i].raw,
       init_valid:  states[i].init_valid,
-      limit_full:  holds[i].limit_full,
-      word_limit:  holds[i].word_limit,
       coder_flush: states[i].coder_flush,
       coder_clear: states[i].coder_clear
     };
@@ -944,12 +945,9 @@ module hsi_lane_ctrl
     .a(coder_copies[0]), .b(coder_copies[1]), .c(coder_copies[2]), .y(coder)
   );
 
-  // A size limit of 4 MiB or more saturates the word limit. The flag is
-  // voted beside the limit and applied after the vote.
   assign start       = coder.start;
   assign coder_raw   = coder.raw;
   assign coder_init  = coder.init_valid;
-  assign word_limit  = coder.word_limit | {WORDS_BITS{coder.limit_full}};
   assign coder_flush = coder.coder_flush;
   assign coder_clear = coder.coder_clear;
 
@@ -965,28 +963,17 @@ module hsi_lane_ctrl
 
   assign own_words = balance - WORDS_BITS'(fifo_free);
 
+  // Segment size for the copies
+  // The coder's count is taken at seg_done, and the lane's own count three
+  // cycles after a coder time-out, by which time the coder's clear has
+  // lowered seg_done. The choice therefore needs no phase.
+  assign size_words = seg_done ? seg_words : own_words;
+
   // -------------------------------------------------------------------------
   // Packetizer
   // -------------------------------------------------------------------------
 
-  // The line bits of both frame numbers are zero and are left out of the
-  // vote, because a kept voter cannot see that its inputs are constant.
-  typedef struct packed {
-    phase_t                        phase;
-    logic                          desc_shown;
-    logic                          sent;
-    logic [FRAME_BITS-1:LINE_BITS] frame;
-    logic [WORDS_BITS-1:0]         words;
-    logic [FRAME_BITS-1:LINE_BITS] desc_frame;
-    logic [7:0]                    mode;
-    logic [2:0]                    status;
-    logic [7:0]                    cause;
-    logic [6:0]                    lines;
-    logic [19:0]                   samples;
-  } pkt_vote_t;
-
   pkt_vote_t pkt_copies [3];
-  pkt_vote_t pkt;
 
   for (genvar i = 0; i < 3; i++) begin : gen_pkt_copies
     assign pkt_copies[i] = '{
@@ -996,11 +983,8 @@ module hsi_lane_ctrl
       frame:      holds[i].frame[FRAME_BITS-1:LINE_BITS],
       words:      descs[i].words,
       desc_frame: descs[i].frame[FRAME_BITS-1:LINE_BITS],
-      mode:       descs[i].mode,
       status:     descs[i].status,
-      cause:      descs[i].cause,
-      lines:      descs[i].lines,
-      samples:    descs[i].samples
+      cause:      descs[i].cause
     };
   end
 
@@ -1008,30 +992,67 @@ module hsi_lane_ctrl
     .a(pkt_copies[0]), .b(pkt_copies[1]), .c(pkt_copies[2]), .y(pkt)
   );
 
-  // Time stamp of the open segment and of the descriptor
-  // Both hold the supervisor's SECDED codeword, which the packetizer
-  // corrects in the trailer, so a single upset through the 40 ms of a
-  // segment is masked without a copy.
+  // Segment registers of a single copy
+  // They inform the coder's word limit at its start, the frame check of
+  // the line headers and the trailer of their own segment, so an upset
+  // spoils at most that segment. The frame numbers of the open segment and
+  // of the descriptor stay in the copies, so that an upset cannot relabel
+  // a segment. The time stamps hold the supervisor's SECDED codeword, which
+  // the packetizer corrects in the trailer. The line and sample counts are
+  // taken from the voted position, which in the cycle after the push is
+  // still that of the last issue.
+  logic [7:0]                    segment_mode;
+  logic [7:0]                    desc_mode;
+  logic [6:0]                    desc_lines;
+  logic [19:0]                   desc_samples;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       segment_time <= '0;
+      segment_mode <= '0;
       desc_time    <= '0;
+      desc_mode    <= '0;
+      desc_lines   <= '0;
+      desc_samples <= '0;
     end else begin
-      if (pkt.phase == PHASE_LATCH)
+      if (pkt.phase == PHASE_LATCH) begin
         segment_time <= time_code;
-      if (pkt.sent)
-        desc_time <= segment_time;
+        segment_mode <= active_mode;
+      end
+      if (pkt.sent) begin
+        desc_time    <= segment_time;
+        desc_mode    <= segment_mode;
+        desc_lines   <= pred.row + 7'(pred.band != '0 || pred.column != '0);
+        desc_samples <= scaled(20'(pred.row), NCOLS * NBANDS) + scaled(20'(pred.column), NBANDS)
+                        + 20'(pred.band);
+      end
     end
+
+  // A size limit of 4 MiB or more saturates the word limit. The limit has
+  // no reset, so that the saturation uses the flip-flops' set input, and
+  // the coder takes it only at start, after LATCH.
+  always_ff @(posedge clk)
+    if (pkt.phase == PHASE_LATCH && active_size_limit[23:22] != '0)
+      word_limit <= '1;
+    else if (pkt.phase == PHASE_LATCH)
+      word_limit <= active_size_limit[21:3];
+
+  // Frame of the line-header check
+  // HUNT leaves at the boundary header that the copies take their frame
+  // from, which is then the last one loaded here.
+  always_ff @(posedge clk)
+    if (pkt.phase == PHASE_HUNT)
+      check_frame <= rd_data[FRAME_BITS-1:LINE_BITS];
 
   assign desc = '{
     words:      pkt.words,
     frame:      {pkt.desc_frame, LINE_BITS'(0)},
     time_code:  desc_time,
-    mode:       pkt.mode,
+    mode:       desc_mode,
     status:     pkt.status,
     cause:      pkt.cause,
-    lines:      pkt.lines,
-    samples:    pkt.samples
+    lines:      desc_lines,
+    samples:    desc_samples
   };
 
   assign open_valid = !(pkt.phase inside {PHASE_HUNT, PHASE_REQUEST});
@@ -1042,16 +1063,7 @@ module hsi_lane_ctrl
   // Register file
   // -------------------------------------------------------------------------
 
-  typedef struct packed {
-    phase_t                        phase;
-    logic                          sent;
-    logic                          truncated;
-    logic [7:0]                    cause;
-    logic [FRAME_BITS-1:LINE_BITS] frame;
-  } regs_vote_t;
-
   regs_vote_t regs_copies [3];
-  regs_vote_t regs;
 
   for (genvar i = 0; i < 3; i++) begin : gen_regs_copies
     assign regs_copies[i] = '{

@@ -7,7 +7,7 @@ package hsi_packet_pkg;
 
   localparam int PKT_ADDR      = 9;
   localparam int PKT_DEPTH     = 1 << PKT_ADDR;
-  localparam int DESC_ADDR     = 4;
+  localparam int DESC_ADDR     = 3;
   localparam int DESC_DEPTH    = 1 << DESC_ADDR;
   localparam int PAYLOAD_WORDS = 64;
   localparam int TRAILER_WORDS = 5;
@@ -80,7 +80,7 @@ package hsi_packet_pkg;
     logic [PKT_ADDR:0] rd_seen;
     logic [2:0]        scan_up;
     logic [2:0]        scan_down;
-    logic [13:0]       sent;
+    logic [3:0]        sent;
   } core_peer_t;
 
   // Core state fields read by the packet words and the write stage
@@ -135,9 +135,7 @@ package hsi_packet_pkg;
     logic              go;
     logic              reading;
     logic [6:0]        words;
-    logic [7:0]        train;
-    logic [6:0]        emit;
-    logic [6:0]        fetch;
+    logic [7:0]        emit;                  // also times the training
     logic              damaged;
     logic              aborted;
     logic [PKT_ADDR:0] rd_ptr;

@@ -44,9 +44,10 @@ module hsi_packetizer
   // Lane inputs
   // ========================================================================
 
-  // Decoded from the lanes' ports alone, ahead of the copies. Whether a
-  // word count holds any word or any full packet is decided here, for a
-  // fresh lane.
+  // Decoded from the lanes' ports alone, ahead of the copies: an open
+  // segment with a full packet waiting, and for a fresh lane whether its
+  // word count holds any word or any full packet. The copies take only the
+  // low ten bits of the word count.
   localparam int REST_BITS = $bits(hsi_pkg::seg_desc_t) - hsi_pkg::WORDS_BITS;
   localparam int LANE_BITS = 64 + $bits(hsi_pkg::seg_desc_t) + 16 + 3;
 
@@ -54,6 +55,7 @@ module hsi_packetizer
   logic [7:0]       lane_any_word;
   logic [7:0]       lane_any_packet;
   logic [7:0][18:0] lane_words;
+  logic [7:0][9:0]  lane_words_low;
 
   // A closing descriptor after a loss of lock (cause bit 5) carries as its
   // words the data packets taken from the lane before the loss. None is
@@ -64,7 +66,8 @@ module hsi_packetizer
 
     assign carried            = desc[i].cause[hsi_pkg::CAUSE_PLL_LOCK];
     assign lane_words[i]      = desc[i][$bits(hsi_pkg::seg_desc_t)-1 -: hsi_pkg::WORDS_BITS];
-    assign lane_burst[i]      = out_level[10*i +: 10] >= 10'(PAYLOAD_WORDS);
+    assign lane_words_low[i]  = lane_words[i][9:0];
+    assign lane_burst[i]      = open_valid[i] && out_level[10*i +: 10] >= 10'(PAYLOAD_WORDS);
     assign lane_any_word[i]   = lane_words[i] != '0 && !carried;
     assign lane_any_packet[i] = lane_words[i][18:6] != '0 && !carried;
   end
@@ -102,8 +105,8 @@ module hsi_packetizer
   hsi_pkt_core_copy core_0 (
     .clk (core_clk), .rst (core_rst), .tx_rst,
     .states (core_state), .peers (core_peer), .queues (desc_core), .rd_gray (tx_rd_gray[0]),
-    .out_valid, .open_valid, .desc_valid, .lane_burst, .lane_any_word, .lane_any_packet,
-    .lane_words,
+    .out_valid, .desc_valid, .lane_burst, .lane_any_word, .lane_any_packet,
+    .lane_words (lane_words_low),
     .state (core_state[0]), .peer (core_peer[0]), .pop (core_pop[0]), .write (core_write[0]),
     .push (core_push[0]), .push_entry (core_push_entry[0]),
     .retire (core_retire[0]), .queue_clear (core_clear[0])
@@ -111,8 +114,8 @@ module hsi_packetizer
   hsi_pkt_core_copy core_1 (
     .clk (core_clk), .rst (core_rst), .tx_rst,
     .states (core_state), .peers (core_peer), .queues (desc_core), .rd_gray (tx_rd_gray[1]),
-    .out_valid, .open_valid, .desc_valid, .lane_burst, .lane_any_word, .lane_any_packet,
-    .lane_words,
+    .out_valid, .desc_valid, .lane_burst, .lane_any_word, .lane_any_packet,
+    .lane_words (lane_words_low),
     .state (core_state[1]), .peer (core_peer[1]), .pop (core_pop[1]), .write (core_write[1]),
     .push (core_push[1]), .push_entry (core_push_entry[1]),
     .retire (core_retire[1]), .queue_clear (core_clear[1])
@@ -120,8 +123,8 @@ module hsi_packetizer
   hsi_pkt_core_copy core_2 (
     .clk (core_clk), .rst (core_rst), .tx_rst,
     .states (core_state), .peers (core_peer), .queues (desc_core), .rd_gray (tx_rd_gray[2]),
-    .out_valid, .open_valid, .desc_valid, .lane_burst, .lane_any_word, .lane_any_packet,
-    .lane_words,
+    .out_valid, .desc_valid, .lane_burst, .lane_any_word, .lane_any_packet,
+    .lane_words (lane_words_low),
     .state (core_state[2]), .peer (core_peer[2]), .pop (core_pop[2]), .write (core_write[2]),
     .push (core_push[2]), .push_entry (core_push_entry[2]),
     .retire (core_retire[2]), .queue_clear (core_clear[2])
@@ -183,7 +186,6 @@ module hsi_packetizer
   // words with the packet FIFO write, and the tx read port with the
   // emission stage.
   core_word_t  core_voted;
-  logic [13:0] sent_voted;
   logic        core_write_voted;
   tx_line_t    tx_voted;
 
@@ -205,13 +207,11 @@ module hsi_packetizer
     .y (packet_double)
   );
 
-  // The packet count is voted from the three memory reads, as in the
-  // copies, so that only one voter lies between a read and the header.
-  hsi_pkt_vote #(.WIDTH($bits(core_word_t) + 15)) word_vote (
-    .a ({word_fields(core_state[0]), core_peer[0].sent, core_write[0]}),
-    .b ({word_fields(core_state[1]), core_peer[1].sent, core_write[1]}),
-    .c ({word_fields(core_state[2]), core_peer[2].sent, core_write[2]}),
-    .y ({core_voted, sent_voted, core_write_voted})
+  hsi_pkt_vote #(.WIDTH($bits(core_word_t) + 1)) word_vote (
+    .a ({word_fields(core_state[0]), core_write[0]}),
+    .b ({word_fields(core_state[1]), core_write[1]}),
+    .c ({word_fields(core_state[2]), core_write[2]}),
+    .y ({core_voted, core_write_voted})
   );
 
   hsi_pkt_vote #(.WIDTH($bits(tx_line_t))) line_vote (
@@ -253,17 +253,29 @@ module hsi_packetizer
             lane_damaged_now})
   );
 
-  // The header and the trailer words but the last read the count of the
-  // packet's own lane, as the scan does in the same cycles
+  // ========================================================================
+  // Packet counts
+  // ========================================================================
+
+  // Data packets sent per lane for the header sequence numbers and the
+  // trailer. A single copy suffices because the count informs only the
+  // packets of its own segment. The copies decide from their own low bits,
+  // and a fresh lane reads as zero, so an upset is gone at the next segment.
+  (* ram_style = "distributed" *) logic [13:0] packet_count [8];
+
   // Only the cause bits of the entry are read here.
   /* verilator lint_off UNUSEDSIGNAL */
   hsi_pkg::seg_desc_t lane_entry;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign lane_entry = {lane_words_now, lane_pending};
-  assign lane_sent  = !lane_fresh ? sent_voted
+  assign lane_sent  = !lane_fresh ? packet_count[lane]
                     : lane_entry.cause[hsi_pkg::CAUSE_PLL_LOCK] ? 14'(lane_words_now[18:6])
                     : '0;
+
+  always_ff @(posedge core_clk)
+    if (core_voted.step == STEP_HEADER && !core_voted.trailer)
+      packet_count[lane] <= lane_sent + 1'b1;
 
   // ========================================================================
   // Packet words
@@ -284,7 +296,6 @@ module hsi_packetizer
   logic [7:0]           lane_cause;
   logic [63:0]          header_word;
   logic [63:0]          trailer_word;
-  logic [63:0]          trailer_time;
   logic [63:0]          packet_word;
 
   assign pending_segment = 16'(lane_pending[REST_BITS-1 -: hsi_pkg::FRAME_BITS] >> SEG_SHIFT);
@@ -297,13 +308,6 @@ module hsi_packetizer
 
   assign lane_desc = {lane_words_now, lane_rest};
 
-  // Time stamp correction
-  // A double error lies outside the single-upset model and is sent as read.
-  /* verilator lint_off PINCONNECTEMPTY */
-  hsi_secded_dec #(.DATA (64)) time_decoder (
-    .word (lane_desc.time_code), .data (trailer_time), .single (), .double ()
-  );
-  /* verilator lint_on PINCONNECTEMPTY */
   assign trailer_segment = lane_desc.frame >> SEG_SHIFT;
   assign lane_status     = lane_desc.status | {2'b00, lane_damaged};
   assign lane_cause      = lane_desc.cause | {lane_damaged, 7'b0};
@@ -320,7 +324,7 @@ module hsi_packetizer
       3'd5:    trailer_word = {lane_desc.status[hsi_pkg::STATUS_UNKNOWN] ? 32'hFFFF_FFFF
                                                                           : 32'({lane_desc.words, 3'b0}),
                                32'(lane_desc.frame)};
-      3'd4:    trailer_word = trailer_time;
+      3'd4:    trailer_word = lane_desc.time_code[63:0];
       3'd3:    trailer_word = {32'(trailer_segment), lane_desc.mode, 5'b0, lane, 13'b0, lane_status};
       3'd2:    trailer_word = {8'b0, lane_cause, 9'b0, lane_desc.lines, 32'(lane_sent)};
       default: trailer_word = {32'(lane_desc.samples), 32'b0};
@@ -335,10 +339,18 @@ module hsi_packetizer
 
   // Write stage, then encoder and memory. A word is written at the write
   // pointer plus the previous cycle's word, which the pointer counts late.
+  // The time stamp is written with the check bits of the lane's own
+  // codeword, so that the tx decoder corrects an upset of the lane's
+  // register. A trailer sent again, or one of a segment that lost data,
+  // takes fresh check bits instead, because a double error in the lane's
+  // codeword would otherwise damage every copy of the trailer.
   logic                wr_en_q;
   logic [PKT_ADDR-1:0] wr_addr_q;
   logic [63:0]         wr_word_q;
+  logic                wr_time_q;
+  logic [7:0]          wr_check_q;
   logic [71:0]         wr_code;
+  logic [71:0]         wr_encoded;
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst)
@@ -349,9 +361,14 @@ module hsi_packetizer
   always_ff @(posedge core_clk) begin
     wr_addr_q <= core_voted.wr_ptr[PKT_ADDR-1:0] + PKT_ADDR'(core_voted.wrote);
     wr_word_q <= packet_word;
+    wr_time_q  <= core_voted.step == STEP_TRAILER && core_voted.count[2:0] == 3'd4
+                  && !lane_damaged;
+    wr_check_q <= lane_desc.time_code[71:64];
   end
 
-  hsi_secded_enc #(.DATA(64)) packet_encoder (.data (wr_word_q), .word (wr_code));
+  hsi_secded_enc #(.DATA(64)) packet_encoder (.data (wr_word_q), .word (wr_encoded));
+
+  assign wr_code = wr_time_q ? {wr_check_q, wr_word_q} : wr_encoded;
 
   logic [71:0] ram_q;
 

@@ -15,12 +15,11 @@ module hsi_pkt_core_copy
   input  desc_core_t  [2:0]    queues,
   input  logic [PKT_ADDR:0]    rd_gray,
   input  logic [7:0]           out_valid,
-  input  logic [7:0]           open_valid,
   input  logic [7:0]           desc_valid,
   input  logic [7:0]           lane_burst,
   input  logic [7:0]           lane_any_word,
   input  logic [7:0]           lane_any_packet,
-  input  logic [7:0][18:0]     lane_words,
+  input  logic [7:0][9:0]      lane_words,
   output core_state_t          state,
   output core_peer_t           peer,
   output logic [7:0]           pop,
@@ -35,10 +34,12 @@ module hsi_pkt_core_copy
   // Votes of the three copies
   // ========================================================================
 
-  // The pop and lost-packet flags of the state are read only by the lanes'
-  // votes outside the copies.
+  // The lost-packet flags of the state are read only by the lanes' vote
+  // outside the copies, and the fields that the copy reads from its own
+  // state are not used from the vote.
   /* verilator lint_off UNUSEDSIGNAL */
   core_state_t voted;
+  core_state_t current;
   /* verilator lint_on UNUSEDSIGNAL */
   core_peer_t  peer_voted;
   desc_core_t  queue_voted;
@@ -52,6 +53,26 @@ module hsi_pkt_core_copy
   hsi_vote #(.WIDTH($bits(desc_core_t))) queue_vote (
     .a (queues[0]), .b (queues[1]), .c (queues[2]), .y (queue_voted)
   );
+
+  // Registers rewritten in every cycle from the votes alone (scan view,
+  // room flags, retire event, finish, close and write flags) are read from
+  // this copy's own state. An upset of one of them changes this copy's next
+  // state for one cycle, which the other two copies outvote.
+  always_comb begin
+    current               = voted;
+    current.closed        = state.closed;
+    current.view          = state.view;
+    current.room_data     = state.room_data;
+    current.room_trailer  = state.room_trailer;
+    current.desc_room     = state.desc_room;
+    current.acked         = state.acked;
+    current.acked_tap     = state.acked_tap;
+    current.acked_trailer = state.acked_trailer;
+    current.acked_damaged = state.acked_damaged;
+    current.finished      = state.finished;
+    current.finished_kept = state.finished_kept;
+    current.wrote         = state.wrote;
+  end
 
   // ========================================================================
   // tx reset and read pointer crossings
@@ -100,56 +121,57 @@ module hsi_pkt_core_copy
   // packet's own lane for its packet count.
   logic [2:0]       scan_next;
   logic [7:0]       desc_seen;
-  logic [7:0][27:0] scan_record;
+  logic [7:0][17:0] scan_record;
   logic [1:0]       scan_phase;
   logic             scan_idle;
   logic             scan_desc_valid;
-  logic             scan_open_valid;
   logic             scan_burst;
   logic             scan_fresh;
   logic             scan_any_word;
   logic             scan_any_packet;
-  logic [18:0]      scan_words;
+  logic [9:0]       scan_words;
 
   assign scan_next = tx_down ? peer_voted.scan_down : peer_voted.scan_up;
-  assign desc_seen = desc_valid & ~voted.closed;
+  assign desc_seen = desc_valid & ~current.closed;
 
   for (genvar i = 0; i < 8; i++) begin : g_scan_record
-    assign scan_record[i] = {voted.phase[i], !voted.busy[i], desc_seen[i], open_valid[i],
-                             lane_burst[i], voted.fresh[i], lane_any_word[i],
-                             lane_any_packet[i], lane_words[i]};
+    assign scan_record[i] = {current.phase[i], !current.busy[i], desc_seen[i], lane_burst[i],
+                             current.fresh[i], lane_any_word[i], lane_any_packet[i],
+                             lane_words[i]};
   end
 
-  hsi_pkt_select #(.WIDTH(28)) scan_select (
+  hsi_pkt_select #(.WIDTH(18)) scan_select (
     .lane (scan_next),
     .data (scan_record),
-    .y    ({scan_phase, scan_idle, scan_desc_valid, scan_open_valid, scan_burst,
-            scan_fresh, scan_any_word, scan_any_packet, scan_words})
+    .y    ({scan_phase, scan_idle, scan_desc_valid, scan_burst, scan_fresh, scan_any_word,
+            scan_any_packet, scan_words})
   );
 
-  // Packet count read from the three copies' memories and voted. A fresh
-  // lane has sent nothing, which is applied after the increment, to keep
-  // the lane selection out of the carry chain that feeds the memory's write
-  // data.
-  logic [13:0] counted;
+  // Low bits of the packet count, read from the three copies' memories and
+  // voted. A fresh lane has sent nothing, which is applied after the
+  // increment.
+  logic [3:0] counted;
 
-  assign counted = scan_fresh ? 14'd1 : peer_voted.sent + 1'b1;
+  assign counted = scan_fresh ? 4'd1 : peer_voted.sent + 1'b1;
 
   // Words of a closed segment are left while 64 words per packet sent stay
-  // below its size. A short last packet takes the rest. A fresh lane has
-  // sent nothing, which is applied after the comparisons to keep the lane
-  // selection out of their sent input.
+  // below its size. A short last packet takes the rest. The words not yet
+  // sent all wait in the lane's output FIFO (at most 516), so the whole
+  // packets left lie between -1, after a short last packet, and 8, and the
+  // low four bits of the count and of the size's packet field tell them
+  // apart. A fresh lane has sent nothing and takes the port flags instead.
   scan_view_t view;
+  logic [3:0] packets_left;
   logic       raw_below;
   logic       raw_more;
   logic       scan_pending;
   logic       scan_burst_ready;
 
-  assign raw_below        = peer_voted.sent < {1'b0, scan_words[18:6]};
-  assign raw_more         = {peer_voted.sent, 6'b0} < {1'b0, scan_words};
+  assign packets_left     = scan_words[9:6] - peer_voted.sent;
+  assign raw_below        = packets_left != 4'd0 && packets_left != 4'd15;
+  assign raw_more         = raw_below || (packets_left == 4'd0 && scan_words[5:0] != '0);
   assign scan_pending     = scan_phase == SEG_DATA && scan_desc_valid;
-  assign scan_burst_ready = scan_phase == SEG_DATA && !scan_desc_valid && scan_open_valid
-                            && scan_burst;
+  assign scan_burst_ready = scan_phase == SEG_DATA && !scan_desc_valid && scan_burst;
 
   // Each decision takes one LUT after the comparisons. The terms that do not
   // depend on them are kept, or synthesis folds them in behind the carry
@@ -191,7 +213,7 @@ module hsi_pkt_core_copy
   logic               room_trailer;
   logic               desc_room;
 
-  assign pkt_used     = voted.wr_ptr - from_gray(peer_voted.rd_seen);
+  assign pkt_used     = current.wr_ptr - from_gray(peer_voted.rd_seen);
   assign desc_used    = queue_voted.wr_ptr - queue_voted.retire_ptr;
   assign room_data    = at_most(pkt_used, (PKT_ADDR+1)'(ROOM_DATA));
   assign room_trailer = at_most(pkt_used, (PKT_ADDR+1)'(ROOM_TRAILER));
@@ -201,7 +223,7 @@ module hsi_pkt_core_copy
   // moves a cycle after the entry is read, from the registered event.
   logic retire_valid;
 
-  assign retire_valid = !tx_down && !voted.acked
+  assign retire_valid = !tx_down && !current.acked
                         && queue_voted.ack_seen != desc_gray(queue_voted.retire_ptr);
 
   // ========================================================================
@@ -218,20 +240,20 @@ module hsi_pkt_core_copy
   logic       constructing;
   logic [6:0] take;
 
-  assign lane          = voted.lane;
+  assign lane          = current.lane;
   assign lane_valid    = out_valid[lane];
-  assign writing       = !tx_down && !voted.drop;
-  assign scan          = voted.step == STEP_SCAN && !tx_down;
-  assign start_trailer = scan && voted.view.trail && voted.room_trailer && voted.desc_room;
+  assign writing       = !tx_down && !current.drop;
+  assign scan          = current.step == STEP_SCAN && !tx_down;
+  assign start_trailer = scan && current.view.trail && current.room_trailer && current.desc_room;
   assign start         = start_trailer
-                         || (scan && voted.view.ready && voted.room_data && voted.desc_room);
-  assign constructing  = voted.step != STEP_SCAN && !voted.drop;
-  assign take          = voted.view.last ? {1'b0, voted.view.rest} : 7'(PAYLOAD_WORDS);
+                         || (scan && current.view.ready && current.room_data && current.desc_room);
+  assign constructing  = current.step != STEP_SCAN && !current.drop;
+  assign take          = current.view.last ? {1'b0, current.view.rest} : 7'(PAYLOAD_WORDS);
 
   // The lanes' pop is decoded per lane from the lane's own valid, so that
   // it does not wait for the selection of the packet's lane.
   for (genvar t = 0; t < 8; t++) begin : g_pop
-    assign pop[t] = voted.step == STEP_PAYLOAD && lane == 3'(t) && out_valid[t];
+    assign pop[t] = current.step == STEP_PAYLOAD && lane == 3'(t) && out_valid[t];
   end
 
   logic [1:0] step_next;
@@ -241,15 +263,15 @@ module hsi_pkt_core_copy
   logic       trailer_next;
 
   always_comb begin
-    step_next    = voted.step;
+    step_next    = current.step;
     lane_next    = lane;
-    length_next  = voted.length;
-    count_next   = voted.count;
-    trailer_next = voted.trailer;
+    length_next  = current.length;
+    count_next   = current.count;
+    trailer_next = current.trailer;
     write        = 1'b0;
     finish       = 1'b0;
 
-    case (voted.step)
+    case (current.step)
       STEP_SCAN: begin
         if (start) begin
           step_next    = STEP_HEADER;
@@ -263,21 +285,21 @@ module hsi_pkt_core_copy
 
       STEP_HEADER: begin
         write     = writing;
-        step_next = voted.trailer ? STEP_TRAILER : STEP_PAYLOAD;
+        step_next = current.trailer ? STEP_TRAILER : STEP_PAYLOAD;
       end
 
       STEP_PAYLOAD: begin
         if (lane_valid) begin
           write      = writing;
-          count_next = voted.count - 1'b1;
-          finish     = voted.count <= 7'd1;
+          count_next = current.count - 1'b1;
+          finish     = current.count <= 7'd1;
         end
       end
 
       default: begin
         write      = writing;
-        count_next = voted.count - 1'b1;
-        finish     = voted.count <= 7'd1;
+        count_next = current.count - 1'b1;
+        finish     = current.count <= 7'd1;
       end
     endcase
 
@@ -306,10 +328,21 @@ module hsi_pkt_core_copy
   logic                 drained;
 
   always_ff @(posedge clk)
-    if (voted.finished && voted.finished_kept)
+    if (current.finished && current.finished_kept)
       last_entry[lane - 1'b1] <= queue_voted.wr_ptr[DESC_ADDR-1:0];
 
-  assign drained = last_entry[voted.acked_tap] == queue_voted.retire_ptr[DESC_ADDR-1:0];
+  logic [7:0][DESC_ADDR-1:0] last_entries;
+  logic [DESC_ADDR-1:0]      acked_last;
+
+  for (genvar i = 0; i < 8; i++) begin : g_last_entry
+    assign last_entries[i] = last_entry[i];
+  end
+
+  hsi_pkt_select #(.WIDTH(DESC_ADDR)) last_select (
+    .lane (current.acked_tap), .data (last_entries), .y (acked_last)
+  );
+
+  assign drained = acked_last == queue_voted.retire_ptr[DESC_ADDR-1:0];
 
   for (genvar t = 0; t < 8; t++) begin : g_lane
     logic        here;
@@ -322,64 +355,56 @@ module hsi_pkt_core_copy
 
     assign here       = lane == 3'(t);
     // The lane has moved on by one since the finish
-    assign done       = voted.finished && lane == 3'(t + 1);
-    assign pushed     = done && voted.finished_kept;
-    assign acked      = voted.acked && voted.acked_tap == 3'(t) && !tx_down;
-    assign acked_bad  = acked && voted.acked_damaged;
-    assign closed[t]  = acked && voted.acked_trailer && voted.phase[t] == SEG_TRAILER && !voted.acked_damaged;
-    assign resend     = acked && voted.acked_trailer && voted.phase[t] == SEG_TRAILER && voted.acked_damaged;
-    assign reset_loss = tx_down && (voted.busy[t] || pushed || (constructing && here));
+    assign done       = current.finished && lane == 3'(t + 1);
+    assign pushed     = done && current.finished_kept;
+    assign acked      = current.acked && current.acked_tap == 3'(t) && !tx_down;
+    assign acked_bad  = acked && current.acked_damaged;
+    assign closed[t]  = acked && current.acked_trailer && current.phase[t] == SEG_TRAILER && !current.acked_damaged;
+    assign resend     = acked && current.acked_trailer && current.phase[t] == SEG_TRAILER && current.acked_damaged;
+    assign reset_loss = tx_down && (current.busy[t] || pushed || (constructing && here));
     assign lost[t]    = (acked_bad || reset_loss) && !desc_seen[t];
 
     always_comb begin
-      busy_next[t] = !tx_down && (pushed || (voted.busy[t] && !(acked && drained)));
+      busy_next[t] = !tx_down && (pushed || (current.busy[t] && !(acked && drained)));
 
       // A packet dropped by a tx reset still took its words from the lane
-      fresh_next[t] = closed[t] || (voted.fresh[t] && !(finish && here && !voted.trailer));
+      fresh_next[t] = closed[t] || (current.fresh[t] && !(finish && here && !current.trailer));
 
-      damaged_next[t] = !closed[t] && (voted.damaged[t] || acked_bad || reset_loss);
+      damaged_next[t] = !closed[t] && (current.damaged[t] || acked_bad || reset_loss);
 
-      phase_next[t] = voted.phase[t];
+      phase_next[t] = current.phase[t];
       if (closed[t])
         phase_next[t] = SEG_DATA;
-      else if (resend || (tx_down && (voted.phase[t] == SEG_TRAILER || (pushed && voted.trailer))))
+      else if (resend || (tx_down && (current.phase[t] == SEG_TRAILER || (pushed && current.trailer))))
         phase_next[t] = SEG_CLOSING;
-      else if (pushed && voted.trailer)
+      else if (pushed && current.trailer)
         phase_next[t] = SEG_TRAILER;
-      else if (scan && here && !start && voted.view.closing)
+      else if (scan && here && !start && current.view.closing)
         phase_next[t] = SEG_CLOSING;
     end
   end
 
-  // Packets sent per lane, in distributed memory with one write port. A
-  // fresh lane reads as zero, so a closed segment needs no second write.
-  // The count is written in the packet's header cycle, as the voted read of
-  // that cycle plus one, so that no register outside the copies holds it
-  // through the payload. The lane is not scanned again before the finish.
-  (* ram_style = "logic" *) logic [13:0] sent [8];
+  // Low four bits of the packets sent per lane. A fresh lane reads as
+  // zero, so a closed segment needs no second write. The count is written
+  // in the packet's header cycle, as the voted read of that cycle plus one.
+  // The lane is not scanned again before the finish.
+  (* ram_style = "logic" *) logic [3:0] sent [8];
 
   always_ff @(posedge clk)
-    if (voted.step == STEP_HEADER && !voted.trailer)
+    if (current.step == STEP_HEADER && !current.trailer)
       sent[lane] <= counted;
 
   // Lanes for the scan selection with the tx side up and down. The read
   // below takes this copy's own registers and its own tx reset
   // synchronizer rather than the voted ones, to keep the voters out of the
-  // path to the scan decisions and the packet words. A copy with an upset
-  // register reads a wrong word, which the vote of the three reads masks.
-  // The header cycle reads the packet's own lane for its counts. A
-  // trailer has a fixed length, so its words but the last read that lane
-  // too, for its descriptor. Its terms come from the voted step and count
-  // to keep the payload's valid out of them, and the count test (above 2)
-  // is written as plain logic to avoid a carry chain.
+  // path to the scan decisions. A copy with an upset register reads a wrong
+  // word, which the vote of the three reads masks. The header cycle reads
+  // the packet's own lane for its count.
   logic       own_lane;
   logic [2:0] scan_up;
   logic [2:0] scan_down;
 
-  assign own_lane = step_next == STEP_HEADER
-                    || (voted.step == STEP_HEADER && voted.trailer)
-                    || (voted.step == STEP_TRAILER
-                        && (voted.count[6:2] != '0 || voted.count[1:0] == 2'b11));
+  assign own_lane = step_next == STEP_HEADER;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -390,11 +415,22 @@ module hsi_pkt_core_copy
       scan_down <= own_lane || step_next == STEP_SCAN ? lane_next : lane_next + 1'b1;
     end
 
+  logic [7:0][3:0] sent_counts;
+  logic [3:0]      sent_read;
+
+  for (genvar i = 0; i < 8; i++) begin : g_sent
+    assign sent_counts[i] = sent[i];
+  end
+
+  hsi_pkt_select #(.WIDTH(4)) sent_select (
+    .lane (tx_seen ? scan_down : scan_up), .data (sent_counts), .y (sent_read)
+  );
+
   assign peer = '{tx_seen:   tx_seen,
                   rd_seen:   rd_seen,
                   scan_up:   scan_up,
                   scan_down: scan_down,
-                  sent:      sent[tx_seen ? scan_down : scan_up]};
+                  sent:      sent_read};
 
   // ========================================================================
   // Descriptor queue handshakes
@@ -402,11 +438,11 @@ module hsi_pkt_core_copy
 
   // The push comes a cycle after the packet's finish, when the lane has
   // moved on by one. Copy k of the queue takes these from copy k here.
-  assign push               = voted.finished_kept && !tx_down;
-  assign push_entry.trailer = voted.trailer;
-  assign push_entry.words   = voted.length + 1'b1;
+  assign push               = current.finished_kept && !tx_down;
+  assign push_entry.trailer = current.trailer;
+  assign push_entry.words   = current.length + 1'b1;
   assign push_entry.tap     = lane - 1'b1;
-  assign retire             = voted.acked;
+  assign retire             = current.acked;
   assign queue_clear        = tx_down;
 
   // ========================================================================
@@ -437,9 +473,9 @@ module hsi_pkt_core_copy
     next.trailer        = trailer_next;
     next.length         = length_next;
     next.count          = count_next;
-    next.drop           = (voted.drop && !start) || tx_down;
+    next.drop           = (current.drop && !start) || tx_down;
     next.wrote          = write && !tx_down;
-    next.wr_ptr         = tx_down ? '0 : voted.wr_ptr + (PKT_ADDR+1)'(voted.wrote);
+    next.wr_ptr         = tx_down ? '0 : current.wr_ptr + (PKT_ADDR+1)'(current.wrote);
   end
 
   always_ff @(posedge clk or posedge rst)

@@ -108,12 +108,32 @@ module hsi_pkt_desc_copy
       ack_seen   <= core_clear ? '0 : ack_delay;
     end
 
+  // Entry reads
+  // The eight-way selection packs its halves into the slice muxes.
+  if (DESC_DEPTH != 8) begin : g_depth_check
+    $error("the entry reads select one of eight entries");
+  end
+
+  logic [7:0][4:0] retire_fields;
+  logic [7:0][6:0] entry_lengths;
+  logic [4:0]      retire_entry;
+  logic [6:0]      rd_length;
+
+  for (genvar i = 0; i < 8; i++) begin : g_entry
+    assign retire_fields[i] = {taps[i], trailers[i], damage[i]};
+    assign entry_lengths[i] = lengths[i];
+  end
+
+  hsi_pkt_select #(.WIDTH(5)) retire_select (
+    .lane (retire_voted[DESC_ADDR-1:0]), .data (retire_fields), .y (retire_entry)
+  );
+
   assign core_side = '{wr_ptr:         wr_ptr,
                        retire_ptr:     retire_ptr,
                        ack_seen:       ack_seen,
-                       retire_tap:     taps[retire_voted[DESC_ADDR-1:0]],
-                       retire_trailer: trailers[retire_voted[DESC_ADDR-1:0]],
-                       retire_damaged: damage[retire_voted[DESC_ADDR-1:0]]};
+                       retire_tap:     retire_entry[4:2],
+                       retire_trailer: retire_entry[1],
+                       retire_damaged: retire_entry[0]};
 
   // ------------------------------------------------------------------------
   // tx side
@@ -172,9 +192,13 @@ module hsi_pkt_desc_copy
       wr_seen   <= tx_clear ? '0 : wr_delay;
     end
 
+  hsi_pkt_select #(.WIDTH(7)) length_select (
+    .lane (rd_voted[DESC_ADDR-1:0]), .data (entry_lengths), .y (rd_length)
+  );
+
   assign tx_side = '{rd_ptr:   rd_ptr,
                      ack_ptr:  ack_ptr,
                      wr_seen:  wr_seen,
-                     rd_words: lengths[rd_voted[DESC_ADDR-1:0]]};
+                     rd_words: rd_length};
 
 endmodule

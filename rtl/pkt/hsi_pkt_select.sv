@@ -1,6 +1,6 @@
 // ---------------------------------------------------------------------------
 // hsi_pkt_select.sv
-// Eight-way lane selection in five LUTs per bit
+// Eight-way lane selection in four LUTs per bit
 // ---------------------------------------------------------------------------
 
 module hsi_pkt_select #(
@@ -13,7 +13,9 @@ module hsi_pkt_select #(
 
   // Left to itself, synthesis maps an eight-way mux to six LUTs per bit. The
   // first LUT of each four-way half is kept in its own module, so that the
-  // second can reuse its output as the low select bit.
+  // second can reuse its output as the low select bit, and the two halves
+  // meet in the slice's own PFUMX rather than in a fifth LUT. The flow maps
+  // without wide LUTs, so the mux is instantiated here.
   logic [WIDTH-1:0] low_first, high_first;
 
   hsi_pkt_select_stage #(.WIDTH(WIDTH)) low_stage (
@@ -28,7 +30,8 @@ module hsi_pkt_select #(
 
     assign low  = lane[1] ? (low_first[i] ? data[3][i] : data[2][i]) : low_first[i];
     assign high = lane[1] ? (high_first[i] ? data[7][i] : data[6][i]) : high_first[i];
-    assign y[i] = lane[2] ? high : low;
+
+    PFUMX halves (.ALUT (high), .BLUT (low), .C0 (lane[2]), .Z (y[i]));
   end
 
 endmodule
@@ -49,3 +52,26 @@ module hsi_pkt_select_stage #(
   end
 
 endmodule
+
+// ECP5 slice mux, absent from the cell library that synthesis reads
+`ifdef SYNTHESIS
+(* blackbox *)
+module PFUMX (
+  input  logic ALUT,
+  input  logic BLUT,
+  input  logic C0,
+  output logic Z
+);
+endmodule
+`else
+module PFUMX (
+  input  logic ALUT,
+  input  logic BLUT,
+  input  logic C0,
+  output logic Z
+);
+
+  assign Z = C0 ? ALUT : BLUT;
+
+endmodule
+`endif

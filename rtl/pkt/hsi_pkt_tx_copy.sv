@@ -30,7 +30,12 @@ module hsi_pkt_tx_copy
   // Votes of the three copies
   // ========================================================================
 
+  // The fields that the copy reads from its own state are not used from
+  // the vote
+  /* verilator lint_off UNUSEDSIGNAL */
   tx_state_t          voted;
+  /* verilator lint_on UNUSEDSIGNAL */
+  tx_state_t          current;
   logic               core_down;
   logic [DESC_ADDR:0] queue_rd;
   logic [DESC_ADDR:0] queue_wr_seen;
@@ -51,6 +56,21 @@ module hsi_pkt_tx_copy
     .y ({queue_rd, queue_wr_seen, desc_words})
   );
 
+  // Registers rewritten in every cycle from the votes alone (start and
+  // read decisions, descriptor length, pop and acknowledgement) are read
+  // from this copy's own state. An upset of one of them changes this
+  // copy's next state and its queue copy's pointers, which the other two
+  // copies outvote.
+  always_comb begin
+    current             = voted;
+    current.go          = state.go;
+    current.words       = state.words;
+    current.reading     = state.reading;
+    current.popping     = state.popping;
+    current.acking      = state.acking;
+    current.ack_damaged = state.ack_damaged;
+  end
+
   assign desc_ready = queue_wr_seen != desc_gray(queue_rd);
 
   // Core reset, one synchronizer a copy
@@ -66,7 +86,7 @@ module hsi_pkt_tx_copy
     tx_state_t value;
     value       = '0;
     value.mode  = TX_TRAIN;
-    value.train = 8'(TRAIN_CYCLES - 1);
+    value.emit  = 8'(TRAIN_CYCLES - 1);
     return value;
   endfunction
 
@@ -75,29 +95,28 @@ module hsi_pkt_tx_copy
   logic      busy;
 
   // The start and every memory read are decided a cycle ahead, so that the
-  // read enable and the descriptor pop come straight from voted registers.
+  // read enable and the descriptor pop come straight from registers.
   // A descriptor is shown only after every word of its packet is written.
-  assign start = voted.go && !core_down
-                 && (voted.mode == TX_IDLE || voted.mode == TX_CHECK);
-  assign busy  = voted.mode == TX_LEAD1 || voted.mode == TX_LEAD2
-                 || voted.mode == TX_HIGH || voted.mode == TX_LOW;
+  assign start = current.go && !core_down
+                 && (current.mode == TX_IDLE || current.mode == TX_CHECK);
+  assign busy  = current.mode == TX_LEAD1 || current.mode == TX_LEAD2
+                 || current.mode == TX_HIGH || current.mode == TX_LOW;
 
   always_comb begin
-    next = voted;
+    next = current;
 
-    case (voted.mode)
+    case (current.mode)
       TX_TRAIN: begin
-        if (voted.train == '0)
+        if (current.emit == '0)
           next.mode = TX_IDLE;
         else
-          next.train = voted.train - 1'b1;
+          next.emit = current.emit - 1'b1;
       end
 
       TX_IDLE, TX_CHECK: begin
         next.mode = TX_IDLE;
         if (start) begin
-          next.emit    = voted.words;
-          next.fetch   = voted.words;
+          next.emit    = 8'(current.words);
           next.damaged = 1'b0;
           next.aborted = 1'b0;
           next.mode    = TX_LEAD1;
@@ -109,26 +128,25 @@ module hsi_pkt_tx_copy
       TX_LEAD2: next.mode = TX_HIGH;
 
       TX_HIGH: begin
-        next.damaged = voted.damaged || (word_double && !voted.aborted);
+        next.damaged = current.damaged || (word_double && !current.aborted);
         next.mode    = TX_LOW;
       end
 
       TX_LOW: begin
-        next.emit = voted.emit - 1'b1;
-        next.mode = (voted.emit <= 7'd1) ? TX_CHECK : TX_HIGH;
+        next.emit = current.emit - 1'b1;
+        next.mode = (current.emit <= 8'd1) ? TX_CHECK : TX_HIGH;
       end
 
       default: next.mode = TX_IDLE;
     endcase
 
     // Reads: the header at the start, then each further word in LEAD2 and
-    // LOW, two cycles ahead of its first half. The fetch count includes the
-    // header, so the last read leaves it at one.
-    if (voted.reading) begin
-      next.rd_ptr = voted.rd_ptr + 1'b1;
-      if (voted.mode == TX_LEAD2 || voted.mode == TX_LOW)
-        next.fetch = voted.fetch - 1'b1;
-    end
+    // LOW, two cycles ahead of its first half. The words still to read are
+    // the emit count less one in LEAD1 and less two in HIGH, so a read
+    // follows while that is above zero. The tests are plain logic to avoid
+    // carry chains.
+    if (current.reading)
+      next.rd_ptr = current.rd_ptr + 1'b1;
 
     // Core-side reset: finish the packet with zeros and a bad CRC
     if (core_down) begin
@@ -141,13 +159,14 @@ module hsi_pkt_tx_copy
     next.words   = desc_ready ? desc_words : '0;
     next.reading = !core_down
                    && (((next.mode == TX_IDLE || next.mode == TX_CHECK) && next.go)
-                       || ((next.mode == TX_LEAD2 || next.mode == TX_LOW)
-                           && next.fetch != 7'd1 && !next.aborted));
+                       || (current.mode == TX_LEAD1 && current.emit[7:1] != '0 && !current.aborted)
+                       || (current.mode == TX_HIGH && !current.aborted
+                           && (current.emit[7:2] != '0 || current.emit[1:0] == 2'b11)));
 
     // Descriptor pop and acknowledge one cycle after the start and the CRC
     next.popping     = start;
-    next.acking      = voted.mode == TX_CHECK && !voted.aborted && !core_down;
-    next.ack_damaged = voted.damaged;
+    next.acking      = current.mode == TX_CHECK && !current.aborted && !core_down;
+    next.ack_damaged = current.damaged;
 
     next.rd_gray = to_gray(next.rd_ptr);
   end
@@ -162,9 +181,9 @@ module hsi_pkt_tx_copy
 
   // Copy k of the descriptor queue takes its pops, acknowledgements and
   // clear from copy k here
-  assign pop         = voted.popping;
-  assign ack         = voted.acking;
-  assign ack_damaged = voted.ack_damaged;
+  assign pop         = current.popping;
+  assign ack         = current.acking;
+  assign ack_damaged = current.ack_damaged;
   assign queue_clear = core_down;
 
 endmodule

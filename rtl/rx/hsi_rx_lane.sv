@@ -66,12 +66,19 @@ module hsi_rx_lane
   assign bits_next = {bits[13:0], tap_bits[0], tap_bits[1], tap_bits[2], tap_bits[3]};
   assign available = fill + 5'd4;
 
+  // The word compares are registered with the word, to keep them out of the
+  // slip decision that closes the loop through the fill count. They are
+  // valid only with a word.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       fill       <= '0;
       word_valid <= 1'b0;
+      is_train   <= 1'b0;
+      is_start   <= 1'b0;
     end else begin
       word_valid <= available >= 5'd14;
+      is_train   <= available >= 5'd14 && word_next == TRAIN_WORD;
+      is_start   <= available >= 5'd14 && word_next == START_WORD;
       if (available >= 5'd14)
         fill <= available - 5'd14 + 5'(slip);
       else
@@ -87,43 +94,43 @@ module hsi_rx_lane
       default: word_next = bits_next[17:4];
     endcase
 
-  // The word compares are registered with the word, to keep them out of the
-  // slip decision that closes the loop through the fill count.
   always_ff @(posedge clk) begin
-    bits     <= bits_next[13:0];
-    word     <= word_next;
-    is_train <= word_next == TRAIN_WORD;
-    is_start <= word_next == START_WORD;
+    bits <= bits_next[13:0];
+    word <= word_next;
   end
 
   // -------------------------------------------------------------------------
   // Line state copies
   // -------------------------------------------------------------------------
 
-  logic         req_seen;
-  logic         header_taken;
-  logic         dropped;
-  line_state_t  [2:0] lines;
-  delay_state_t [2:0] delays;
+  logic                 req_seen;
+  logic                 header_taken;
+  logic                 dropped;
+  logic                 last_sample;
+  line_state_t  [2:0]   lines;
+  delay_state_t [2:0]   delays;
 
   hsi_sync2 req_sync (.clk, .rst (1'b0), .d (req_toggle), .q (req_seen));
 
   assign header_taken = fifo_valid && fifo_ready && fifo_data[28];
   assign dropped      = fifo_valid && !fifo_ready;
 
-  hsi_rx_line_copy #(.NBANDS (NBANDS)) line_0 (
-    .clk, .rst, .lines, .delays, .word_valid, .is_train, .is_start, .line_sync, .idle,
-    .dropped, .header_taken, .req_seen, .offered, .state (lines[0]), .delay (delays[0])
+  hsi_rx_line_copy line_0 (
+    .clk, .rst, .lines, .delays, .word_valid, .is_train, .is_start, .last_sample, .line_sync,
+    .idle, .dropped, .header_taken, .req_seen, .offered, .state (lines[0]),
+    .delay (delays[0])
   );
 
-  hsi_rx_line_copy #(.NBANDS (NBANDS)) line_1 (
-    .clk, .rst, .lines, .delays, .word_valid, .is_train, .is_start, .line_sync, .idle,
-    .dropped, .header_taken, .req_seen, .offered, .state (lines[1]), .delay (delays[1])
+  hsi_rx_line_copy line_1 (
+    .clk, .rst, .lines, .delays, .word_valid, .is_train, .is_start, .last_sample, .line_sync,
+    .idle, .dropped, .header_taken, .req_seen, .offered, .state (lines[1]),
+    .delay (delays[1])
   );
 
-  hsi_rx_line_copy #(.NBANDS (NBANDS)) line_2 (
-    .clk, .rst, .lines, .delays, .word_valid, .is_train, .is_start, .line_sync, .idle,
-    .dropped, .header_taken, .req_seen, .offered, .state (lines[2]), .delay (delays[2])
+  hsi_rx_line_copy line_2 (
+    .clk, .rst, .lines, .delays, .word_valid, .is_train, .is_start, .last_sample, .line_sync,
+    .idle, .dropped, .header_taken, .req_seen, .offered, .state (lines[2]),
+    .delay (delays[2])
   );
 
   // Acknowledge of each copy, synchronized and voted in the core
@@ -171,7 +178,7 @@ module hsi_rx_lane
   // lock with its present delay. A locked tap without settings since the
   // last reset, or with the sensor idle, takes it anywhere in blanking.
   assign apply_start = req_seen != word_ack
-                       && ((phase == TAIL && word_valid && is_train) || phase == HUNT
+                       && ((phase == TAIL && is_train) || phase == HUNT
                            || (phase == BLANK && (!settings_ok || idle)));
 
   assign slip = word_valid && !apply_start
@@ -182,6 +189,29 @@ module hsi_rx_lane
   always_ff @(posedge clk)
     if (word_valid && phase == LINE && !half)
       first_sample <= word;
+
+  // -------------------------------------------------------------------------
+  // Sample count
+  // -------------------------------------------------------------------------
+
+  // The count is a single register of the datapath. A flip in mid-line
+  // moves the end of that line, which leaves it short, or long up to the
+  // next line sync, and the lane controller truncates the segment. The
+  // pair phase stays in the line copies, because a flip of it alone would
+  // shift every later pair of the line without changing its length.
+  localparam int SAMPLES     = NCOLS * NBANDS;
+  localparam int SAMPLE_BITS = $clog2(SAMPLES);
+
+  // The count goes negative at the last sample, so its sign bit is the flag.
+  logic [SAMPLE_BITS:0] samples_left;
+
+  always_ff @(posedge clk)
+    if (phase != LINE && phase != SKIP)
+      samples_left <= (SAMPLE_BITS+1)'(SAMPLES - 2);
+    else if (word_valid)
+      samples_left <= samples_left - 1'b1;
+
+  assign last_sample = samples_left[SAMPLE_BITS];
 
   always_ff @(posedge clk or posedge rst)
     if (rst)

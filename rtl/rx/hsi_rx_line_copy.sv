@@ -7,29 +7,24 @@
 module hsi_rx_line_copy
   import hsi_pkg::*;
   import hsi_rx_pkg::*;
-#(
-  parameter int NBANDS = 160
-) (
-  input  logic                   clk,
-  input  logic                   rst,
-  input  line_state_t  [2:0]     lines,
-  input  delay_state_t [2:0]     delays,
-  input  logic                   word_valid,
-  input  logic                   is_train,
-  input  logic                   is_start,
-  input  logic                   line_sync,
-  input  logic                   idle,
-  input  logic                   dropped,
-  input  logic                   header_taken,
-  input  logic                   req_seen,
-  input  logic [6:0]             offered,
-  output line_state_t            state,
-  output delay_state_t           delay
+(
+  input  logic                 clk,
+  input  logic                 rst,
+  input  line_state_t  [2:0]   lines,
+  input  delay_state_t [2:0]   delays,
+  input  logic                 word_valid,
+  input  logic                 is_train,
+  input  logic                 is_start,
+  input  logic                 last_sample,
+  input  logic                 line_sync,
+  input  logic                 idle,
+  input  logic                 dropped,
+  input  logic                 header_taken,
+  input  logic                 req_seen,
+  input  logic [6:0]           offered,
+  output line_state_t          state,
+  output delay_state_t         delay
 );
-
-  localparam int SAMPLES     = NCOLS * NBANDS;
-  localparam int LOCK_WORDS  = 4;
-  localparam int LOAD_CYCLES = 4;
 
   // Own vote
   line_state_t  v;
@@ -43,28 +38,29 @@ module hsi_rx_line_copy
     .a (delays[0]), .b (delays[1]), .c (delays[2]), .y (d)
   );
 
+  // The quad count runs from the offered value down to -3, through the
+  // quads of the moves and then the four waiting quads.
+  localparam logic [QUAD_BITS-1:0] LAST_QUAD = QUAD_BITS'(-3);
+
   // Conditions
-  logic pending;
-  logic line_end;
-  logic apply_start;
-  logic apply_done;
-  logic last_sample;
-  logic moving;
+  logic                 apply_start;
+  logic                 quad_end;
+  logic                 apply_done;
+  logic [QUAD_BITS:0]   quads_zero;
+  logic [QUAD_BITS-1:0] quads_down;
 
-  assign pending     = req_seen != d.ack;
-  assign line_end    = v.phase == TAIL && word_valid && is_train;
-  assign apply_start = pending
-                       && (line_end || v.phase == HUNT
+  assign apply_start = req_seen != d.ack
+                       && ((v.phase == TAIL && is_train) || v.phase == HUNT
                            || (v.phase == BLANK && (!v.settings_ok || idle)));
-  assign last_sample = v.sample_count == COUNT_BITS'(SAMPLES - 1);
+  assign quad_end    = v.count == 2'd3;
+  assign apply_done  = v.phase == APPLY && quad_end && v.quads == LAST_QUAD;
 
-  // The sequence ends at cycle 4 target + 19, which is quad target + 4 at
-  // its last cycle. Moves run through quads 1 to target.
-  assign apply_done  = v.phase == APPLY && v.apply_cycle[1:0] == 2'b11
-                       && v.apply_cycle[APPLY_BITS-1:2] == d.end_quad;
-  assign moving      = v.apply_cycle[APPLY_BITS-1:2] != '0
-                       && v.apply_cycle[APPLY_BITS-1:2] <= (APPLY_BITS-2)'(d.target)
-                       && !v.apply_cycle[1];
+  // Decrement in LUTs, cheaper here than a carry chain behind a load mux
+  assign quads_zero[0] = 1'b1;
+  for (genvar i = 0; i < QUAD_BITS; i++) begin : down
+    assign quads_zero[i+1] = quads_zero[i] && !v.quads[i];
+    assign quads_down[i]   = v.quads[i] ^ quads_zero[i];
+  end
 
   // -------------------------------------------------------------------------
   // Line states
@@ -75,73 +71,80 @@ module hsi_rx_line_copy
   always_comb begin
     n = v;
 
-    if (apply_start) begin
-      n.phase       = APPLY;
-      n.apply_cycle = '0;
-    end else if (v.phase == APPLY) begin
-      n.apply_cycle = v.apply_cycle + 1'b1;
-      if (apply_done) begin
-        n.phase       = HUNT;
-        n.train_count = '0;
-        n.settings_ok = 1'b1;
-      end
-    end else if (line_sync && (v.phase == LINE || v.phase == SKIP))
-      n.phase = BLANK;
-    else if (dropped && v.phase == LINE)
-      n.phase = SKIP;
-    else if (word_valid)
+    // The count runs through the delay sequence and counts training words
+    // in HUNT. It rests at zero in every other phase.
+    if (apply_start)
+      n.count = '0;
+    else if (v.phase == LOAD || v.phase == APPLY || (v.phase == HUNT && is_train))
+      n.count = v.count + 1'b1;
+    else if (v.phase != HUNT || word_valid)
+      n.count = '0;
+
+    // The offered value does not change while a request is pending.
+    if (v.phase == LOAD)
+      n.quads = QUAD_BITS'(offered);
+    else if (quad_end)
+      n.quads = quads_down;
+
+    if (apply_start)
+      n.phase = LOAD;
+    else
       case (v.phase)
-        HUNT:
-          if (!is_train)
-            n.train_count = '0;
-          else begin
-            n.train_count = v.train_count + 1'b1;
-            if (v.train_count == 2'(LOCK_WORDS - 1))
-              n.phase = BLANK;
+        LOAD:
+          if (quad_end)
+            n.phase = APPLY;
+
+        APPLY:
+          if (apply_done) begin
+            n.phase       = HUNT;
+            n.settings_ok = 1'b1;
           end
+
+        HUNT:
+          if (is_train && quad_end)
+            n.phase = BLANK;
 
         BLANK:
           if (is_start) begin
-            n.phase        = v.settings_ok ? LINE : SKIP;
-            n.sample_count = '0;
-            n.half         = 1'b0;
-          end else if (!is_train) begin
-            n.phase       = HUNT;
-            n.train_count = '0;
-          end
+            n.phase = v.settings_ok ? LINE : SKIP;
+            n.half  = 1'b0;
+          end else if (word_valid && !is_train)
+            n.phase = HUNT;
 
-        LINE, SKIP: begin
-          n.half         = !v.half;
-          n.sample_count = v.sample_count + 1'b1;
-          if (last_sample) begin
-            n.phase        = TAIL;
-            n.tail_of_line = v.phase == LINE;
+        LINE, SKIP:
+          if (line_sync)
+            n.phase = BLANK;
+          else if (dropped && v.phase == LINE)
+            n.phase = SKIP;
+          else if (word_valid) begin
+            n.half = !v.half;
+            if (last_sample)
+              n.phase = TAIL;
           end
-        end
 
         default:
           if (is_train)
             n.phase = BLANK;
-          else begin
-            n.phase       = HUNT;
-            n.train_count = '0;
-          end
+          else if (word_valid)
+            n.phase = HUNT;
       endcase
 
-    // Flags of the next header word, kept when the FIFO refuses it
+    // Flags of the next header word, kept when the FIFO refuses it. A long
+    // line sets the flag only with settings, because a line without them is
+    // skipped and a refused line has set it already.
     if (header_taken) begin
       n.abnormal = 1'b0;
       n.changed  = 1'b0;
     end
     if ((line_sync && v.phase == LINE) || dropped
-        || (v.phase == TAIL && word_valid && !is_train && v.tail_of_line))
+        || (v.phase == TAIL && word_valid && !is_train && v.settings_ok))
       n.abnormal = 1'b1;
-    if (apply_done && d.target != d.applied)
+    if (apply_done && offered != d.applied)
       n.changed = 1'b1;
 
     // Delay line pins
-    n.loadn = v.phase != APPLY || v.apply_cycle >= APPLY_BITS'(LOAD_CYCLES);
-    n.move  = v.phase == APPLY && moving;
+    n.loadn = v.phase != LOAD;
+    n.move  = v.phase == APPLY && !v.quads[QUAD_BITS-1] && !quads_zero[QUAD_BITS] && !v.count[1];
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -159,15 +162,10 @@ module hsi_rx_line_copy
   delay_state_t next_delay;
 
   always_comb begin
-    next_delay          = d;
-    next_delay.end_quad = (APPLY_BITS-2)'(d.target) + (APPLY_BITS-2)'(4);
-    if (apply_start) begin
-      next_delay.target           = offered;
-      next_delay.captured_request = req_seen;
-    end
+    next_delay = d;
     if (apply_done) begin
-      next_delay.ack     = d.captured_request;
-      next_delay.applied = d.target;
+      next_delay.ack     = !d.ack;
+      next_delay.applied = offered;
     end
   end
 

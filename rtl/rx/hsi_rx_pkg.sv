@@ -7,9 +7,8 @@ package hsi_rx_pkg;
 
   import hsi_pkg::FRAME_BITS;
 
-  // Sample count of a line, wide enough for 80 pixels of 256 bands
-  localparam int COUNT_BITS = 15;
-  localparam int APPLY_BITS = 10;
+  // Quad count of the delay sequence, from 127 down to -3
+  localparam int QUAD_BITS = 8;
 
   typedef enum logic [2:0] {
     HUNT,
@@ -17,31 +16,27 @@ package hsi_rx_pkg;
     LINE,
     SKIP,
     TAIL,
-    APPLY
+    APPLY,
+    LOAD
   } line_phase_t;
 
   // Line state, cleared by the rx reset
   typedef struct packed {
-    line_phase_t           phase;
-    logic [1:0]            train_count;
-    logic [COUNT_BITS-1:0] sample_count;
-    logic                  half;
-    logic                  tail_of_line;
-    logic                  settings_ok;
-    logic [APPLY_BITS-1:0] apply_cycle;
-    logic                  abnormal;
-    logic                  changed;
-    logic                  loadn;
-    logic                  move;
+    line_phase_t          phase;
+    logic [1:0]           count;
+    logic [QUAD_BITS-1:0] quads;
+    logic                 half;
+    logic                 settings_ok;
+    logic                 abnormal;
+    logic                 changed;
+    logic                 loadn;
+    logic                 move;
   } line_state_t;
 
   // Delay setting, cleared only at configuration like the delay line
   typedef struct packed {
-    logic [6:0]            target;
-    logic [APPLY_BITS-3:0] end_quad;
-    logic                  captured_request;
-    logic                  ack;
-    logic [6:0]            applied;
+    logic       ack;
+    logic [6:0] applied;
   } delay_state_t;
 
   // Line sync of the frame counter, cleared by the rx reset

@@ -223,7 +223,7 @@ module hsi_top #(
   // Host port and register file
   // ------------------------------------------------------------------------
 
-  hsi_host #(.NBANDS (NBANDS)) host (
+  hsi_host #(.NBANDS (NBANDS), .SEG_LINES (SEG_LINES)) host (
     .core_clk          (core_clk),
     .core_rst          (core_rst),
     .core_por          (core_por),

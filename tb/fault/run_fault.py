@@ -420,10 +420,10 @@ def lane_runs(args, binary, listing):
                  lambda result, name, dump=dump: check_truncation(
                      result, read_dump(dump), cause=0x80, memory=False), "packet"))
 
-    # the same bit in two copies must show: cause bit 0, a settings bit and
-    # band bit 7
+    # the same bit in two copies must show: cause bit 0, the raw bit of the
+    # settings and band bit 7
     for index, at in ((bit_index(listing, "state_q", state_bit("cause", 0)), 6000),
-                      (bit_index(listing, "hold_q", 45), 6000),
+                      (bit_index(listing, "hold_q", 0), 6000),
                       (bit_index(listing, "state_q", state_bit("band", 7)), 12000)):
         def check_double(result, name):
             if result["mismatches"] == 0:
@@ -447,6 +447,30 @@ def lane_runs(args, binary, listing):
         runs.append(("lane-vote-desc_valid-%d" % copy,
                      ["mode=vote", "copy=%d" % copy, "at=%d" % (3000 + 2600 * copy)],
                      check_vote, "vote"))
+
+    # One copy's own wait count set to the time-out state in REQUEST, RUN and
+    # CLOSE, in each copy. The check must reject the same set in all three
+    # copies in RUN.
+    def check_timeout(result, name, phase):
+        if result["phase"] != phase:
+            return "time-out set in phase %s" % result["phase"]
+        if result["took"] != 1:
+            return "the copy did not take the time-out"
+        if result["mismatches"] != 0:
+            return "output changed: %s" % first_line(result, "MISMATCH")
+        if not clean_ok(result):
+            return "segments differ: %s" % summary_text(result)
+        return ""
+    for phase in (1, 5, 6):
+        for copy in range(3):
+            runs.append(("lane-timeout-%d-%d" % (phase, copy),
+                         ["mode=timeout", "copy=%d" % copy, "phase=%d" % phase,
+                          "at=%d" % spread(copy, phase, 1500, 15000)],
+                         lambda result, name, phase=phase: check_timeout(result, name, phase),
+                         "timeout"))
+    runs.append(("lane-planted-timeout-three-copies",
+                 ["mode=timeout", "copy=3", "phase=5", "at=%d" % spread(3, 5, 1500, 15000)],
+                 planted(lambda result, name: check_timeout(result, name, 5)), "planted"))
 
     # Every bit of both held read-ahead words, and two bits of each word
     for word in range(2):
@@ -592,17 +616,17 @@ def check_truncation(result, segments, cause=0x04, memory=True):
 # ---------------------------------------------------------------------------
 
 # Bits of each group's vote, by field, chosen so that the forced copy's next
-# state always differs. Bit 0 of an output FIFO pointer is not used, because
-# the read issue can make up for it (a read pointer forced onto the committed
-# one stops the issue that the clean copy makes). An input FIFO read copy
-# forced from RUN to READY steps back to RUN, and an input FIFO walk at rest
-# returns to IDLE from any step code, so those fields take another bit.
+# state always differs. An input FIFO read copy forced from RUN to READY
+# steps back to RUN, so that field takes another bit. The input FIFO walk's
+# cancel flag is written afresh in a walk read, and a walk at rest returns to
+# IDLE from any step code, so the walk takes its IDLE bit at cycles in which
+# it steps.
 LANE_VOTE_BITS = {
-    "infifo_write": {"pointer0": 13, "state0": 24},
-    "infifo_read": {"pointer0": 11, "state1": 23},
-    "infifo_walk": {"address0": 3, "occupied": 2},
-    "outfifo_pointer": {"write1": 21, "read1": 1},
-    "outfifo_walk": {"address0": 4, "idle": 13},
+    "infifo_write": {"pointer0": 2, "state0": 13},
+    "infifo_read": {"pointer0": 0, "state1": 12},
+    "infifo_walk": {"offset0": 2, "step0": 12},
+    "outfifo_pointer": {"count1": 10, "read1": 1},
+    "outfifo_walk": {"offset0": 1, "idle": 10},
     "accumulator_walk": {"address0": 5, "stage1": 1},
     "pred_scrub": {"address0": 2, "step0": 18},
 }
@@ -769,16 +793,19 @@ def bench_datapath(args):
 # Host: register file copies and the band table
 # ---------------------------------------------------------------------------
 
-HOST_RTL = ["rtl/host/hsi_host_pkg.sv", "rtl/host/hsi_regs_copy.sv", "rtl/host/hsi_spi.sv",
-            "rtl/host/hsi_reader_vote.sv", "rtl/host/hsi_host.sv"]
+HOST_RTL = ["rtl/host/hsi_host_pkg.sv", "rtl/host/hsi_vote_counter.sv", "rtl/host/hsi_regs_copy.sv",
+            "rtl/host/hsi_spi.sv", "rtl/host/hsi_reader_vote.sv", "rtl/host/hsi_select_vote.sv",
+            "rtl/host/hsi_host.sv"]
 HOST_ACTIVE = 256 + 3
 HOST_STAGING = 5
 
 # Votes forced for one cycle, by the bench's target: the own vote of copy 0,
 # 1 or 2, the receivers' delay vote (3) and the lanes' settings vote (4). The
-# bench forces bit 6 of tap 3's LANE_DELAY and bit 0 of the active mode.
+# bench forces bit 6 of tap 3's LANE_DELAY, bit 0 of the active mode and bit
+# 2 of lane 3's segment count, whose vote sits in the copy's incrementer.
 HOST_VOTES = [(0, "lane_delay"), (1, "lane_delay"), (2, "lane_delay"), (3, "lane_delay"),
-              (0, "mode_active"), (1, "mode_active"), (2, "mode_active"), (4, "mode_active")]
+              (0, "mode_active"), (1, "mode_active"), (2, "mode_active"), (4, "mode_active"),
+              (0, "segments"), (1, "segments"), (2, "segments")]
 
 
 def package_bit(struct, field, bit):
@@ -924,7 +951,8 @@ def host_runs(args, binary, listing):
 def bench_host(args):
     work, listing = generate("host", "hsi_regs_copy", "flip_regs",
                              ["fault.dut.copy_%d" % i for i in range(3)],
-                             ["rtl/host/hsi_host_pkg.sv", "rtl/host/hsi_regs_copy.sv"],
+                             ["rtl/host/hsi_host_pkg.sv", "rtl/host/hsi_vote_counter.sv",
+                              "rtl/host/hsi_regs_copy.sv"],
                              {"NBANDS": 8}, exclude=["table_memory"])
     binary = verilate("host", "tb_fault_host",
                       sources(COMMON + HOST_RTL + ["tb/fault/tb_fault_host.sv"]), work)
@@ -935,8 +963,9 @@ def bench_host(args):
 # Supervisor copies
 # ---------------------------------------------------------------------------
 
-SUPERVISOR_RTL = ["rtl/host/hsi_host_pkg.sv", "rtl/host/hsi_supervisor_copy.sv",
-                  "rtl/host/hsi_reader_vote.sv", "rtl/host/hsi_supervisor.sv"]
+SUPERVISOR_RTL = ["rtl/host/hsi_host_pkg.sv", "rtl/host/hsi_vote_counter.sv",
+                  "rtl/host/hsi_supervisor_copy.sv", "rtl/host/hsi_reader_vote.sv",
+                  "rtl/host/hsi_supervisor.sv"]
 
 
 def supervisor_runs(args, binary, listing):
@@ -1004,7 +1033,8 @@ def supervisor_runs(args, binary, listing):
 def bench_supervisor(args):
     work, listing = generate("supervisor", "hsi_supervisor_copy", "flip_supervisor",
                              ["fault.dut.copy_%d" % i for i in range(3)],
-                             ["rtl/host/hsi_host_pkg.sv", "rtl/host/hsi_supervisor_copy.sv"],
+                             ["rtl/host/hsi_host_pkg.sv", "rtl/host/hsi_vote_counter.sv",
+                              "rtl/host/hsi_supervisor_copy.sv"],
                              {"RX_SETTLE": 200, "CLOCK_LOST": 50, "SYNC_LOST": 1000})
     binary = verilate("supervisor", "tb_fault_supervisor",
                       sources(COMMON + SUPERVISOR_RTL + ["tb/fault/tb_fault_supervisor.sv"]),
@@ -1020,6 +1050,7 @@ RX_RTL = ["sim/prims/IDDRX2F.sv", "sim/prims/DELAYF.sv", "rtl/rx/hsi_rx_pkg.sv",
           "rtl/rx/hsi_rx_frame_copy.sv", "rtl/rx/hsi_rx_lane.sv", "rtl/rx/hsi_rx_line_copy.sv",
           "rtl/rx/hsi_rx_settings.sv"]
 RX_LINE_LANE = 3
+RX_NBANDS = 8
 
 
 def receiver_runs(args, binary, listings):
@@ -1046,6 +1077,13 @@ def receiver_runs(args, binary, listings):
                               "copies=%d" % (1 << copy),
                               "at=%d" % spread(index, repeat, 500, 17000)], check_masked, "flop"))
 
+    # Every line copy bit once more in APPLY, where the quad count and the
+    # sequence count are live. The sequence of a setting of 3 lasts 28 cycles.
+    for index in range(listings["line"]["flops"]):
+        runs.append(("receiver-line-apply-%d" % index,
+                     ["mode=flop", "group=line", "flop=%d" % index, "copies=%d" % (1 << (index % 3)),
+                      "phase=apply", "at=%d" % (index * 7 % 24)], check_masked, "flop"))
+
     # The same bit in two copies must reach an output: a count bit of the
     # frame counter, and bit 0 of the line phase in mid-line (LINE to SKIP).
     phase_bit = line_field_bit("phase", 0)
@@ -1058,6 +1096,39 @@ def receiver_runs(args, binary, listings):
                   "flop=%d" % bit_index(listings["line"], "state", phase_bit), "copies=3",
                   "at=5000"],
                  check_double, "detect"))
+
+    # The sample count of a lane is a single register. Each bit is flipped
+    # early, in the middle and near the end of a line. Every line must then
+    # equal the clean one or be flagged to the lane controller, the other
+    # lanes must not change, and the last line must be clean again.
+    count_bits = (80 * RX_NBANDS - 1).bit_length() + 1
+
+    def check_count(result, name):
+        if result["count_bits"] != count_bits:
+            return "sample count has %d bits, the bench expects %d" % (result["count_bits"], count_bits)
+        if result["took"] != 1:
+            return "flip not applied"
+        if result["other"] != 0:
+            return "another lane or the delay settings changed: %s" % first_line(result, "MISMATCH")
+        if result["silent"] != 0:
+            return "line changed without a flag: %s" % first_line(result, "SILENT")
+        if result["last_equal"] != 1:
+            return "last line differs from the clean run"
+        return ""
+
+    for bit in range(count_bits):
+        for line, sample in ((1, 20), (2, 320), (3, 636)):
+            runs.append(("receiver-count-%d-%d" % (bit, line),
+                         ["mode=count", "flop=%d" % bit, "line=%d" % line, "sample=%d" % sample],
+                         check_count, "datapath"))
+
+    # The pair phase flipped in all three copies shifts the pairs of a line
+    # without changing its length, which the line check must report. This
+    # is why the pair phase stays in the copies.
+    def check_silent(result, name):
+        return "" if result["silent"] != 0 else "pair shift not reported: %s" % summary_text(result)
+    runs.append(("receiver-half-three-copies", ["mode=half", "line=2", "sample=100"],
+                 check_silent, "detect"))
     return runs
 
 
@@ -1067,7 +1138,7 @@ def line_field_bit(field, bit):
     match = re.search(r"typedef struct packed \{(.*?)\} line_state_t;", text, re.S)
     if not match:
         raise RunError("line_state_t not found in hsi_rx_pkg.sv")
-    widths = {"COUNT_BITS": 15, "APPLY_BITS": 10}
+    widths = {"QUAD_BITS": 8}
     fields = []
     for line in match.group(1).splitlines():
         found = re.match(r"\s*(\w+)\s*(?:\[(\w+)(?:-1)?:0\])?\s+(\w+);", line)
@@ -1099,7 +1170,7 @@ def bench_receiver(args):
     work, listings["line"] = generate(
         "receiver", "hsi_rx_line_copy", "flip_line",
         ["fault.dut.lane[%d].receiver.line_%d" % (RX_LINE_LANE, i) for i in range(3)],
-        ["rtl/rx/hsi_rx_pkg.sv", "rtl/rx/hsi_rx_line_copy.sv"], {"NBANDS": 8})
+        ["rtl/rx/hsi_rx_pkg.sv", "rtl/rx/hsi_rx_line_copy.sv"], {})
     binary = verilate("receiver", "tb_fault_rx",
                       sources(COMMON + RX_RTL + ["tb/fault/tb_fault_rx.sv"]), work)
     combined = {"module": "hsi_rx_frame_copy, hsi_rx_line_copy",
@@ -1123,7 +1194,7 @@ PACKETIZER_SEGMENTS = 24
 # Every other register outside the copies is flipped and must be masked.
 PACKETIZER_DATAPATH = [
     "lane_rest", "lane_segment", "lane_damaged",
-    "wr_en_q", "wr_addr_q", "wr_word_q",
+    "wr_en_q", "wr_addr_q", "wr_word_q", "wr_time_q", "wr_check_q",
     "raw_q", "word_q", "word_single_q", "word_double_q",
     "chunk_q", "data_q", "check_q", "invert_q", "frame_q",
     "chunk_late_q", "data_late_q", "check_late_q", "invert_late_q", "frame_late_q",
@@ -1205,6 +1276,51 @@ def check_damaged(packets):
     return ""
 
 
+def check_one_segment(packets):
+    """Packets that differ from the clean twin's all belong to one segment."""
+    clean, fault = packets[0], packets[1]
+    if len(clean) != len(fault):
+        return "packet counts differ: %d and %d" % (len(clean), len(fault))
+    if any(crc_state(packet) != "good" for packet in clean + fault):
+        return "a packet has a bad CRC"
+    segments = {(b[1] & 7, b[2:4]) for a, b in zip(clean, fault) if a != b}
+    segments |= {(a[1] & 7, a[2:4]) for a, b in zip(clean, fault) if a != b}
+    if not segments:
+        return "no packet changed"
+    if len(segments) > 1:
+        return "packets of %d segments changed: %s" % (
+            len(segments), sorted((tap, int.from_bytes(seg, "big")) for tap, seg in segments))
+    return ""
+
+
+def check_time_double(packets):
+    """Lane 0, segment 1: trailer damaged once, sent again marked."""
+    clean, fault = packets[0], packets[1]
+
+    def of_segment(packet):
+        return packet[1] & 7 == 0 and int.from_bytes(packet[2:4], "big") == 1
+
+    # the resend may change how the taps interleave, never a tap's own order
+    for tap in range(8):
+        if ([p for p in clean if p[1] & 7 == tap and not of_segment(p)]
+                != [p for p in fault if p[1] & 7 == tap and not of_segment(p)]):
+            return "packets of other segments of tap %d changed" % tap
+    clean_data = [p for p in clean if of_segment(p) and p[1] >> 4 == 1]
+    fault_data = [p for p in fault if of_segment(p) and p[1] >> 4 == 1]
+    if clean_data != fault_data:
+        return "data packets of the segment changed"
+    trailers = [p for p in fault if of_segment(p) and p[1] >> 4 == 2]
+    if len(trailers) != 2:
+        return "expected two trailers of the segment, found %d" % len(trailers)
+    if crc_state(trailers[0]) != "inverted" or crc_state(trailers[1]) != "good":
+        return "CRCs of the trailers: %s, %s" % (crc_state(trailers[0]), crc_state(trailers[1]))
+    status = int.from_bytes(trailers[1][8 + 22:8 + 24], "big")
+    cause = int.from_bytes(trailers[1][8 + 24:8 + 26], "big")
+    if not status & 1 or not cause & 0x80:
+        return "second trailer not marked: status %x cause %x" % (status, cause)
+    return ""
+
+
 def packetizer_runs(args, listings):
     runs = []
     out = BUILD / "packetizer" / "runs"
@@ -1260,6 +1376,28 @@ def packetizer_runs(args, listings):
                          ["mode=flop", "group=top", "flop=%d" % index, "copies=1",
                           "moment=%s" % moment, "at=%d" % spread(index, repeat, 100, 8000)],
                          check_masked, "flop-top"))
+
+    # The single-copy packet count of the lane being written, one flip per
+    # bit in a data payload. The lanes' ports must not change, and the
+    # downlink may differ only in the packets of that lane's segment.
+    def check_count(result, name, folder=out):
+        if result["took"] != 1:
+            return "flip did not take"
+        if result["core_mismatches"] != 0:
+            return "core-side output changed: %s" % first_line(result, "MISMATCH")
+        if not complete(result):
+            return "segments missing: %s" % summary_text(result)
+        return check_one_segment(read_packets(folder / (name + ".txt")))
+    for bit in range(14):
+        name = "packetizer-count-bit%d" % bit
+        runs.append((name, ["mode=flop", "group=count", "flop=%d" % bit, "copies=1",
+                            "moment=payload", "at=%d" % spread(bit, 0, 1000, 8000),
+                            "dump=%s" % (out / (name + ".txt"))], check_count, "count"))
+    # The same check must reject a flip of every lane's count at once
+    name = "packetizer-planted-count-lanes"
+    runs.append((name, ["mode=flop", "group=count", "flop=3", "copies=1", "lanes=255",
+                        "moment=payload", "at=5000", "dump=%s" % (out / (name + ".txt"))],
+                 planted(check_count), "planted"))
 
     # Last stage of one copy's reset synchronizer, in a payload word and in
     # a trailer word
@@ -1320,6 +1458,38 @@ def packetizer_runs(args, listings):
             return message
         runs.append(("packetizer-ram-walk-bit%d" % bit,
                      ["mode=ram", "moment=walk", "bit=%d" % bit, "at=3000"], check_walk, "ram1"))
+    # The lane's time codeword: a single error is corrected on the way out,
+    # and a double error damages the trailer once and is sent again
+    # without correction, so the segment still closes.
+    for bit in (0, 31, 63, 64, 71):
+        def check_time(result, name):
+            message = check_masked(result, name)
+            if not message and result["corrected_fault"] < 1:
+                message = "no corrected-error pulse"
+            if not message and result["double"] != 0:
+                message = "double error reported"
+            return message
+        runs.append(("packetizer-time-bit%d" % bit, ["mode=time", "bit=%d" % bit],
+                     check_time, "time"))
+    for first, second in ((7, 40), (64, 70)):
+        name = "packetizer-time2-bits%d-%d" % (first, second)
+
+        def check_time_two(result, name, dump=out / (name + ".txt")):
+            if result["double"] < 1:
+                return "no double-error decode"
+            if not complete(result):
+                return "segments missing: %s" % summary_text(result)
+            return check_time_double(read_packets(dump))
+        runs.append((name, ["mode=time", "bit=%d" % first, "bit2=%d" % second, "bits=2",
+                            "dump=%s" % (out / (name + ".txt"))], check_time_two, "time"))
+        if first == 7:
+            # the same check must reject a single error, which is not resent
+            planted_name = "packetizer-planted-time-single"
+            runs.append((planted_name, ["mode=time", "bit=7",
+                                        "dump=%s" % (out / (planted_name + ".txt"))],
+                         planted(lambda result, name, dump=out / (planted_name + ".txt"):
+                                 check_time_double(read_packets(dump))), "planted"))
+
     # The masking check must reject a word with two flipped bits
     runs.append(("packetizer-planted-two-bits",
                  ["mode=ram", "bit=7", "bit2=40", "bits=2", "at=1000"],

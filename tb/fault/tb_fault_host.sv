@@ -312,7 +312,9 @@ module tb_fault_host;
   // Bit 6 of tap 3's LANE_DELAY and bit 0 of the active mode, in the own
   // vote of copy 0, 1 or 2 (targets 0 to 2) or in the vote of the reader
   // outside the copies (3 for the receivers' delays, 4 for the lanes'
-  // settings). The forced value is the complement of the clean one.
+  // settings), and bit 2 of lane 3's segment count in the vote inside the
+  // incrementer of copy 0, 1 or 2. The forced value is the complement of
+  // the clean one.
   task automatic force_vote();
     wait (cycle >= at);
     @(negedge core_clk);
@@ -327,6 +329,12 @@ module tb_fault_host;
       "mode_active:1": force fault.dut.copy_1.v.mode_active[0] = !clean.dut.copy_1.v.mode_active[0];
       "mode_active:2": force fault.dut.copy_2.v.mode_active[0] = !clean.dut.copy_2.v.mode_active[0];
       "mode_active:4": force fault.dut.active_mode[0] = !clean.dut.active_mode[0];
+      "segments:0":    force fault.dut.copy_0.lane_count[3].segments_count.voted[2] =
+                         !clean.dut.copy_0.lane_count[3].segments_count.voted[2];
+      "segments:1":    force fault.dut.copy_1.lane_count[3].segments_count.voted[2] =
+                         !clean.dut.copy_1.lane_count[3].segments_count.voted[2];
+      "segments:2":    force fault.dut.copy_2.lane_count[3].segments_count.voted[2] =
+                         !clean.dut.copy_2.lane_count[3].segments_count.voted[2];
       default:         forced = 0;
     endcase
     @(negedge core_clk);
@@ -341,6 +349,9 @@ module tb_fault_host;
     release fault.dut.copy_1.v.mode_active[0];
     release fault.dut.copy_2.v.mode_active[0];
     release fault.dut.active_mode[0];
+    release fault.dut.copy_0.lane_count[3].segments_count.voted[2];
+    release fault.dut.copy_1.lane_count[3].segments_count.voted[2];
+    release fault.dut.copy_2.lane_count[3].segments_count.voted[2];
     $display("INJECT vote %s target %0d at cycle %0d forced %0d", field, target, cycle, forced);
     repeat (2) @(negedge core_clk);
     settled = 1'b1;

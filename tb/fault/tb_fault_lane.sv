@@ -521,6 +521,38 @@ module tb_fault_lane;
   endtask
 
   // -------------------------------------------------------------------------
+  // Wait count at its time-out
+  // -------------------------------------------------------------------------
+
+  // The wait count of each copy is its own and not voted, so one copy's
+  // count is set to the time-out state while the voted phase is the one
+  // asked for. That copy takes the time-out alone, and the other two must
+  // outvote it. The set took when the copy's state differs from the clean
+  // twin's after the edge. Copy 3 sets all three, which the planted run
+  // uses.
+  task automatic force_timeout();
+    wait (cycle >= at);
+    @(negedge core_clk);
+    while (int'(`VOTED.phase) != phase)
+      @(negedge core_clk);
+    if (vote_copy == 0 || vote_copy == 3)
+      fault.dut.ctrl.copy_0.wait_count = hsi_lane_ctrl_pkg::WAIT_TIMEOUT;
+    if (vote_copy == 1 || vote_copy == 3)
+      fault.dut.ctrl.copy_1.wait_count = hsi_lane_ctrl_pkg::WAIT_TIMEOUT;
+    if (vote_copy == 2 || vote_copy == 3)
+      fault.dut.ctrl.copy_2.wait_count = hsi_lane_ctrl_pkg::WAIT_TIMEOUT;
+    flop_phase = int'(`VOTED.phase);
+    $display("INJECT timeout copy %0d at cycle %0d phase %0d", vote_copy, cycle, flop_phase);
+    @(posedge core_clk);
+    #1;
+    case (vote_copy)
+      1: took = int'(fault.dut.ctrl.copy_1.state_q !== clean.dut.ctrl.copy_1.state_q);
+      2: took = int'(fault.dut.ctrl.copy_2.state_q !== clean.dut.ctrl.copy_2.state_q);
+      default: took = int'(fault.dut.ctrl.copy_0.state_q !== clean.dut.ctrl.copy_0.state_q);
+    endcase
+  endtask
+
+  // -------------------------------------------------------------------------
   // Read-ahead flips
   // -------------------------------------------------------------------------
 
@@ -827,6 +859,7 @@ module tb_fault_lane;
     fork
       if (mode == "flop" || mode == "truncate") inject_flop();
       if (mode == "vote") force_vote();
+      if (mode == "timeout") force_timeout();
       if (mode == "ahead") flip_ahead();
       if (mode == "ram" || mode == "truncate") inject_ram();
       if (mode == "walk") inject_walk();

@@ -19,7 +19,8 @@ module packetizer_env
   input  logic core_rst,
   input  logic tx_sclk,
   input  logic tx_rst,
-  input  int   cycle
+  input  int   cycle,
+  input  logic [71:0] time_flip
 );
 
   logic [7:0]       out_valid;
@@ -48,20 +49,24 @@ module packetizer_env
   );
 
   // Lane i codes segment k as 90 + 45 i + 61 k words, one word every
-  // 3 + i mod 3 cycles, from cycle 40 + 17 i on.
+  // 3 + i mod 3 cycles, from cycle 40 + 17 i on. The time stamp of lane 0,
+  // segment 1 carries the bits of time_flip.
   for (genvar i = 0; i < 8; i++) begin : g_lane
     int segment;
     int made;
     int sent;
     int pace;
     int words;
+    logic [71:0] time_clean;
     logic [71:0] time_code;
 
     assign words = 90 + 45 * i + 61 * segment;
 
     hsi_secded_enc #(.DATA (64)) time_encoder (
-      .data (64'h0000_0100_0000_0000 + 64'(segment * 1000 + i)), .word (time_code)
+      .data (64'h0000_0100_0000_0000 + 64'(segment * 1000 + i)), .word (time_clean)
     );
+
+    assign time_code = time_clean ^ (i == 0 && segment == 1 ? time_flip : '0);
 
     always_ff @(posedge core_clk or posedge core_rst)
       if (core_rst) begin
@@ -122,8 +127,10 @@ module tb_fault_packetizer;
   always #6667 core_clk = !core_clk;
   always #5000 tx_sclk = !tx_sclk;
 
-  packetizer_env clean (.core_clk, .core_rst, .tx_sclk, .tx_rst, .cycle);
-  packetizer_env fault (.core_clk, .core_rst, .tx_sclk, .tx_rst, .cycle);
+  logic [71:0] time_flip = '0;
+
+  packetizer_env clean (.core_clk, .core_rst, .tx_sclk, .tx_rst, .cycle, .time_flip ('0));
+  packetizer_env fault (.core_clk, .core_rst, .tx_sclk, .tx_rst, .cycle, .time_flip);
 
   `include "flip_pkt_core.svh"
   `include "flip_pkt_tx.svh"
@@ -144,12 +151,15 @@ module tb_fault_packetizer;
   int    bit_first;
   int    bit_second;
   int    cycles;
+  int    lanes;
+  int    count_lane;
 
   // -------------------------------------------------------------------------
   // Comparison
   // -------------------------------------------------------------------------
 
   int mismatches;
+  int core_mismatches;
   int first_mismatch;
   int corrected_clean;
   int corrected_fault;
@@ -170,6 +180,7 @@ module tb_fault_packetizer;
       if (clean.out_pop !== fault.out_pop || clean.desc_pop !== fault.desc_pop
           || clean.packet_double !== fault.packet_double
           || (!ignore_corrected && clean.ecc_corrected !== fault.ecc_corrected)) begin
+        core_mismatches++;
         if (mismatches == 0) begin
           first_mismatch = cycle;
           $display("MISMATCH core cycle %0d pop %h %h close %h %h lost %h %h", cycle,
@@ -234,8 +245,21 @@ module tb_fault_packetizer;
   // Injection
   // -------------------------------------------------------------------------
 
+  // Packet count of the lane being written, or of every lane in the mask
+  // (the fault twin is copy 0 and the clean twin copy 1, as for the top)
+  task automatic flip_pkt_count(input int copy);
+    for (int lane = 0; lane < 8; lane++)
+      if (lane == count_lane || lanes[lane]) begin
+        if (copy == 0)
+          fault.dut.packet_count[lane][flop] = ~fault.dut.packet_count[lane][flop];
+        else
+          clean.dut.packet_count[lane][flop] = ~clean.dut.packet_count[lane][flop];
+      end
+  endtask
+
   task automatic flip_copy(input int copy);
     case (group)
+      "count": flip_pkt_count(copy);
       "core": flip_pkt_core(copy, flop);
       "tx":   flip_pkt_tx(copy, flop);
       "desc": flip_pkt_desc(copy, flop);
@@ -247,6 +271,7 @@ module tb_fault_packetizer;
 
   function automatic string flop_name();
     case (group)
+      "count": return $sformatf("packet_count[%0d][%0d]", count_lane, flop);
       "core": return flip_pkt_core_name(flop);
       "tx":   return flip_pkt_tx_name(flop);
       "top":  return flip_pkt_top_name(flop);
@@ -268,6 +293,8 @@ module tb_fault_packetizer;
 
   function automatic logic read_copy(input int copy);
     case (group)
+      "count": return copy == 0 ? fault.dut.packet_count[count_lane][flop]
+                                : clean.dut.packet_count[count_lane][flop];
       "core": return flip_pkt_core_read(copy, flop);
       "tx":   return flip_pkt_tx_read(copy, flop);
       "top":  return flip_pkt_top_read(copy, flop);
@@ -312,6 +339,7 @@ module tb_fault_packetizer;
         @(negedge core_clk);
 
       wait_moment();
+      count_lane = int'(fault.dut.core_voted.lane);
       for (int copy = 0; copy < 3; copy++)
         if (copies[copy])
           flip_copy(copy);
@@ -367,12 +395,20 @@ module tb_fault_packetizer;
     if (!$value$plusargs("bit=%d", bit_first)) bit_first = 0;
     if (!$value$plusargs("bit2=%d", bit_second)) bit_second = bit_first + 1;
     if (!$value$plusargs("cycles=%d", cycles)) cycles = 16000;
+    if (!$value$plusargs("lanes=%d", lanes)) lanes = 0;
     if ($value$plusargs("dump=%s", dump))
       dump_file = $fopen(dump, "w");
-    ignore_corrected = mode == "ram";
+    ignore_corrected = mode == "ram" || mode == "time";
+    if (mode == "time") begin
+      // The lane's time codeword, one or two bits, from the start
+      time_flip[bit_first] = 1'b1;
+      if (bits == 2)
+        time_flip[bit_second] = 1'b1;
+    end
     cycle = 0;
     took = 0;
     mismatches = 0;
+    core_mismatches = 0;
     corrected_clean = 0;
     scrubbed = 0;
     passes = 0;
@@ -391,14 +427,15 @@ module tb_fault_packetizer;
     tx_rst = 1'b0;
 
     fork
-      if (mode != "clean") inject();
+      if (mode != "clean" && mode != "time") inject();
     join_none
 
     wait (cycle >= cycles);
     if (dump_file != 0)
       $fclose(dump_file);
-    $display("SUMMARY mode %s mismatches %0d first %0d closed %0d closed_fault %0d misframed %0d corrected_clean %0d corrected_fault %0d single %0d double %0d lost_clean %0d lost_fault %0d took %0d scrubbed %0d passes %0d",
-             mode, mismatches, mismatches != 0 ? first_mismatch : -1, closed, closed_fault,
+    $display("SUMMARY mode %s mismatches %0d core_mismatches %0d first %0d closed %0d closed_fault %0d misframed %0d corrected_clean %0d corrected_fault %0d single %0d double %0d lost_clean %0d lost_fault %0d took %0d scrubbed %0d passes %0d",
+             mode, mismatches, core_mismatches, mismatches != 0 ? first_mismatch : -1, closed,
+             closed_fault,
              misframed, corrected_clean,
              corrected_fault, decoded_single, decoded_double, double_clean, double_fault, took,
              scrubbed, passes);

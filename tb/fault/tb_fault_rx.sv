@@ -71,12 +71,15 @@ module tb_fault_rx;
   `include "flip_line.svh"
 
   string mode;
+  string phase;
   string group;
   int    flop;
   int    copies;
   int    at;
   int    lines;
   int    took;
+  int    line;
+  int    sample;
 
   // The flip took when the flipped copy now differs from an untouched one
   function automatic int first_copy(input int mask, input bit set);
@@ -112,15 +115,15 @@ module tb_fault_rx;
     return line < lines && offset < 100;
   endfunction
 
+  longint bit_position = 0;
+
   initial begin
-    longint position;
-    position = 0;
     #1250;
     forever begin
       for (int tap = 0; tap < 8; tap++)
-        tap_pad[tap] = tap_word(tap, position / 14)[13 - position % 14];
-      sync_pad = sync_bit(position);
-      position++;
+        tap_pad[tap] = tap_word(tap, bit_position / 14)[13 - bit_position % 14];
+      sync_pad = sync_bit(bit_position);
+      bit_position++;
       #2500;
     end
   end
@@ -153,6 +156,34 @@ module tb_fault_rx;
     end
   end
 
+  // Lanes other than the flipped one, the delay taps and the settings, for
+  // the flips of single registers that may change their own lane
+  localparam int LANE = 3;
+
+  logic [7:0] others;
+  int         other_mismatches;
+
+  assign others = 8'hFF & ~(8'd1 << LANE);
+
+  always @(negedge rx_sclk)
+    if (!rx_rst)
+      for (int i = 0; i < 8; i++)
+        if (others[i] && (clean.fifo_wr_valid[i] !== fault.fifo_wr_valid[i]
+                          || clean.fifo_wr_data[29*i +: 29] !== fault.fifo_wr_data[29*i +: 29]))
+          other_mismatches++;
+
+  // Words of the flipped lane, both runs
+  logic [28:0] clean_words [$];
+  logic [28:0] fault_words [$];
+
+  always @(negedge rx_sclk)
+    if (!rx_rst) begin
+      if (clean.fifo_wr_valid[LANE])
+        clean_words.push_back(clean.fifo_wr_data[29*LANE +: 29]);
+      if (fault.fifo_wr_valid[LANE])
+        fault_words.push_back(fault.fifo_wr_data[29*LANE +: 29]);
+    end
+
   // Delay line taps of every lane
   logic [6:0] clean_taps [8];
   logic [6:0] fault_taps [8];
@@ -167,6 +198,7 @@ module tb_fault_rx;
       if (mismatches == 0)
         $display("MISMATCH delay taps at rx cycle %0d", cycle);
       mismatches++;
+      other_mismatches++;
     end
 
   always @(negedge core_clk)
@@ -174,7 +206,88 @@ module tb_fault_rx;
       if (mismatches == 0)
         $display("MISMATCH settings_changed at %0t", $time);
       mismatches++;
+      other_mismatches++;
     end
+
+  // -------------------------------------------------------------------------
+  // Lines as the lane controller takes them
+  // -------------------------------------------------------------------------
+
+  // A line of the flipped run is good when it equals the clean line of its
+  // frame. Otherwise it must be flagged: abnormal-end bit in its header,
+  // fewer words than a line (a header where a sample is due), or more words
+  // whose first line's worth equals the clean line (a sample where a header
+  // is due, or words that the controller drops after a segment's last
+  // line). A frame without a line is a frame jump. Every other line is
+  // changed silently.
+  localparam int LINE_WORDS = SAMPLES / 2;
+
+  int lines_flagged;
+  int lines_silent;
+  int last_line_equal;
+
+  function automatic int line_end(ref logic [28:0] words [$], input int head);
+    int next;
+    next = head + 1;
+    while (next < words.size() && !words[next][28])
+      next++;
+    return next;
+  endfunction
+
+  task automatic judge_lines();
+    int clean_head;
+    int clean_end;
+    int fault_head;
+    int fault_end;
+    int length;
+    int found;
+    int same;
+    int prefix;
+
+    clean_head = 0;
+    while (clean_head < clean_words.size()) begin
+      clean_end  = line_end(clean_words, clean_head);
+      found      = 0;
+      fault_head = 0;
+      while (fault_head < fault_words.size()) begin
+        fault_end = line_end(fault_words, fault_head);
+        length    = fault_end - fault_head;
+        if (fault_words[fault_head][28]
+            && fault_words[fault_head][25:0] == clean_words[clean_head][25:0]) begin
+
+          // Equal, and equal in the first line's worth of words
+          same   = int'(length == clean_end - clean_head);
+          prefix = int'(length > LINE_WORDS + 1 && clean_end - clean_head == LINE_WORDS + 1);
+          for (int k = 0; k < length; k++)
+            if (clean_head + k >= clean_end || fault_words[fault_head + k] !== clean_words[clean_head + k]) begin
+              same = 0;
+              if (k <= LINE_WORDS)
+                prefix = 0;
+            end
+
+          if (found != 0) begin
+            lines_silent++;
+            $display("SILENT second line of frame %0d", fault_words[fault_head][25:0]);
+          end else if (same == 0) begin
+            if (fault_words[fault_head][26] || length < LINE_WORDS + 1 || prefix != 0)
+              lines_flagged++;
+            else begin
+              lines_silent++;
+              $display("SILENT line of frame %0d, %0d words", fault_words[fault_head][25:0],
+                       length - 1);
+            end
+          end
+          if (clean_end == clean_words.size())
+            last_line_equal = same;
+          found++;
+        end
+        fault_head = fault_end;
+      end
+      if (found == 0)
+        lines_flagged++;
+      clean_head = clean_end;
+    end
+  endtask
 
   // -------------------------------------------------------------------------
   // Sequence
@@ -182,11 +295,18 @@ module tb_fault_rx;
 
   initial begin
     if (!$value$plusargs("mode=%s", mode)) mode = "clean";
+    if (!$value$plusargs("phase=%s", phase)) phase = "any";
     if (!$value$plusargs("group=%s", group)) group = "frame";
     if (!$value$plusargs("flop=%d", flop)) flop = 0;
     if (!$value$plusargs("copies=%d", copies)) copies = 1;
     if (!$value$plusargs("at=%d", at)) at = 3000;
     if (!$value$plusargs("lines=%d", lines)) lines = 6;
+    if (!$value$plusargs("line=%d", line)) line = 1;
+    if (!$value$plusargs("sample=%d", sample)) sample = 0;
+    other_mismatches = 0;
+    lines_flagged    = 0;
+    lines_silent     = 0;
+    last_line_equal  = 0;
     cycle = 0;
     took = 0;
     mismatches = 0;
@@ -199,8 +319,14 @@ module tb_fault_rx;
     #50000;
     rx_rst = 1'b0;
 
+    // A flip in the delay sequence waits for APPLY in the first line copy
+    // of the flipped lane and lands the given number of cycles into it.
     if (mode == "flop") begin
-      wait (cycle >= at);
+      if (phase == "apply") begin
+        wait (fault.dut.lane[LANE].receiver.lines[0].phase == hsi_rx_pkg::APPLY);
+        repeat (at) @(negedge rx_sclk);
+      end else
+        wait (cycle >= at);
       @(negedge rx_sclk);
       if (group == "line") begin
         for (int copy = 0; copy < 3; copy++)
@@ -221,9 +347,39 @@ module tb_fault_rx;
       end
     end
 
+    // Sample count of the lane, a single register: one bit flipped when the
+    // given sample of the given line arrives at the pad
+    if (mode == "count") begin
+      wait (bit_position >= 14 * (FIRST_WORD + line * PERIOD_WORDS + 1 + sample));
+      @(negedge rx_sclk);
+      if (flop < $bits(fault.dut.lane[LANE].receiver.samples_left)) begin
+        fault.dut.lane[LANE].receiver.samples_left[flop] =
+          ~fault.dut.lane[LANE].receiver.samples_left[flop];
+        took = 1;
+      end
+      $display("INJECT sample count bit %0d line %0d sample %0d at cycle %0d took %0d", flop,
+               line, sample, cycle, took);
+    end
+
+    // Pair phase of all three line copies, right after a sample pair is
+    // written, which the copies cannot outvote
+    if (mode == "half") begin
+      wait (bit_position >= 14 * (FIRST_WORD + line * PERIOD_WORDS + 1 + sample));
+      @(posedge fault.fifo_wr_valid[LANE]);
+      @(negedge rx_sclk);
+      fault.dut.lane[LANE].receiver.line_0.state.half = ~fault.dut.lane[LANE].receiver.line_0.state.half;
+      fault.dut.lane[LANE].receiver.line_1.state.half = ~fault.dut.lane[LANE].receiver.line_1.state.half;
+      fault.dut.lane[LANE].receiver.line_2.state.half = ~fault.dut.lane[LANE].receiver.line_2.state.half;
+      took = 1;
+      $display("INJECT pair phase line %0d at cycle %0d", line, cycle);
+    end
+
     wait (cycle >= (FIRST_WORD + lines * PERIOD_WORDS) * 14 / 4 + 2000);
-    $display("SUMMARY mode %s mismatches %0d first %0d headers %0d last_frame %0d took %0d",
-             mode, mismatches, mismatches != 0 ? first_mismatch : -1, headers, last_frame, took);
+    judge_lines();
+    $display("SUMMARY mode %s mismatches %0d first %0d headers %0d last_frame %0d took %0d other %0d flagged %0d silent %0d last_equal %0d count_bits %0d",
+             mode, mismatches, mismatches != 0 ? first_mismatch : -1, headers, last_frame, took,
+             other_mismatches, lines_flagged, lines_silent, last_line_equal,
+             $bits(fault.dut.lane[LANE].receiver.samples_left));
     $finish;
   end
 

@@ -213,18 +213,18 @@ module tb_fault_supervisor;
     end
   endtask
 
-  // Bit 40 of the counter or bit 3 of the core reset timer in the own vote
-  // of copy 0, 1 or 2, forced to the complement of the clean value for one
-  // oscillator cycle
+  // Bit 40 of the counter (voted inside its incrementer) or bit 3 of the
+  // core reset timer in the own vote of copy 0, 1 or 2, forced to the
+  // complement of the clean value for one oscillator cycle
   task automatic force_vote();
     wait (cycle >= at);
     @(negedge osc_clk);
     #1;
     forced = 1;
     case ({field, ":", $sformatf("%0d", target)})
-      "counter:0":     force fault.dut.copy_0.v.counter[40] = !clean.dut.copy_0.v.counter[40];
-      "counter:1":     force fault.dut.copy_1.v.counter[40] = !clean.dut.copy_1.v.counter[40];
-      "counter:2":     force fault.dut.copy_2.v.counter[40] = !clean.dut.copy_2.v.counter[40];
+      "counter:0":     force fault.dut.copy_0.time_count.voted[40] = !clean.dut.copy_0.time_count.voted[40];
+      "counter:1":     force fault.dut.copy_1.time_count.voted[40] = !clean.dut.copy_1.time_count.voted[40];
+      "counter:2":     force fault.dut.copy_2.time_count.voted[40] = !clean.dut.copy_2.time_count.voted[40];
       "core_timer:0":  force fault.dut.copy_0.v.core_timer[3] = !clean.dut.copy_0.v.core_timer[3];
       "core_timer:1":  force fault.dut.copy_1.v.core_timer[3] = !clean.dut.copy_1.v.core_timer[3];
       "core_timer:2":  force fault.dut.copy_2.v.core_timer[3] = !clean.dut.copy_2.v.core_timer[3];
@@ -234,9 +234,9 @@ module tb_fault_supervisor;
     copy_hit = int'(fault.dut.state_0 != clean.dut.state_0 || fault.dut.state_1 != clean.dut.state_1
                     || fault.dut.state_2 != clean.dut.state_2);
     #1;
-    release fault.dut.copy_0.v.counter[40];
-    release fault.dut.copy_1.v.counter[40];
-    release fault.dut.copy_2.v.counter[40];
+    release fault.dut.copy_0.time_count.voted[40];
+    release fault.dut.copy_1.time_count.voted[40];
+    release fault.dut.copy_2.time_count.voted[40];
     release fault.dut.copy_0.v.core_timer[3];
     release fault.dut.copy_1.v.core_timer[3];
     release fault.dut.copy_2.v.core_timer[3];

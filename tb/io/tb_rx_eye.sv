@@ -63,6 +63,7 @@ module tb_rx_eye;
   logic            rx_eclk;
   logic            rx_sclk;
   logic            rx_rst = 1'b1;
+  logic            por = 1'b1;
   logic            core_clk = 1'b0;
   logic            core_rst = 1'b1;
   logic [8*7-1:0]  lane_delay = '0;
@@ -81,6 +82,7 @@ module tb_rx_eye;
     .rx_eclk          (rx_eclk),
     .rx_sclk          (rx_sclk),
     .rx_rst           (rx_rst),
+    .por              (por),
     .sync_pad         (sen_sync),
     .tap_pad          (tap_pads),
     .fifo_wr_valid    (fifo_wr_valid),
@@ -109,6 +111,7 @@ module tb_rx_eye;
 
   initial begin
     #200ns;
+    por      = 1'b0;
     core_rst = 1'b0;
     #100ns;
     rx_rst = 1'b0;

@@ -29,8 +29,9 @@ SCENARIO = "lossless"
 # Yosys gives them only as black boxes, and the same models keep the PLL and
 # DDR behaviour of the two runs equal. Fabric cells come from the installed
 # Yosys. Its cells_sim.v also declares DP16KD as an empty black box, so the
-# two included files are read instead and DP16KD comes from tb/netlist.
-LIBRARY = ["ecp5/common_sim.vh", "ecp5/ccu2c_sim.vh"]
+# included file is read instead and DP16KD comes from tb/netlist. The carry
+# cell also comes from sim/prims, because the RTL instantiates it.
+LIBRARY = ["ecp5/common_sim.vh"]
 
 
 class SmokeError(Exception):
@@ -80,7 +81,7 @@ def synthesize(args, folder):
     netlist = folder / "hsi_top.json"
     stamp = folder / "stamp"
     key = digest_of(rtl + ["NBANDS=%d" % args.nbands, "SEG_LINES=%d" % SEG_LINES],
-                    sources + [ROOT / "flow/synth.tcl"])
+                    sources + [ROOT / "flow/synth.tcl", ROOT / "flow/ccu2c_alu_map.v"])
     if netlist.is_file() and stamp.is_file() and stamp.read_text() == key:
         print("synthesis: reused %s" % netlist)
         return netlist

@@ -34,6 +34,8 @@ CASES = {
         dict(kind="noisy", tap=2), dict(kind="smooth", tap=2)]),
     "ecc-double": dict(limits=1, stall=30, inject=2, segments=[
         dict(kind="noisy", tap=2), dict(kind="smooth", tap=2)]),
+    "ecc-free": dict(limits=1, stall=85, inject=3, segments=[
+        dict(kind="noisy", tap=2), dict(kind="smooth", tap=2)]),
     "stalls": dict(limits=0, stall=75, segments=[
         dict(kind="incompressible", tap=6), dict(kind="edges", tap=6, gap=2)]),
 }

@@ -182,12 +182,26 @@ module tb_coder #(
     position = $urandom_range(71);
     dut.fifo.memory[address][position] = ~dut.fifo.memory[address][position];
   endtask
+
+  // A free word is stored again before it is read, so a flip there must
+  // raise no flag, and the output FIFO walk must not write it back.
+  task automatic flip_free_word();
+    logic [8:0] address;
+    int         position;
+    address  = 9'(dut.fifo.write_pointer + dut.fifo.free / 2);
+    position = $urandom_range(71);
+    dut.fifo.memory[address][position] = ~dut.fifo.memory[address][position];
+  endtask
 `else
   task automatic flip_accumulator(int bits);
     $fatal(1, "TEST FAILED RAM injection needs a build with INJECT");
   endtask
 
   task automatic flip_output_word();
+    $fatal(1, "TEST FAILED RAM injection needs a build with INJECT");
+  endtask
+
+  task automatic flip_free_word();
     $fatal(1, "TEST FAILED RAM injection needs a build with INJECT");
   endtask
 `endif
@@ -298,13 +312,19 @@ module tb_coder #(
           injected++;
           break;
         end
-        if (injected % 2 == 0)
+        if (inject == 3) begin
+          if (dut.fifo.free >= 4) begin
+            flip_free_word();
+            injected++;
+          end
+        end else if (injected % 2 == 0)
           flip_accumulator(1);
         else
           flip_output_word();
-        injected++;
+        if (inject != 3)
+          injected++;
       end
-      $display("injected %0d %s errors", injected, inject == 2 ? "double" : "single");
+      $display("injected %0d %s errors", injected, inject == 2 ? "double" : inject == 3 ? "free-word" : "single");
     end
   end
 
@@ -470,14 +490,18 @@ module tb_coder #(
       errors++;
       $display("MISMATCH overflow raised in %0d cycles", overflow_seen);
     end
-    if (inject == 0 && flags_seen != 0) begin
+    if ((inject == 0 || inject == 3) && flags_seen != 0) begin
       errors++;
-      $display("MISMATCH ECC flag raised in %0d cycles without injection", flags_seen);
+      $display("MISMATCH ECC flag raised in %0d cycles without a flip of a live word", flags_seen);
     end
     if (inject == 1 && (doubles_seen != 0 || singles_seen == 0)) begin
       errors++;
       $display("MISMATCH %0d single flips gave %0d corrected and %0d double reports",
                injected, singles_seen, doubles_seen);
+    end
+    if (inject == 3 && injected == 0) begin
+      errors++;
+      $display("MISMATCH no free output FIFO word was flipped");
     end
     if (inject == 2 && doubles_seen == 0) begin
       errors++;
