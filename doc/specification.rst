@@ -2708,17 +2708,20 @@ of its neighbourhood. The regions are below.
 ==========================  ================  ===============================
 Copy                        Rows              Columns
 ==========================  ================  ===============================
-Lane i, copy 0, 1, 2        26-31, 50-55,     2 + 12i to 10 + 12i
-                            74-79
-Shared groups, copy 0,      11-20, 35-44,     91 to 124
-1, 2                        59-68
+Lane i, copy 0, 1, 2        24-33, 48-57,     2 + 12i to 12 + 12i
+                            72-81
+Shared groups, copy 0,      11-21, 35-45,     80 to 124
+1, 2                        59-69
 ==========================  ================  ===============================
 
-The host, supervisor, frame counter and packetizer groups share the regions
-at the right side. The copies of a lane are 18 rows apart, those of the
-shared groups 14. The band-table block RAM of each register file copy is
-placed on the free block RAM site nearest to its region, which is in row
-22, 46 or 70 below it, so the host copies stay 12 rows apart.
+A lane region holds the copies of the lane's controller, FIFO pointers and
+walks and of its tap's receiver line state, about 760 LUTs and 340
+flip-flops in 110 tiles. The host, supervisor, frame counter and
+packetizer groups share the regions at the right side, about 2,640 LUTs and
+1,270 flip-flops in 495 tiles. The copies of a lane are 14 rows apart,
+those of the shared groups 13. The band-table block RAM of each register
+file copy is placed on the free block RAM site nearest to its region, which
+is in row 22, 46 or 70 beside it, so the host copies stay 12 rows apart.
 
 nextpnr-ecp5 places some cells as one cluster: a carry chain, a distributed
 RAM with its write cell, the two LUTs of a LUT5, and a flip-flop with the

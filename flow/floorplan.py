@@ -28,12 +28,12 @@ import re
 
 LANE_LEFT   = 2
 LANE_PITCH  = 12
-LANE_WIDTH  = 9
-LANE_HEIGHT = 6
-LANE_TOPS   = (26, 50, 74)
+LANE_WIDTH  = 11
+LANE_HEIGHT = 10
+LANE_TOPS   = (24, 48, 72)
 
-SHARED_COLUMNS = (91, 124)
-SHARED_HEIGHT  = 10
+SHARED_COLUMNS = (80, 124)
+SHARED_HEIGHT  = 11
 SHARED_TOPS    = (11, 35, 59)
 
 # Bels of a logic tile: z = LC << 2 | type, with eight LCs a tile and the
@@ -46,7 +46,7 @@ SPREAD         = 1.25
 
 def region_of(path, index):
     lane = re.search(r"lane\w*\[(\d)\]|lane_?(\d)\b", path)
-    if lane and not re.search(r"(^|[/.])(rx|receiver)\b", path):
+    if lane:
         left = LANE_LEFT + LANE_PITCH * int(lane.group(1) or lane.group(2))
         top = LANE_TOPS[index]
         return (left, top, left + LANE_WIDTH - 1, top + LANE_HEIGHT - 1)

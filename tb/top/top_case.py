@@ -757,7 +757,13 @@ def run_four_state(args, runner):
         results.append(("top-x", False, "Yosys elaboration failed (%s)\n    %s" % (
             folder / "elaborate.log", "\n    ".join(lines))))
         return results
-    failure = icarus(folder, "elaborated", [netlist] + prims + bench, ["-DELABORATED"])
+    # The packetizer's selects instantiate the slice mux, whose model comes
+    # from the installed cell library, as in the netlist smoke test.
+    fabric = Path(datdir) / "ecp5/common_sim.vh"
+    if not fabric.is_file():
+        results.append(("top-x", False, "missing cell models %s" % fabric))
+        return results
+    failure = icarus(folder, "elaborated", [netlist] + prims + [fabric] + bench, ["-DELABORATED"])
     if failure:
         results.append(("top-x", False, "Icarus build of the elaborated design failed:\n    " + failure))
         return results

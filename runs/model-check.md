@@ -220,3 +220,23 @@ and was cut to one segment per tap. Its safety
 checks still cover two segments per tap. The liveness checks run with one
 segment per tap cover no flag carried from one segment of a tap to the next,
 which only the message-level model checks.
+
+## 8 Run on Commit 9ad75d5
+
+The packetizer's descriptor queue now has 8 entries, and its copies keep the
+low four bits of each lane's packet count. The models keep their smallest
+size (a queue of 3 entries, started only with 2 free), so neither change
+alters them, and `make model` was run again on commit 9ad75d5 with rumur
+installed from the Debian package. Every run gave the result it gave before:
+
+| Run | States | Time | Result |
+|---|---:|---:|---|
+| protocol | 1,478,877 | 28 s | no error |
+| protocol-mutant-stuck-after-damage | 707,157 | 47 s | liveness property failed, as required |
+| pipeline | 5,856,344 | 118 s | no error |
+| pipeline-liveness | 1,455,285 | 279 s | no error |
+| pipeline-three-lanes | 3,147,726 | 71 s | no error |
+
+The other six runs (strict trailer, two-lane and four mutants) failed with
+the errors they are written to find. The modulo-16 packet count is not in
+the models.
