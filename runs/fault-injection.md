@@ -321,3 +321,25 @@ hold. Not done: the time code is left out of the segment comparison, the
 runs are shorter than the time-out, the bench source waits for the lane, and
 97.8 % of the datapath bits were not flipped. The bit counts come from the
 RTL before optimization.
+
+## 11 Run on the Reduced Copies
+
+The logic-cell round (runs/synth-05-area.md) changed the layout of most copy
+modules and took a few registers out of the copies, and each bench now draws
+its flip lists from the RTL. The default set was run on commit 9ad75d5
+(`run_fault.py --jobs 4`, 4,000 runs) and gave 3,989 passes and 11 failures,
+all listed misses:
+
+| Bench | Runs | Failed | New runs in this round |
+|---|---:|---:|---|
+| lane | 1,496 | 1 (lane-ram2-outfifo_tail) | wait-count time-outs of each copy in three phases, and a planted run with all three copies set |
+| host | 732 | 1 (host-table2-voted-flagged) | forces of the segment-count vote inside the counter chain |
+| supervisor | 182 | 0 | the time-stamp vote forced inside its counter |
+| receiver | 120 | 0 | 33 flips of the single sample count, and a pair-phase flip in all three copies that must be seen |
+| packetizer | 950 | 0 | 14 flips of the full packet count, 7 time-codeword runs, 2 planted runs |
+| datapath | 520 | 9 (the listed datapath misses) | the registers that left the copies |
+
+The datapath list grew with the new single registers, so the two input FIFO
+flags of the known misses are now drawn as datapath-1472 (``fetching``) and
+datapath-1655 (``repair_pending``). Their failures are those of before, an
+extra truncated segment labelled frame 0. The `--full` set was not run.
