@@ -183,10 +183,13 @@ Total                                           83,254  46,560    78,297  165   
 ==============================================  ======  ========  ======  =====  ========  =====
 
 With a voter and next-state logic in every copy of the 79 groups of section
-10.1, the image synthesizes to 91,201 LUTs (LUT4 plus two for each carry or
-distributed-RAM cell) and 64,670 flip-flops and packs into 99,067 logic
-cells, 118 % of the device (runs/synth-04-tmr.md, section 14, point 15).
-The copies and votes take 44,001 of these LUTs, against 850 a lane that the
+10.1, the image first synthesized to 91,201 LUTs (LUT4 plus two for each
+carry or distributed-RAM cell) and packed into 99,067 logic cells, 118 % of
+the device (runs/synth-04-tmr.md). With the logic that does not depend on a
+copy's own vote taken out of the copies, and the carry ends of section 11.5,
+it synthesizes to 76,330 LUTs and 62,043 flip-flops and packs into 78,524
+logic cells, 93.9 % (runs/synth-05-area.md, section 14, point 15). The
+copies and votes take 28,667 of these LUTs, against 850 a lane that the
 estimate gives to the lane control, the voters, the ECC codecs and the
 scrubber. The figures of the current image are kept in the run records
 under runs/ and in the README.
@@ -2917,7 +2920,8 @@ With the three settings the image at 160 bands packs into 95,075 logic
 cells (113.7 %) instead of 99,046 (118.4 %), and the packer adds 120
 CCU2C. The LUT equivalents of the synthesized netlist rise from 91,172 to
 92,881, because the carry-in halves that the packer added before are now
-in the netlist.
+in the netlist. On the integrated image of runs/synth-05-area.md the hook
+unconnects 1,091 carry-outs and 1,043 carry-ins of its 7,902 CCU2C.
 
 12 Pin and Bank Plan
 --------------------
@@ -3405,31 +3409,30 @@ No.    Point
        makes it a true dual-port RAM of 18-bit words (section 3.4). Reading
        for the walk through the tx port and writing back through the core
        port, with a handshake across the clocks, would keep two.
-15     The triplicated image does not fit the device. At 160 bands it
-       synthesizes to 91,201 LUT equivalents and packs into 99,067 logic
-       cells against the 83,640 of the LFE5U-85F (118 %), so packing fails
-       (runs/synth-04-tmr.md). The copies of the 79 groups, each with a
-       voter and next-state logic of its own, take about 41,000 LUT
-       equivalents, most of them in the lane controllers, the FIFO
-       pointers and the walks of the eight lanes. No routed image of the
-       triplicated design exists.
+15     The triplicated image fills the device. At 160 bands it
+       synthesizes to 76,330 LUT equivalents and packs into 78,524 logic
+       cells of the 83,640 of the LFE5U-85F (93.9 %, runs/synth-05-area.md),
+       after 99,067 (118 %) before the copies shed the logic that does not
+       depend on their vote. The copies and votes still take 28,667 LUT
+       equivalents, against 850 LUTs a lane that the estimate gives to the
+       lane control, voters, ECC codecs and scrubber, and the placer has
+       about 6 % of the logic cells to spare.
 16     The record of the open segments at a loss of lock is one copy. It
        offers a closing descriptor only while the lane has given no word
        since the core reset, so an upset of its pending flag in normal
-       operation is dropped (Design Review, section 6, finding L1). A core
-       reset between a closing trailer and the return of its pop sends the
-       closing trailer again, with a repeated segment number (finding L2),
-       and a closing trailer takes the active camera mode, which may be
-       that of the next segment (finding L3).
-17     Nine of 512 datapath flips in the lane fault bench spoil more than
-       the segment they hit (runs/fault-injection.md, section 10). A flip
+       operation is dropped (Design Review, section 6, finding L1). A
+       closing trailer takes the active camera mode, which may be that of
+       the next segment in the line in which the mode changes (finding
+       L3, section 9.1).
+17     Nine of 518 datapath flips in the lane fault bench spoil more than
+       the segment they hit (runs/fault-injection.md, sections 10 and 11). A flip
        of a valid flag of the output FIFO's read pipeline or output stage
        (out_valid, ram_valid, raw_valid, spare_valid) or of the coder's
        word count puts the word stream out of step with the descriptors,
        so every later segment is misframed with no flag. A flip of the
        coder's close step or open flag stops the coder, and the lane waits
        for the 65,535-cycle time-out before it resumes. A flip of the input
-       FIFO's fetched or repair_pending flag puts a stale word into a line,
+       FIFO's fetching or repair_pending flag puts a stale word into a line,
        and an extra truncated segment follows the one hit. These registers
        are control state with a single copy.
 =====  ======================================================================
