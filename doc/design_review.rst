@@ -641,3 +641,54 @@ worked through.
        window is one line in a change of CAMERA_MODE and the image has no
        logic cells to spare.
      - None: a documented limit.
+
+7 Review of the Logic-Cell Round
+--------------------------------
+
+A sixth review worked concrete cases through the changes that took logic
+out of the copies (commit 9ad75d5): upsets of the receiver's single sample
+count in every phase of a line, the lane controller's unvoted wait counts,
+its single frame compare and word limit, the input and output FIFO walks
+with offsets against pops and functional writes (a directed bench of
+140,188 words with 24,781 flips, 4,658 write-backs below the read pointer),
+the modulo-16 packet count, the descriptor queue of 8 entries, the counters
+that vote inside their carry chains (200,000 vectors against the
+behavioural model at five widths) and the carry-end hook of the flow. No
+case spoils more than its segment or hangs a lane. The predictor and
+accumulator walk changes, the tx copy's read schedule, the PFUMX selects
+and the 176-band build were read but not worked through.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 30 31
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - A1
+     - The push of a finished packet is not counted in the room flag of the
+       next start, so with 6 entries in use the next packet starts while
+       that push is in flight and its own push fills the queue. The
+       specification claimed at most 7 entries in use, and the queue runs
+       exactly full with no spare entry.
+     - minor
+     - Section 6.5 gives 8 entries as the bound and derives it. A ninth is
+       not possible, because no packet starts with the queue full. Stated.
+     - A monitor of the write and retire pointers in the incompressible
+       CI scenario reached 8 in all three core copies, and the run passed.
+       No assertion in the committed bench checks the bound.
+   * - A2
+     - The trailer of a lane whose segment lost a packet at a tx reset is
+       written with fresh check bits over the stored time word, so a single
+       upset of that lane's time codeword leaves uncorrected, in a trailer
+       with a good CRC. The segment is flagged (cause 7), but nothing marks
+       its time field.
+     - minor
+     - Use fresh check bits only for a trailer sent again after a damaged
+       trailer acknowledgement, and the lane's own check bits otherwise.
+       Not done.
+     - Open. A directed run (bit 45 of tap 5's codeword flipped just before
+       a tx reset at line 6) showed the uncorrected stamp, and the downlink
+       check, which compares time stamps only of exact segments, passed.

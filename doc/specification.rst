@@ -1500,11 +1500,15 @@ starts a packet from its entry alone and never looks at the packet FIFO's
 fill level, so a damaged memory word can spoil only its own packet's bytes
 and CRC, never the framing of later packets.
 
-A packet starts only with 2 entries free, from a flag one cycle old, and its
-entry is pushed at least three cycles later, so at most 7 entries are in
-use. Seven data packets of 65 words (455 words) are as many as the room rule
-of the packet FIFO admits, so the queue limits only bursts of short packets
-at segment ends, and the tx side then still has 6 packets to send.
+A packet starts only with 2 entries free, from a flag one cycle old. The
+push of the packet that has just finished is not yet counted in that flag,
+so with 6 entries in use the next packet can start while that push is in
+flight, and its own push then fills the queue. All 8 entries can therefore
+be in use, and the incompressible scenario reaches 8, but never a ninth,
+because a packet cannot start with the queue full. Eight data packets of 65
+words (520 words) exceed what the room rule of the packet FIFO admits, so
+the queue limits only bursts of short packets at segment ends, and the tx
+side then still has 7 packets to send.
 
 The tx side keeps two pointers into the queue. The read pointer advances
 when a packet starts. The acknowledge pointer advances one cycle after the

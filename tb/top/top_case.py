@@ -763,7 +763,8 @@ def run_four_state(args, runner):
     if not fabric.is_file():
         results.append(("top-x", False, "missing cell models %s" % fabric))
         return results
-    failure = icarus(folder, "elaborated", [netlist] + prims + [fabric] + bench, ["-DELABORATED"])
+    failure = icarus(folder, "elaborated", [netlist] + prims + [fabric] + bench,
+                     ["-DELABORATED", "-I%s" % fabric.parent])
     if failure:
         results.append(("top-x", False, "Icarus build of the elaborated design failed:\n    " + failure))
         return results
