@@ -23,8 +23,9 @@ cat "$out/buffer.txt"
 # floorplan check below fails. PNR_PLACEMENT names a placed netlist of an
 # earlier run of the same input, which flow/lock_placement.py fixes in place
 # so that only the router runs. --timing-allow-fail keeps the reports of a
-# missed clock; report_pnr.py fails the run for it.
-placer=static
+# missed clock; report_pnr.py fails the run for it. PNR_PLACER=heap runs
+# the analytic placer instead of the static one.
+placer=${PNR_PLACER:-static}
 hooks=(--pre-pack flow/trim_carry_ends.py)
 if [[ "${PNR_REGIONS:-0}" == 1 ]]; then
   hooks+=(--pre-place flow/floorplan.py)

@@ -357,7 +357,24 @@ module tb_top #(
   task automatic flip_pending(int lane);
     $fatal(1, "TEST FAILED the lock record flip needs the RTL");
   endtask
+
+  task automatic flip_counter(int copy, int position);
+    $fatal(1, "TEST FAILED the time-stamp counter flip needs the RTL");
+  endtask
 `else
+  // Time-stamp counter of one supervisor copy, outvoted on the next cycle
+  task automatic flip_counter(int copy, int position);
+    @(negedge osc_clk);
+    case (copy)
+      0: dut.supervisor.copy_0.state.counter[position] = !dut.supervisor.copy_0.state.counter[position];
+      1: dut.supervisor.copy_1.state.counter[position] = !dut.supervisor.copy_1.state.counter[position];
+      2: dut.supervisor.copy_2.state.counter[position] = !dut.supervisor.copy_2.state.counter[position];
+      default: $fatal(1, "TEST FAILED no supervisor copy %0d", copy);
+    endcase
+    $display("flipped bit %0d of the time-stamp counter of supervisor copy %0d at %0t ns",
+             position, copy, $time);
+  endtask
+
   task automatic flip_pending(int lane);
     @(negedge osc_clk);
     dut.lock_record.pending[lane] = 1'b1;
@@ -1066,6 +1083,10 @@ module tb_top #(
         "delay_reset": begin
           void'($fscanf(fd, "%d %h %d", k, a, n));
           delay_in_reset(k, a, n);
+        end
+        "flip_counter": begin
+          void'($fscanf(fd, "%d %d", n, k));
+          flip_counter(n, k);
         end
         "flip_stamp": begin
           void'($fscanf(fd, "%d %d %d", n, k, m));

@@ -59,9 +59,11 @@ SCENARIOS = {
     "settings": dict(kind="smooth", limits=1, mode=0x00, ppm=-40, lane_delay=(3, 4, 5),
                      settings=dict(taps=[3], line=6)),
     "lock-upset": dict(kind="smooth", limits=0, mode=0x00, ppm=20, pending=(3, 5)),
-    # One codeword bit of tap 3 and two of tap 5 flipped in segment 1. Only
-    # the time stamps of tap 5 may be reported wrong.
-    "stamp-upset": dict(kind="smooth", limits=0, mode=0x00, ppm=20, stamp=[(3, 5, 45, -1), (5, 5, 45, 46)]),
+    # Bit 40 of one supervisor copy's counter flipped in segment 0, and one
+    # codeword bit of tap 3 and two of tap 5 in segment 1. Only the time
+    # stamps of tap 5 may be reported wrong.
+    "stamp-upset": dict(kind="smooth", limits=0, mode=0x00, ppm=20, counter=(1, 2, 40),
+                        stamp=[(3, 5, 45, -1), (5, 5, 45, 46)]),
     "pll-unlock": dict(kind="smooth", limits=0, mode=0x00, ppm=20, unlock=(5, 20), tx_reset=True,
                        disturbed=dict(taps=["all"], lines=[4, 6], causes=1 << 5)),
     "ram-double": dict(kind="noisy", limits=0, mode=0x00, ppm=50, inject=(4, 17, 0x3, 5),
@@ -137,6 +139,9 @@ def write_script(path, spec, limits, size):
     if "pending" in spec:
         lane, line = spec["pending"]
         steps += ["wait_lines %d" % (line + 1), "wait 200", "flip_pending %d" % lane]
+    if "counter" in spec:
+        copy, line, position = spec["counter"]
+        steps += ["wait_lines %d" % (line + 1), "wait 200", "flip_counter %d %d" % (copy, position)]
     if "stamp" in spec:
         for lane, line, first, second in spec["stamp"]:
             steps += ["wait_lines %d" % (line + 1), "wait 200", "flip_stamp %d %d %d" % (lane, first, second)]

@@ -21,3 +21,15 @@ samples, which the host's checks cannot see. The test took 1 min 33 s and is
 not in CI. Two runs of seed 1 gave identical output. The DELAYF step, the
 sensor's edge spread and jitter, the board skews and the drift are assumed,
 and the bench models neither setup and hold nor clock jitter.
+
+## Run on Commit 9ad75d5
+
+On commit 1ae1be5 the bench failed at every setting with 3 bad lines,
+because it never connected the receiver's power-on reset after that port was
+added (commit 73c6c29), so the frame counter started at 64 and every line
+was judged bad. The run recorded above was not repeated after that port
+was added. The bench now
+drives the reset, and on the receiver of commit 9ad75d5 (`tb/run.py
+io-eye`) it gives the same figures: eye 28 to 96 (69 settings, 1,725 ps),
+setting 62 chosen by the middle rule, 425 ps margin, 4 lines without error
+at that setting, and the planted first-pass rule is rejected.
