@@ -60,8 +60,8 @@ SCENARIOS = {
                      settings=dict(taps=[3], line=6)),
     "lock-upset": dict(kind="smooth", limits=0, mode=0x00, ppm=20, pending=(3, 5)),
     # Bit 40 of one supervisor copy's counter flipped in segment 0, and one
-    # codeword bit of tap 3 and two of tap 5 in segment 1. Only the time
-    # stamps of tap 5 may be reported wrong.
+    # codeword bit of tap 3 and two of tap 5 in segment 1. Only tap 5 may
+    # differ, with its trailer sent damaged and again.
     "stamp-upset": dict(kind="smooth", limits=0, mode=0x00, ppm=20, counter=(1, 2, 40),
                         stamp=[(3, 5, 45, -1), (5, 5, 45, 46)]),
     "pll-unlock": dict(kind="smooth", limits=0, mode=0x00, ppm=20, unlock=(5, 20), tx_reset=True,
@@ -283,11 +283,18 @@ def run_scenario(runner, test, folder, binary, plusargs, spec):
     (folder / "check.log").write_text(check.stdout + check.stderr)
     check_ok = check.returncode == 0 and "CHECK PASSED" in check.stdout
     if "stamp" in spec:
-        # The double flips must be the only mismatches, each a time stamp.
-        doubled = [lane for lane, _, _, second in spec["stamp"] if second >= 0]
+        # A double flip reaches the tx decoder as a double error, which sends
+        # that trailer with a complemented CRC and then again, marked, with
+        # the stamp as stored (section 6.5). Mismatches may name only the
+        # taps with a double flip, and each of them must show the
+        # complemented CRC.
+        doubled = sorted(lane for lane, _, _, second in spec["stamp"] if second >= 0)
         found = [l for l in check.stdout.splitlines() if l.startswith("MISMATCH")]
-        stamps = [int(t) for t in re.findall(r"MISMATCH tap (\d+): time stamps", check.stdout)]
-        check_ok = bool(found) and len(stamps) == len(found) and sorted(set(stamps)) == sorted(doubled)
+        named = sorted(set(int(t) for t in re.findall(r"^MISMATCH tap (\d+)", check.stdout, re.M)))
+        marked = sorted(set(int(t) for t in re.findall(r"^MISMATCH tap (\d+) segment \d+: trailer CRC wrong",
+                                                      check.stdout, re.M)))
+        check_ok = bool(found) and all(l.startswith("MISMATCH tap ") for l in found) \
+            and named == doubled and marked == doubled
     detail = []
     if not bench_ok:
         detail.append("bench: %s\n    %s" % (log, runner.failure_lines(text)))

@@ -66,3 +66,12 @@ in 74 and 75 minutes of simulation beside other runs. The incompressible
 scenario ran after them and was stopped unfinished, about 40 % through its
 capture, by the 6,500 s time limit that the command was given, so it has
 no result on this RTL.
+
+## Run on Commit 9ad75d5
+
+The logic-cell round (runs/synth-05-area.md) changed the copies of every
+unit, so `make full-segment` was run again on a checkout of commit 9ad75d5.
+All three scenarios passed with the same packet counts, 16 exact segments
+each and no truncation (lossless 12,034, raw 44,816, incompressible 46,442
+packets), in 77 minutes of wall time beside syntheses, place-and-route,
+fault-injection and testbench runs.
