@@ -131,8 +131,15 @@ controller copies (258 LUTs each in the integration) remain the largest
 share, and the estimate's 850 LUTs a lane for the lane control, voters, ECC
 codecs and scrubber compares with about 2,400 a lane in copies and votes.
 
+At 176 bands the same RTL synthesizes to 76,883 LUTs, 62,051 flip-flops,
+183 block RAMs and 104 multipliers and packs into 79,077 logic cells
+(94.5 %). The lane control differs most from 160 bands (10,749 LUTs), and
+check_pack finds every resource within the device.
+
 ## Not Run
 
-No placement or routing was run on this image. The 176-band synthesis was
-not run. The unit figures above come from one synthesis each, and units whose
-RTL a worker did not change moved by up to about 550 LUTs between runs.
+The copy-module figures come from one synthesis of each unit's change
+alone, and units whose RTL was unchanged moved by up to about 550 LUTs
+between those runs. The netlist smoke test of this image is recorded in
+runs/netlist-smoke.md, and its placement and routing in
+runs/pnr-09-regions.md.
