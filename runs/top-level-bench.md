@@ -173,3 +173,27 @@ With the pop of the lock record returned as a toggle (review finding L2,
 commit 31ee91f), lock-upset (1,136 packets, 16 exact segments) and
 pll-unlock (881 packets, 8 exact, 16 truncated, the closing trailers with
 cause 0x20) pass again.
+
+## stamp-upset on the Reduced Packetizer
+
+Commit 9ad75d5 removed the packetizer's time decoder. The trailer's time
+word now keeps the lane's check bits into the packet FIFO, so the tx
+decoder corrects a single upset, and a double error there is a double
+error of a packet FIFO word: the trailer leaves with a complemented CRC and
+then again, marked with cause 7, carrying the stamp as stored
+(specification, section 6.5). stamp-upset now also flips bit 40 of the
+time-stamp counter of supervisor copy 1 in segment 0 (finding C3), and its
+rule is that every mismatch of the downlink check names a tap with a double
+flip, and each such tap shows the complemented CRC. On 7323a24 (RTL of
+9ad75d5) it passes with 1,137 packets and 16 exact segments. The check
+reports for tap 5:
+
+```
+MISMATCH tap 5 segment 1: trailer CRC wrong
+MISMATCH tap 5 segment 1: sequence or segment numbers out of order
+MISMATCH tap 5: time stamps 38259 (segment 0) and 105553116367200 (segment 1) differ by 105553116328941, expected about 62499
+```
+
+and nothing for tap 3 or for the counter flip. On 6e93ccd, the same RTL, lock-upset
+(1,136 packets, 16 exact), pll-unlock (881 packets, 8 exact, 16 truncated)
+and reset-rx-first with its planted twin pass.
