@@ -53,6 +53,20 @@ With the kept flow the packer adds 120 CCU2C. scripts/check_carry_map.py
 simulates the map against the adder it replaces on 100,000 vectors and fails
 with `--plant`.
 
+## Flip-Flop-Only Cells
+
+flow/count_flop_cells.py now also reads a netlist that is only packed. On
+the packed base netlist, 29,029 of the 64,670 flip-flops share a logic cell
+with the LUT or carry that drives them and 35,641 do not: 27,662 of these
+are fed by a flip-flop, 4,334 by a block RAM and about 3,600 by a LUT with
+other loads. The predictor holds 22,482 of them. Delay-line stages from the
+third on number 9,921, and 2,488 lines in the predictor hold 14,592
+flip-flops, nearly all of the context pipeline. A TRELLIS_DPR16X4 packs
+into 6 logic cells (4 DPRAM and 2 RAMW), so holding those lines in
+distributed RAM would add about 4,200 logic cells to save flip-flops, which
+are at 77 % and do not limit the image. The lines therefore stay in
+flip-flops.
+
 ## Copy Modules
 
 The copy modules before (runs/synth-04-tmr.md) and after, each unit measured
