@@ -43,3 +43,13 @@ run in 1,593 s with the same results: check-selftest 21 checks, tb ci 47 of
 47, check_tmr with 79 groups, 6 mutants caught and pack reported as the
 listed miss. A full-segment run and top-level runs outside CI shared the
 machine.
+
+## Run on Commit 7323a24
+
+`.ci/run` from a clean checkout of commit 7323a24 (RTL of 9ad75d5) with an
+empty HOME passed in 1,559 s, beside place-and-route runs and the netlist
+smoke test. check-selftest ran 23 checks (check_carry_map and its plant
+added), tb ci 50 of 50 (the lock-record bench and its planted twin and the
+coder case ecc-free added), check_tmr found 79 groups, pack passed with
+78,524 logic cells (93.9 %) and is no longer a listed miss, and all 6
+mutants were caught.
