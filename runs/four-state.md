@@ -29,3 +29,13 @@ A direct Icarus build of the RTL still fails on constructs that Icarus does
 not read (`inside` in hsi_lane_ctrl.sv), which is why the run goes through
 the elaborated netlist. The run checks outputs after reset only; it says
 nothing about internal state that never reaches a pin.
+
+## Run on Commit 9ad75d5
+
+The packetizer's selects now instantiate the slice mux (PFUMX), which the
+elaborated netlist keeps as a cell, so the elaborated build also reads the
+fabric models of the installed Yosys (ecp5/common_sim.vh, with its include
+folder), as the netlist smoke test does. On the RTL of commit 9ad75d5 the
+run passed: 45,411 output samples after reset with no unknown, and the
+planted unknown on dl_frame was caught. The direct Icarus build of the RTL
+still fails on `inside` and is reported only.
