@@ -3355,15 +3355,15 @@ No.    Point
        and the quantizer (runs/fault-injection.md, run
        host-table2-voted-flagged, which fails and is listed).
 7      No image with the copy regions has been routed, so the copies of
-       each group are not separated in a routed image. With the copies
-       fixed in their regions (section 10.3) the image places, but the
-       placer's estimate of core_clk falls from 54 to 24 MHz and router1
-       stalls (Place and Route 08). Without the regions core_clk reaches
-       71.98 MHz against 75 MHz and rx_sclk 93.89 MHz against 100 MHz on
-       the best seed (runs/pnr-07-room.md). The failing core paths are the
-       packetizer's pop of a lane's output word, which reaches the lane's
-       output stage and its popped-word count in the cycle of the
-       decision. The rx_sclk paths run through the end count of a
+       each group are not separated in a routed image. With the copies of
+       the reduced image fixed in their regions (section 10.3) it places,
+       but the placer's estimate of core_clk is 27.73 MHz and router1
+       stalls (Place and Route 09). Without the regions neither placer
+       legalises the image at 94 % of the logic cells. The last routed
+       image, of commit de9d522 without regions, reached 71.98 MHz on
+       core_clk against 75 MHz and 93.89 MHz on rx_sclk against 100 MHz
+       (runs/pnr-07-room.md). Its failing core paths were the packetizer's
+       pop of a lane's output word and its rx_sclk paths the end count of a
        receiver's delay sequence. The predictor alone meets 75 MHz out of
        context (runs/predictor-ooc.md).
 8      A double-bit error in an output FIFO word that leaves after its
