@@ -170,6 +170,9 @@ Met:
 - `.ci/run` passes from a clean clone with an empty HOME in 1,559 s on
   commit 7323a24, over the twenty-minute aim because synthesis of the whole
   image takes most of it; pack now passes (runs/ci.md).
+- The lossless scenario passes on the synthesized netlist of the reduced
+  image, and its planted byte is caught (`make smoke`,
+  runs/netlist-smoke.md).
 - The four-state run (`tb/run.py top-x`) shows no unknown on a control
   output after reset on the RTL of 9ad75d5 (45,411 output samples), and
   its planted unknown is caught (runs/four-state.md).
@@ -209,7 +212,7 @@ tests/known_misses.txt):
 - The I/O budgets rest on assumed figures: a DELAYF step of 25 ps for
   which no data sheet figure was found, the sensor's edge spread and
   jitter, the board skews and the drift.
-- Not run on the current RTL: coverage and `run_fault.py --full`. SMOKE_TOPX
+- Not run on the current RTL: coverage and `run_fault.py --full`.
 
 ## Known Issues
 

@@ -99,3 +99,26 @@ failed as intended.
   a wrong netlist. Only the downlink check was shown to fail, on a planted
   capture.
 - Icarus was not tried.
+
+## Run on Commit 9ad75d5
+
+Since the lock-record flip was added to the top-level bench, its netlist
+build had stopped at the bench's reference to `dut.lock_record`, which a
+netlist does not have. Those steps, and the time-stamp flips, now stop a
+netlist run with an error only when a script asks for them. The netlist of
+the reduced image synthesizes with the flow of section 11.5, and its
+carry chains include the cells of flow/ccu2c_alu_map.v and of the host's
+voting counters. `make smoke` on the tree of commit 9ad75d5 and later
+(tb changes only) passed the lossless scenario (1,136 packets, 16 exact
+segments, 8 truncated at the end of the run) and caught its planted byte:
+
+| Step | Time |
+|---|---:|
+| Synthesis (SEG_LINES 4) | 1,238 s |
+| Netlist as Verilog | 20 s |
+| Verilator build | 4,723 s |
+| Simulation | 1,338 s (10 ms simulated) |
+
+The machine was shared with place-and-route, CI and full-segment runs.
+The carry-end hook acts only inside nextpnr, so this netlist has its carry
+ends still connected, and the trimmed netlist was not simulated.
