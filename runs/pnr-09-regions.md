@@ -35,7 +35,7 @@ then bound 38,328 cells of the 79 groups:
 | Run | Placer | Outcome |
 |---|---|---|
 | r1 | static, copies bound to regions, seed 1 | placed: strict legalisation of 72,226 cells passed; router1 stalled, stopped |
-| s1, s3 | static, no regions, seeds 1 and 3 | no progress in "Strict legalising 96793 cells" for PNR_STOP_MINUTES minutes; stopped |
+| s1, s3 | static, no regions, seeds 1 and 3 | no progress in "Strict legalising 96793 cells" for 80 minutes; stopped |
 | h2 | heap, no regions, seed 2 | stopped by the legaliser, below |
 
 The heap placer's legaliser gave up on one flip-flop of a packetizer copy:
@@ -67,17 +67,20 @@ The placer's estimates after refinement of r1, in MHz:
 
 The wirelength after refinement was 1,458,542, against 899,518 for A2 of
 Place and Route 08 at 76 % and 644,115 without regions there. router1 began
-with 345,336 arcs and had 324,146 left after 91,000 iterations and
-1,917 s, with about 40 % of the routed arcs ripped up again:
+with 345,336 arcs and had 322,362 left after 112,000 iterations and
+3,526 s, with about 40 % of the routed arcs ripped up again:
 
 ```
 Info:    IterCnt |  w/ripup   wo/ripup |  w/r  wo/r |      arcs| batch(sec) total(sec)|
 Info:       1000 |      373        626 |  373   626 |    344890|      11.23      11.23|
 Info:      52000 |    19283      32716 |  391   609 |    329340|      16.13     281.75|
 Info:      91000 |    35704      55295 |  436   564 |    324146|      58.32    1916.90|
+Info:     112000 |    44852      67147 |  385   615 |    322362|      62.25    3526.06|
 ```
 
-At that rate the run would not end, so it was stopped ROUTE_STOP.
+The remaining arcs fell by about 1,000 for every 10,000 iterations, which
+took 300 to 600 s each, so the run would not end in a session, and it was
+stopped after 59 minutes of routing, as were s1 and s3.
 
 ## Not Checked
 
