@@ -182,7 +182,7 @@ tests/known_misses.txt):
 - No clock is known to be met on the triplicated image. With the copies bound to their
   regions the image places, but the placer's estimate of core_clk is
   27.73 MHz (rx_sclk 59.18, tx_sclk 53.50 MHz) and router1 stalls with
-  about 323,000 of 345,000 arcs unrouted after 40 minutes. Without regions
+  about 322,000 of 345,000 arcs unrouted after 59 minutes. Without regions
   neither the static nor the heap placer legalises the image at 94 %
   (runs/pnr-09-regions.md). So no floorplan, crossing or hold check has
   passed on a routed image. The last routed image, of commit de9d522
