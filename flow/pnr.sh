@@ -39,7 +39,7 @@ HSI_RUN_DIR="$out" HSI_NETLIST="$json" HSI_PLACEMENT="${PNR_PLACEMENT:-}" \
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --lpf constraints/hsi.lpf --json "$out/hsi_top_buffered.json" \
   --seed "$seed" --placer "$placer" --router "${PNR_ROUTER:-router1}" --timing-allow-fail \
-  ${PNR_OPTIONS:-} "${hooks[@]}" --post-route flow/post_route.py \
+  ${PNR_OPTIONS:-} "${hooks[@]}" --pre-route flow/placement_snapshot.py --post-route flow/post_route.py \
   --textcfg "$out/hsi_top.config" --write "$out/placed.json" \
   --report "$out/report.json" --detailed-timing-report \
   --log "$out/pnr.log" > "$out/nextpnr.out" 2>&1 || status=$?
@@ -48,7 +48,11 @@ echo "nextpnr exit ${status:-0}" >> "$out/nextpnr.out"
 # Reports, even after a failed run
 python3 scripts/report_pnr.py "$out" > "$out/summary.txt" || status=${status:-1}
 python3 scripts/report_util.py "$out/placed.json" >> "$out/summary.txt" || status=${status:-1}
-python3 scripts/plot_placement.py "$out/placed.json" "$out/placement.png" || true
+if [[ -f "$out/placed.json" ]]; then
+  python3 scripts/plot_placement.py "$out/placed.json" "$out/placement.png" || true
+else
+  python3 scripts/plot_placement.py "$out/placed-before-route.json" "$out/placement.png" || true
+fi
 python3 scripts/check_floorplan.py "$(dirname "$json")/hsi_top.json" "$out/placed.json" \
   > "$out/floorplan.txt" 2>&1 || status=${status:-1}
 python3 scripts/check_cdc.py "$out/crossings.json" > "$out/cdc.txt" 2>&1 || status=${status:-1}
