@@ -67,7 +67,23 @@ scenario ran after them and was stopped unfinished, about 40 % through its
 capture, by the 6,500 s time limit that the command was given, so it has
 no result on this RTL.
 
-## Run on Commit 9ad75d5
+## Run on commit 1ae1be5
+
+`make full-segment` (tb/run.py full --jobs 3) was run on a clean checkout of
+commit 1ae1be5, the triplicated RTL with the gate of review finding L1, with
+no time limit short of the run. All three scenarios passed with the same
+packet counts as on de9d522, 16 exact segments each and no truncation:
+
+| Scenario | Packets | Exact segments | Truncated |
+|---|---:|---:|---:|
+| lossless | 12,034 | 16 | 0 |
+| raw | 44,816 | 16 | 0 |
+| incompressible | 46,442 | 16 | 0 |
+
+The run took 2 h 17 min of wall time, from 19:41 to 21:58, beside seven
+syntheses and testbench runs (load average 20 to 35 on 15 cores).
+
+## Run on commit 9ad75d5
 
 The logic-cell round (runs/synth-05-area.md) changed the copies of every
 unit, so `make full-segment` was run again on a checkout of commit 9ad75d5.
