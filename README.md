@@ -74,10 +74,13 @@ The three copies of every triplicated group are fixed in separate regions
 before placement (flow/floorplan.py, specification section 10.3): three
 stacked bands of 11 x 10 tiles per lane and three bands of 45 x 11 tiles at
 the right side for the register file, supervisor, frame counter and
-packetizer. No placement with these regions has finished routing, so no routed
-floorplan picture exists. The last full placement with regions, of the
-earlier image and its smaller regions, is drawn in
-runs/pnr-08-placement.png.
+packetizer. No placement with these regions has finished routing. The placement of
+the current image with its regions, taken before routing, is drawn in
+runs/pnr-09-placement.png. Every group's copies are at least 12 tiles
+apart there except the packetizer core, whose select stages the floorplan
+script does not yet bind (runs/pnr-09-regions.md).
+
+![Placement with the copy regions](runs/pnr-09-placement.png)
 
 ## Test Command
 

@@ -82,11 +82,34 @@ The remaining arcs fell by about 1,000 for every 10,000 iterations, which
 took 300 to 600 s each, so the run would not end in a session, and it was
 stopped after 59 minutes of routing, as were s1 and s3.
 
+## Placement Picture and Floorplan Check
+
+nextpnr writes its netlist only at the end of a run, so pnr.sh now also
+runs flow/placement_snapshot.py before routing, which writes the bel of
+every cell. r1 was run again (r1b, the same seed and netlist, the same
+wirelength after refinement) and stopped once the snapshot was written.
+Its placement is drawn in runs/pnr-09-placement.png (copies red, green and
+blue, lanes in their own colours). scripts/check_floorplan.py on that
+placement finds every group at least 12 tiles apart except one:
+
+```
+packetizer.core: copies 0 and 1 -23 tiles apart
+packetizer.core: copies 0 and 2 -13 tiles apart
+packetizer.core: copies 1 and 2 -1 tiles apart
+check_floorplan: 3 problems
+```
+
+58 cells of the packetizer core copies lie outside their regions, all in
+the eight-way select stages that end in a PFUMX (scan_select 51,
+sent_select 5, last_select 2). flow/floorplan.py binds carry chains,
+distributed RAMs, LUT5 pairs and DI pairs, but not these selects, which
+the packetizer took up in this round, so the placer put them near their
+loads. Binding them is the next fix of the script.
+
 ## Not Checked
 
 No run placed and routed, so there is no routed timing, hold, crossing,
-floorplan or pin result for this image, and no placement picture: nextpnr
-writes the placed netlist only at the end of a run. The cause of the router
+floorplan or pin result for this image. The cause of the router
 stall in r1 was not located; router2's congestion heatmap, which located
 the overuse of Place and Route 08, was not run. Whether the static
 legaliser without regions would end given more time is not known.
