@@ -14,7 +14,9 @@ standards are given in the pin and bank plan of the specification
 Port           Width  Direction  Standard                     Function
 =============  =====  =========  ===========================  ====================================
 osc_clk        1      in         LVCMOS33                     25 MHz oscillator
-reset_n        1      in         LVCMOS33, pull-up            power-on reset, active low
+reset_n        1      in         LVCMOS33, pull-up            power-on reset, active low,
+                                                              asynchronous, low for at least
+                                                              80 ns
 pps            1      in         LVCMOS33, pull-down          pulse per second, rising edge
 spi_sck        1      in         LVCMOS33                     SPI clock, up to 10 MHz
 spi_cs_n       1      in         LVCMOS33, pull-up            SPI chip select, active low
@@ -105,7 +107,8 @@ trailer.
 
 The SPI frame, the status byte and the registers are given in section 7 of
 the specification. The host must hold SCK low when CS_n falls and give the
-first rising edge of SCK at least 50 ns after it. A frame must carry at least
+first rising edge of SCK at least 50 ns after it. CS_n stays high for at
+least 100 ns between frames. A frame must carry at least
 24 rising edges for a read and 56 for a write, or it has no effect. MISO is
 low while CS_n is high and during bytes 0 to 2 of a read, carries the status
 byte from the falling edge after rising edge 24 and the read data from the
@@ -155,10 +158,13 @@ RESET_CMD              domain reset asserted within a few oscillator cycles, cor
                        training bytes, rx until the sensor clock has run 100 us
 FAULT                  cleared bits read zero in the next read unless a cause set
                        them again
-LANE_DELAY i           applied after tap i's next normal line end, at once in blanking
-                       when no setting was applied since the rx reset or the line sync
-                       is absent. The header word after it carries bit 27 and the open
-                       segment's trailer the settings status bit
+LANE_DELAY i           applied after tap i's next normal line end, at once while the
+                       tap is not locked, and at once in blanking when no setting was
+                       applied since the rx reset or the line sync is absent. The
+                       header word after it carries bit 27 and the open segment's
+                       trailer the settings status bit. A change applied while no
+                       segment is open marks no segment, and bit 27 of a segment's
+                       first header word is not read
 =====================  =============================================================
 
 Because the first request of a segment comes after the line sync that starts

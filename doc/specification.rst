@@ -1095,9 +1095,10 @@ is applied at one of these points, so that no accepted line ever sees the
 delay line move:
 
 - in TAIL, at the training word that ends a line normally;
-- in HUNT or BLANK while the lane has applied no setting since its last reset;
-- in HUNT or BLANK while the line sync has been absent for 2^17 rx_sclk
-  cycles (1.31 ms).
+- in HUNT at any time, and in BLANK while the lane has applied no setting
+  since its last reset;
+- in BLANK while the line sync has been absent for 2^17 rx_sclk cycles
+  (1.31 ms).
 
 Applying drives LOADN low for the 4 cycles of LOAD, which loads tap 0, then
 gives one MOVE pulse per tap in steps of 4 cycles and waits 16 cycles, at
@@ -1117,8 +1118,9 @@ from before it, has been applied, and lines that arrive before are counted
 in SKIP. The header word
 after an applied change of value carries bit 27, and the lane pulses
 ``settings_changed`` in the core domain, which sets the settings status bit
-of the open segment. An unchanged value resent after a reset counts as no
-change.
+of the open segment. A change applied while no segment is open marks no
+segment, and bit 27 of a segment's first header word is not read. An
+unchanged value resent after a reset counts as no change.
 
 4.4 Input FIFO
 ~~~~~~~~~~~~~~
@@ -1583,6 +1585,12 @@ acknowledgements, of its last data packet and of its trailer. Each takes at
 most the drain time of a full packet FIFO (eight packets of 65 words, about
 1,080 tx_sclk cycles) plus the crossings, about 22 us for both. A raw-mode
 lane adds about 100 words to its output FIFO in that time.
+
+While the downlink runs, a segment's trailer leaves at most 160 us after the
+end of the segment's last line. The lane issues the input backlog of section
+1.2 in at most 70 us (1,760 samples, one every 3 cycles), and the two
+acknowledgements above take about 22 us. The remainder covers the packets of
+other taps that the packetizer sends in between.
 
 6.7 Protocol Model Check
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2131,8 +2139,9 @@ line sync returns. A PLL loss of lock resets the core and tx domains, and the
 lanes start afresh after relock (section 8.5). The segments that were open
 then are closed as described below. A downlink clock loss resets
 the tx domain, which marks the segments of every packet in flight with
-cause 7. Each fault also sets its FAULT bit, which raises the interrupt until
-the host clears it.
+cause 7. A fault sets its FAULT bit when it truncates a segment, and the bit
+raises the interrupt until the host clears it. Section 9.2 lists the only
+ones that set it while no segment is open.
 
 A record in the oscillator domain (``hsi_lock_record``) keeps, for each lane,
 the open flag, the segment number of ``open_frame`` and the number of data
@@ -2235,8 +2244,9 @@ No wait in the design is unbounded. Every wait of the lane controller outside
 HUNT counts cycles without progress in a 17-bit linear feedback shift
 register, which is cleared on progress and times out at the state that it
 reaches exactly 65,535 cycles (874 us) after the clear. This is longer than a
-line period, so a gap between lines never reaches it. The outcome of each
-time-out is below.
+line period, so a gap between lines never reaches it. The STOP, CLOSE, DRAIN
+and SETTLE time-outs catch upsets and are never reached by input within the
+limits of these documents. The outcome of each time-out is below.
 
 ==========  ========================  =====================================================================
 Phase       Waits for                 On time-out
