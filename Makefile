@@ -17,11 +17,13 @@ SIM_PRIMS := $(sort $(wildcard sim/prims/*.sv))
 LPF       := constraints/hsi.lpf
 SYNTH_DIR := $(BUILD)/synth-$(NBANDS)
 PNR_DIR   := $(BUILD)/pnr-$(NBANDS)-seed$(SEED)
+RUN_DIR   := $(PNR_DIR)-regions
 
 export PYTHONPATH := $(CURDIR)/model:$(PYTHONPATH)
 
 .PHONY: all test checks ci lint model-test check-selftest tb synth tmr-check pack pins \
-        mutants synth-checks pack-run ooc-pred pnr pnr-regions pnr-seeds bitstream release full-segment coverage model smoke clean
+        mutants crossings synth-checks pack-run ooc-pred pnr-diagnostic pnr-regions pnr-seeds \
+        bitstream release full-segment coverage model smoke clean
 
 all: test
 
@@ -37,7 +39,7 @@ checks: lint model-test check-selftest tb synth-checks
 
 ci: test
 
-synth-checks: tmr-check pack pins mutants
+synth-checks: tmr-check pack pins crossings mutants
 
 lint:
 	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
@@ -91,6 +93,23 @@ pins: synth
 mutants: synth
 	$(PYTHON) scripts/plant_bugs.py run --netlist $(SYNTH_DIR)/hsi_top.json --keep-going
 
+# Every crossing of the packed netlist against constraints/crossings.txt,
+# without delays, so that an unlisted crossing fails before any routed run.
+# The netlist gets the copy-input buffers and the carry trim of flow/pnr.sh.
+crossings: synth
+	mkdir -p $(SYNTH_DIR)/crossings
+	$(PYTHON) flow/buffer_copy_inputs.py $(SYNTH_DIR)/hsi_top.json \
+	  $(SYNTH_DIR)/crossings/hsi_top_buffered.json > $(SYNTH_DIR)/crossings/buffer.txt
+	HSI_RUN_DIR=$(SYNTH_DIR)/crossings HSI_NETLIST=$(SYNTH_DIR)/hsi_top.json \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf $(LPF) \
+	  --json $(SYNTH_DIR)/crossings/hsi_top_buffered.json \
+	  --run flow/trim_carry_ends.py --run flow/list_crossings.py \
+	  --log $(SYNTH_DIR)/crossings/pack.log > /dev/null 2>&1 \
+	  || (tail -20 $(SYNTH_DIR)/crossings/pack.log; exit 1)
+	$(PYTHON) scripts/check_cdc.py --packed $(SYNTH_DIR)/crossings/crossings.json \
+	  > $(SYNTH_DIR)/crossings/cdc.txt; status=$$?; grep -E "^(NOTE|FAIL|PASS)" \
+	  $(SYNTH_DIR)/crossings/cdc.txt; exit $$status
+
 # ---------------------------------------------------------------------------
 # Implementation, run outside CI
 # ---------------------------------------------------------------------------
@@ -98,31 +117,41 @@ mutants: synth
 ooc-pred:
 	OUT=$(BUILD)/ooc-pred-$(NBANDS) NBANDS=$(NBANDS) flow/ooc/predictor.sh
 
-# Static placer and router1 without the copy regions; the floorplan check
-# fails such a run. PNR_PLACEMENT=placed.json routes an earlier placement of
-# the same netlist again without placing it.
-pnr: synth
-	mkdir -p $(PNR_DIR)
-	flow/pnr.sh $(SYNTH_DIR)/hsi_top.json $(PNR_DIR) $(SEED)
-
-# The same with the copies fixed in their regions by flow/floorplan.py
+# Sign-off runs
+# The copies are fixed in their regions by flow/floorplan.py, and nextpnr
+# fails a run that misses a clock. flow/pnr.sh records every check in
+# checks.txt of the run folder.
 pnr-regions: synth
-	mkdir -p $(PNR_DIR)-regions
-	PNR_REGIONS=1 flow/pnr.sh $(SYNTH_DIR)/hsi_top.json $(PNR_DIR)-regions $(SEED)
+	mkdir -p $(RUN_DIR)
+	PNR_REGIONS=1 PNR_DIAGNOSTIC=0 flow/pnr.sh $(SYNTH_DIR)/hsi_top.json $(RUN_DIR) $(SEED)
 
 # Seeds run side by side because nextpnr uses one core. The committed seed
-# and at least one other must meet every check.
+# and at least one other must pass every check.
 SEEDS ?= 1 2 3 4
 
 pnr-seeds: synth
 	for seed in $(SEEDS); do \
-	  $(MAKE) --no-print-directory pnr SEED=$$seed > $(BUILD)/pnr-$(NBANDS)-seed$$seed.out 2>&1 & \
+	  $(MAKE) --no-print-directory pnr-regions SEED=$$seed \
+	    > $(BUILD)/pnr-$(NBANDS)-seed$$seed-regions.out 2>&1 & \
 	done; wait
 	$(PYTHON) scripts/report_seeds.py --committed $(SEED) \
-	  $(foreach seed,$(SEEDS),$(BUILD)/pnr-$(NBANDS)-seed$(seed))
+	  $(foreach seed,$(SEEDS),$(BUILD)/pnr-$(NBANDS)-seed$(seed)-regions)
 
-bitstream: pnr
-	ecppack --compress $(PNR_DIR)/hsi_top.config $(PNR_DIR)/hsi_top.bit
+# Packs the sign-off run of SEED. The run is made first when its folder has
+# no result newer than the netlist, and a run that failed a check stops here.
+bitstream: synth
+	if [ ! $(RUN_DIR)/status -nt $(SYNTH_DIR)/hsi_top.json ]; then \
+	  $(MAKE) --no-print-directory pnr-regions; fi
+	$(PYTHON) scripts/report_seeds.py --alone $(RUN_DIR)
+	ecppack --compress $(RUN_DIR)/hsi_top.config $(RUN_DIR)/hsi_top.bit
+
+# Diagnostic run without the copy regions, which no sign-off target uses. Its
+# regions and floorplan checks fail by design. PNR_DIAGNOSTIC=1 on the
+# command line adds --timing-allow-fail. PNR_PLACEMENT=placed.json routes an
+# earlier placement of the same netlist again without placing it.
+pnr-diagnostic: synth
+	mkdir -p $(PNR_DIR)
+	PNR_REGIONS=0 flow/pnr.sh $(SYNTH_DIR)/hsi_top.json $(PNR_DIR) $(SEED)
 
 release:
 	flow/release.sh

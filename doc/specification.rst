@@ -2763,9 +2763,10 @@ output of shared logic. A shared LUT that drives a copy flip-flop through
 DI is fixed with that flip-flop, and a cluster still tied to two regions
 stops the run with its name. ``scripts/check_floorplan.py`` reads the placed
 netlist and fails unless the bounding boxes of every two copies of a group
-are at least 10 tiles apart (the larger of the x and y gaps). ``make
-pnr-regions`` places and routes with the regions, and ``make pnr`` without
-them (section 14, point 7).
+are at least 10 tiles apart (the larger of the x and y gaps). Every
+sign-off run places with the regions (section 11.6). ``make
+pnr-diagnostic`` places without them, and its floorplan check fails
+(section 14, point 7).
 
 11 Crossing and Hold Checks
 ---------------------------
@@ -2855,6 +2856,20 @@ osc and rx_sclk, osc and tx_sclk      10.000 ns
 osc and spi                           40.000 ns
 ====================================  =========
 
+The list is also checked in CI, on the packed netlist before placement
+(``make crossings``). nextpnr runs ``flow/list_crossings.py``, which packs
+the design with the carry trim and copy-input buffers of the place-and-route
+run and then runs ``flow/post_route.py`` in its packed stage. That stage
+finds the crossings and inputs as above and writes ``crossings.json``
+without delays. ``scripts/check_cdc.py --packed`` applies every rule of this
+section except the bounds, so an unlisted crossing fails without a routed
+image. A packed report given to the routed check, or a routed one given to
+``--packed``, fails. On the cases of ``scripts/timing_cases.sh`` the packed
+and routed netlists have the same crossings and inputs, and the packed check
+fails on an unlisted bus and on a line that covers nothing. The full image
+has not been compared in the same way, because no image of the current RTL
+has been routed.
+
 11.3 Hold
 ~~~~~~~~~
 
@@ -2936,6 +2951,60 @@ CCU2C. The LUT equivalents of the synthesized netlist rise from 91,172 to
 92,881, because the carry-in halves that the packer added before are now
 in the netlist. On the integrated image of runs/synth-05-area.md the hook
 unconnects 1,091 carry-outs and 1,043 carry-ins of its 7,902 CCU2C.
+
+11.6 Sign-off Runs
+~~~~~~~~~~~~~~~~~~
+
+``make pnr-regions`` places and routes one seed with the copies fixed in
+their regions (section 10.3). ``make pnr-seeds`` runs seeds 1 to 4 in this
+way side by side, and ``make bitstream`` packs the configuration of the
+committed seed's run. The bitstream target routes that seed first when its
+run folder holds no result newer than the netlist, and it stops when the run
+failed a check. These runs pass nextpnr no option that lets a failed check
+pass (``--timing-allow-fail``, an allow-unconstrained option or
+``--force``). On a missed clock nextpnr-ecp5 0.11 then logs an error and
+exits with 1, but it still runs the post-route script and writes its report,
+placed netlist and configuration, so every check below still runs and
+reports. ``flow/pnr.sh`` writes one line for each check into ``checks.txt``
+of the run folder, and the run passes only when every line ends in pass. The
+checks are below.
+
+============  ==============================================================
+Check         Passes when
+============  ==============================================================
+regions       the copies were fixed in their regions (``PNR_REGIONS=1``)
+sign-off      the run was not a diagnostic one (no ``PNR_DIAGNOSTIC=1``)
+nextpnr       nextpnr exited with 0
+timing        ``scripts/report_pnr.py`` finds nextpnr's exit status 0, no
+              error in its log and every clock of its report met
+utilization   ``scripts/report_util.py`` reads the placed netlist
+floorplan     ``scripts/check_floorplan.py`` passes (section 10.3)
+crossings     ``scripts/check_cdc.py`` passes (section 11.2)
+hold          ``scripts/check_hold.py`` passes (section 11.3)
+pins          ``scripts/check_lpf.py`` passes (section 12)
+============  ==============================================================
+
+``scripts/report_seeds.py`` passes the seeds when the committed seed and at
+least one other pass. It fails a run whose folder lacks its status, its
+``checks.txt`` or any line of the table, and it prints every failing line
+with the run. ``make pnr-diagnostic`` places one seed without the regions
+and is used by no sign-off target. With ``PNR_DIAGNOSTIC=1`` it also passes
+``--timing-allow-fail``. ``flow/pnr.sh`` refuses such an option in
+``PNR_OPTIONS`` unless the run is a diagnostic one, and ``flow/release.sh``
+clears the ``PNR_`` settings that ``flow/pnr.sh`` reads.
+
+``scripts/check_flow.py`` follows the sign-off targets of the Makefile and
+the make calls of ``flow/release.sh`` through prerequisites and recursive
+calls to every ``flow/pnr.sh`` command. It fails unless each of these sets
+``PNR_REGIONS=1`` and ``PNR_DIAGNOSTIC=0``, ``make pnr-seeds`` and ``make
+bitstream`` reach one, the bitstream is packed from that run, and no recipe
+on the way or line of the release script holds such an option. It then
+runs ``flow/pnr.sh`` with stub tools and fails when nextpnr would be called
+without the floorplan script or with such an option, also when
+``PNR_OPTIONS`` asks for one. The check self-test runs it in CI, on the
+flow and on a flow whose seed runs place without the regions and pass
+``--timing-allow-fail``. It does not read ``flow/ooc/predictor.sh``, whose
+out-of-context study of the predictor passes ``--timing-allow-fail``.
 
 12 Pin and Bank Plan
 --------------------
@@ -3375,7 +3444,9 @@ No.    Point
        (runs/pnr-07-room.md). Its failing core paths were the packetizer's
        pop of a lane's output word and its rx_sclk paths the end count of a
        receiver's delay sequence. The predictor alone meets 75 MHz out of
-       context (runs/predictor-ooc.md).
+       context (runs/predictor-ooc.md). Every sign-off run places with the
+       regions (section 11.6), so none can pass until such an image routes,
+       and no routed delay of a crossing of the current RTL has been checked.
 8      A double-bit error in an output FIFO word that leaves after its
        segment's descriptor is charged to the segment then open. The
        segment that owns the word leaves with a clean trailer, and a sound

@@ -19,6 +19,12 @@ if not run_dir:
     raise RuntimeError("post_route.py: HSI_RUN_DIR is not set, no report written")
 os.makedirs(run_dir, exist_ok=True)
 
+# The packed stage finds the crossings of an unplaced netlist without delays
+# and writes crossings.json alone (flow/list_crossings.py).
+stage = os.environ.get("HSI_STAGE", "routed")
+if stage not in ("routed", "packed"):
+    raise RuntimeError("post_route.py: unknown HSI_STAGE '%s'" % stage)
+
 # Reports of an earlier run must not survive a failure of this one.
 for stale in ("crossings.json", "hold.json", "setup.json", "timing-arcs.json"):
     if os.path.exists(os.path.join(run_dir, stale)):
@@ -703,13 +709,15 @@ for (cell_name, port), end in sorted(ends.items()):
                 "destination_type": cell.type,
                 "destination_kind": end["kind"],
                 "destination_async_reg": is_async(cell_name, cell),
-                "delay_max_ns": ns(high + high_route),
+                "delay_max_ns": ns(high + high_route) if stage == "routed" else None,
                 "worst_source": path[0].rsplit(".", 1)[0],
                 "sources": sources[:source_limit],
                 "source_count": len(sources),
                 "logic_cells": len(path) - 1,
                 "path": path + ["%s.%s" % (cell_name, port)],
             })
+            continue
+        if stage == "packed":
             continue
         hold_endpoints += 1
         setup_paths.append((high + high_route + end["setup"][1], net_name, clock, cell_name, port))
@@ -885,6 +893,7 @@ notes = {
 
 crossing_report = {
     "format": "hsi-crossings-1",
+    "stage": stage,
     "notes": notes,
     "route_check": route_check,
     "clocks": clock_report,
@@ -913,8 +922,9 @@ def write(name, content):
 
 
 write("crossings.json", crossing_report)
-write("hold.json", hold_report)
-write("setup.json", setup_report)
+if stage == "routed":
+    write("hold.json", hold_report)
+    write("setup.json", setup_report)
 
 # Per-instance arcs, compared with the SDF of the same run
 if dump_arcs:
@@ -934,5 +944,10 @@ if dump_arcs:
         arcs_out["routes"].append([driver.cell.name, driver.port, cell_name, port, low, high])
     write("timing-arcs.json", arcs_out)
 
-print("post_route.py: %d crossings, %d inputs, %d hold endpoints, worst hold slack %s ns, %.0f s"
-      % (len(crossings), len(inputs), hold_endpoints, hold_report["worst_slack_ns"], time.time() - started))
+if stage == "packed":
+    print("post_route.py: packed netlist, %d crossings, %d inputs, %.0f s"
+          % (len(crossings), len(inputs), time.time() - started))
+else:
+    print("post_route.py: %d crossings, %d inputs, %d hold endpoints, worst hold slack %s ns, %.0f s"
+          % (len(crossings), len(inputs), hold_endpoints, hold_report["worst_slack_ns"],
+             time.time() - started))

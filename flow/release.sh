@@ -11,6 +11,9 @@ if [ -n "$(git -C "$root" status --porcelain --untracked-files=no)" ]; then
   echo "release: the work tree has uncommitted changes, a release is built from $commit only"
 fi
 
+# The release runs the committed flow settings, whatever the caller has set.
+unset PNR_REGIONS PNR_DIAGNOSTIC PNR_OPTIONS PNR_PLACEMENT PNR_PLACER PNR_ROUTER
+
 # Clean checkout
 work=${RELEASE_DIR:-/var/tmp/gokarna-release-${commit:0:12}}
 rm -rf "$work"
@@ -35,7 +38,8 @@ step() {
 # CI checks and synthesis
 step test make test
 
-# Place and route, committed seed first, then three others side by side
+# Place and route with the copy regions, four seeds side by side, and the
+# bitstream of the committed seed from its run
 step pnr make -j4 pnr-seeds SEEDS="1 2 3 4"
 step bitstream make bitstream SEED=1
 

@@ -111,7 +111,10 @@ def main():
     parser = argparse.ArgumentParser(description="Check routed clock crossings")
     parser.add_argument("report", help="crossings.json written by flow/post_route.py")
     parser.add_argument("--list", default="constraints/crossings.txt", help="crossing list")
+    parser.add_argument("--packed", action="store_true",
+                        help="report of the packed netlist, every check but the routed delays")
     args = parser.parse_args()
+    stage = "packed" if args.packed else "routed"
 
     try:
         clocks, entries, input_entries = read_list(args.list)
@@ -123,6 +126,8 @@ def main():
             report = json.load(handle)
         if report.get("format") != "hsi-crossings-1":
             raise ValueError("format is %r" % report.get("format"))
+        if report.get("stage") != stage:
+            raise ValueError("stage is %r, %s expected" % (report.get("stage"), stage))
         crossings = report["crossings"]
         input_paths = report["inputs"]
         report_clocks = [clock["net"] for clock in report["clocks"]]
@@ -133,8 +138,10 @@ def main():
 
     failures = []
     notes = []
-    if route_check.get("mismatched", 1) != 0:
+    if stage == "routed" and route_check.get("mismatched", 1) != 0:
         failures.append("route delays differ from nextpnr on %s sinks" % route_check.get("mismatched"))
+    if stage == "routed" and route_check.get("compared", 0) == 0:
+        failures.append("no routed connection was compared with nextpnr")
     periods = {clock["domain"]: 1000.0 / clock["mhz"] for clock in clocks}
 
     for net in report_clocks:
@@ -161,15 +168,16 @@ def main():
                 match = entry
                 break
         if match is None:
-            failures.append("unlisted crossing %s -> %s at %s from %s (%.3f ns)"
-                            % (source, destination, name, crossing["worst_source"],
-                               crossing["delay_max_ns"]))
+            delay = "" if args.packed else " (%.3f ns)" % crossing["delay_max_ns"]
+            failures.append("unlisted crossing %s -> %s at %s from %s%s"
+                            % (source, destination, name, crossing["worst_source"], delay))
             continue
         match["matches"] += 1
-        match["worst"] = max(match["worst"], crossing["delay_max_ns"])
-        if crossing["delay_max_ns"] > match["bound"]:
-            failures.append("%s: %s arrives in %.3f ns, bound %.3f ns"
-                            % (match["where"], name, crossing["delay_max_ns"], match["bound"]))
+        if not args.packed:
+            match["worst"] = max(match["worst"], crossing["delay_max_ns"])
+            if crossing["delay_max_ns"] > match["bound"]:
+                failures.append("%s: %s arrives in %.3f ns, bound %.3f ns"
+                                % (match["where"], name, crossing["delay_max_ns"], match["bound"]))
         for error in structure_errors(crossing, match["kind"]):
             failures.append("%s: %s %s" % (match["where"], name, error))
         if match["kind"] in ("sync2", "gray") and crossing["logic_cells"]:
@@ -209,9 +217,10 @@ def main():
     print("%-8s %-8s %-6s %-44s %7s %9s %9s" % ("Source", "Dest", "Kind", "Pattern", "Matches",
                                               "Worst ns", "Bound ns"))
     for entry in entries:
-        print("%-8s %-8s %-6s %-44s %7d %9.3f %9.3f" % (entry["source"], entry["destination"],
-                                                        entry["kind"], entry["text"][:44],
-                                                        entry["matches"], entry["worst"], entry["bound"]))
+        worst = "-" if args.packed else "%.3f" % entry["worst"]
+        print("%-8s %-8s %-6s %-44s %7d %9s %9.3f" % (entry["source"], entry["destination"],
+                                                      entry["kind"], entry["text"][:44],
+                                                      entry["matches"], worst, entry["bound"]))
     for entry in input_entries:
         print("%-8s %-8s %-6s %-44s %7d" % ("input", entry["destination"], entry["kind"],
                                             entry["text"][:44], entry["matches"]))
@@ -223,7 +232,11 @@ def main():
         print("FAIL " + failure)
     if failures:
         return 1
-    print("PASS every crossing is listed, has its structure and meets its bound")
+    if args.packed:
+        print("PASS every crossing of the packed netlist is listed and has its structure, "
+              "no delay checked")
+    else:
+        print("PASS every crossing is listed, has its structure and meets its bound")
     return 0
 
 

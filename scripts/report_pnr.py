@@ -5,8 +5,10 @@
 # ---------------------------------------------------------------------------
 """Prints utilization, Fmax per clock and the worst paths of one run.
 
-Exits nonzero when the report or log is missing or unreadable, when a
-clock section is absent, or when any clock misses its constraint.
+Exits nonzero when the report, the log or nextpnr's exit line in
+nextpnr.out is missing or unreadable, when nextpnr exited nonzero or logged
+an error, when a clock section is absent, or when any clock misses its
+constraint. The figures of a failed run are still printed.
 """
 import json
 import re
@@ -39,12 +41,23 @@ def main():
     run = Path(sys.argv[1])
     report_file = run / "report.json"
     log_file = run / "pnr.log"
+    exit_file = run / "nextpnr.out"
     if not log_file.is_file():
         fail(f"missing {log_file}")
     log = log_file.read_text(errors="replace")
+    errors = [line for line in log.splitlines() if line.startswith("ERROR")]
+
+    # nextpnr's own verdict
+    problems = []
+    exits = re.findall(r"^nextpnr exit (\d+)$",
+                       exit_file.read_text(errors="replace") if exit_file.is_file() else "", re.M)
+    if not exits:
+        problems.append(f"no exit status of nextpnr in {exit_file}")
+    elif exits[-1] != "0":
+        problems.append(f"nextpnr exited with {exits[-1]}")
+    problems += [f"nextpnr logged {line}" for line in errors]
     if not report_file.is_file():
-        errors = [line for line in log.splitlines() if "ERROR" in line]
-        fail(f"missing {report_file}; " + (errors[-1] if errors else "no error line"))
+        fail(f"missing {report_file}; " + "; ".join(problems or ["no error line"]))
     try:
         report = json.loads(report_file.read_text())
     except json.JSONDecodeError as error:
@@ -90,7 +103,9 @@ def main():
               ", ".join(f"{a} -> {b}" for a, b in sorted(set(cross))))
 
     if missed:
-        fail("clocks missed: " + ", ".join(missed))
+        problems.append("clocks missed: " + ", ".join(missed))
+    if problems:
+        fail("; ".join(problems))
 
 
 if __name__ == "__main__":

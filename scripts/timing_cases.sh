@@ -45,11 +45,23 @@ build() {
     --log "$out/$run/pnr.log" > /dev/null 2>&1
 }
 
+# Packed netlist, before placement (flow/list_crossings.py)
+packed() {
+  local design=$1 run=$2
+  mkdir -p "$out/$run-packed"
+  HSI_RUN_DIR="$out/$run-packed" HSI_NETLIST="$out/$run/$design.json" \
+    nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf $cases/cases.lpf --lpf-allow-unconstrained \
+    --json "$out/$run/$design.json" --run flow/list_crossings.py \
+    --log "$out/$run-packed/pnr.log" > /dev/null 2>&1
+}
+
 build cdc_good good $cases/cases.lpf || { echo "ERROR build of cdc_good failed"; exit 1; }
 build cdc_bad bad $cases/cases.lpf || { echo "ERROR build of cdc_bad failed"; exit 1; }
 build hold_routed routed $cases/hold_routed.lpf --pre-place $cases/hold_routed_place.py \
   || { echo "ERROR build of hold_routed failed"; exit 1; }
 HSI_HOLD_SKEW_NS=1.5 build cdc_good skew $cases/cases.lpf || { echo "ERROR skewed build failed"; exit 1; }
+packed cdc_good good || { echo "ERROR packed list of cdc_good failed"; exit 1; }
+packed cdc_bad bad || { echo "ERROR packed list of cdc_bad failed"; exit 1; }
 
 # Delay model against the SDF of the same run
 expect pass model-good python3 scripts/check_timing_model.py "$out/good/timing-arcs.json" "$out/good/cdc_good.sdf"
@@ -73,6 +85,32 @@ expect fail cdc-unlisted-input python3 scripts/check_cdc.py "$out/good/crossings
 expect fail cdc-missing-report python3 scripts/check_cdc.py "$out/none/crossings.json" --list $cases/cdc_good.crossings.txt
 head -c 300 "$out/good/crossings.json" > "$out/truncated-crossings.json"
 expect fail cdc-unparsable-report python3 scripts/check_cdc.py "$out/truncated-crossings.json" --list $cases/cdc_good.crossings.txt
+
+# Crossings of the packed netlist
+same_crossings() {
+  python3 -c "
+import json, sys
+def pins(path):
+    report = json.load(open(path))
+    found = [(c['source_clock'], c['destination_clock'], c['destination'], c['destination_pin'],
+              tuple(c['sources'])) for c in report['crossings']]
+    found += [('input', c['destination_clock'], c['destination'], c['destination_pin'],
+               tuple(c['sources'])) for c in report['inputs']]
+    return sorted(found)
+routed, packed = pins(sys.argv[1]), pins(sys.argv[2])
+if routed != packed:
+    print('FAIL routed %d crossings and inputs, packed %d' % (len(routed), len(packed)))
+    sys.exit(1)
+print('PASS routed and packed netlists have the same %d crossings and inputs' % len(routed))
+" "$@"
+}
+expect pass packed-same-good same_crossings "$out/good/crossings.json" "$out/good-packed/crossings.json"
+expect pass packed-same-bad same_crossings "$out/bad/crossings.json" "$out/bad-packed/crossings.json"
+expect pass cdc-packed-good python3 scripts/check_cdc.py --packed "$out/good-packed/crossings.json" --list $cases/cdc_good.crossings.txt
+expect fail cdc-packed-bare-bus python3 scripts/check_cdc.py --packed "$out/bad-packed/crossings.json" --list $cases/cdc_good.crossings.txt
+expect fail cdc-packed-stale-entry python3 scripts/check_cdc.py --packed "$out/good-packed/crossings.json" --list $cases/cdc_stale.crossings.txt
+expect fail cdc-packed-as-routed python3 scripts/check_cdc.py "$out/good-packed/crossings.json" --list $cases/cdc_good.crossings.txt
+expect fail cdc-routed-as-packed python3 scripts/check_cdc.py --packed "$out/good/crossings.json" --list $cases/cdc_good.crossings.txt
 
 # Hold
 expect pass hold-good python3 scripts/check_hold.py "$out/good/hold.json"

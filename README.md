@@ -26,9 +26,9 @@ database, ecppack, Verilator, Icarus Verilog and Python 3 with NumPy.
 |---|---|
 | `make synth` | netlist build/synth-160/hsi_top.json (`NBANDS=176` for the 176-band variant) |
 | `make pack` | packs the netlist for the device and checks every resource |
-| `make pnr SEED=n` | places and routes one seed into build/pnr-160-seed&lt;n&gt; and runs the routed checks (timing, hold, crossings, pins, floorplan) |
-| `make pnr-regions SEED=n` | the same with the triplicated copies fixed in their regions |
-| `make bitstream SEED=n` | build/pnr-160-seed&lt;n&gt;/hsi_top.bit from the routed run, with ecppack |
+| `make pnr-regions SEED=n` | places and routes one seed with the triplicated copies fixed in their regions into build/pnr-160-seed&lt;n&gt;-regions and runs the routed checks (timing, hold, crossings, pins, floorplan), listed in checks.txt |
+| `make bitstream SEED=n` | build/pnr-160-seed&lt;n&gt;-regions/hsi_top.bit with ecppack, from a run of that seed that passed every check |
+| `make pnr-diagnostic SEED=n` | diagnostic run without the regions into build/pnr-160-seed&lt;n&gt;, which fails its regions and floorplan checks; `PNR_DIAGNOSTIC=1` adds `--timing-allow-fail` |
 
 The bitstream is loaded over JTAG or written to the configuration flash
 with the board's own programmer. Synthesis of the whole image takes about
@@ -91,7 +91,8 @@ make test
 It lints the RTL, runs the model's tests, checks that every project check
 fails on a bad input, runs the unit and short top-level testbenches against
 the model, synthesizes the whole image, checks the triplicated copies and the
-pins, packs the netlist for the device and plants faults from
+pins, packs the netlist for the device, checks every clock crossing of the
+packed netlist against constraints/crossings.txt and plants faults from
 tests/mutations.csv that the checks must catch. `.ci/run` installs what is
 missing and calls it. Checks that fail today are listed with their reasons
 in tests/known_misses.txt; a listed failure is reported and does not stop the
@@ -102,7 +103,7 @@ Runs outside CI:
 | Target | What it does |
 |---|---|
 | `make ooc-pred` | predictor alone, out of context, seeds 1 and 2 |
-| `make pnr-seeds` | seeds 1 to 4 side by side, committed seed and one other must pass |
+| `make pnr-seeds` | seeds 1 to 4 side by side with the copy regions, committed seed and one other must pass every check |
 | `make full-segment` | 64-line segments of all eight taps against the model |
 | `make coverage` | line coverage of every bench, at least 90 % of the RTL lines |
 | `make smoke` | lossless scenario on the synthesized netlist (SEG_LINES 4) |
