@@ -164,7 +164,7 @@ full-segment:
 coverage:
 	rm -rf $(BUILD)/coverage && mkdir -p $(BUILD)/coverage
 	-HSI_COVERAGE=1 HSI_TB_BUILD=$(BUILD)/coverage/tb $(PYTHON) tb/run.py \
-	  unit-secded unit-predictor unit-coder top --scenario all --jobs 4 \
+	  unit-secded unit-predictor unit-coder unit-lane-events top --scenario all --jobs 4 \
 	  > $(BUILD)/coverage/runs.txt 2>&1
 	tail -3 $(BUILD)/coverage/runs.txt
 	$(PYTHON) scripts/report_coverage.py $(BUILD)/coverage/tb > $(BUILD)/coverage/report.txt; \

@@ -188,7 +188,7 @@ carry or distributed-RAM cell) and packed into 99,067 logic cells, 118 % of
 the device (runs/synth-04-tmr.md). With the logic that does not depend on a
 copy's own vote taken out of the copies, and the carry ends of section 11.5,
 it synthesizes to 76,330 LUTs and 62,043 flip-flops and packs into 78,524
-logic cells, 93.9 % (runs/synth-05-area.md, section 14, point 15). The
+logic cells, 93.9 % (runs/synth-05-area.md, section 14, point 14). The
 copies and votes take 28,667 of these LUTs, against 850 a lane that the
 estimate gives to the lane control, the voters, the ECC codecs and the
 scrubber. The figures of the current image are kept in the run records
@@ -541,7 +541,7 @@ apart, longer than the 18 or 22 cycles between a read and a write, and by
 initialization, which never overlaps a sample. The scrub walk writes back
 only in cycles in which no sample can read the memory (section 3.4). A
 read and a write of one neighbour word in one cycle is reported as a
-double-bit error (section 14, point 13). A simulation assertion in the
+double-bit error (section 14, point 12). A simulation assertion in the
 predictor stops on a read and a write of one row-buffer or band-state word
 in one cycle. Every word of the three memories holds the zero codeword
 after configuration, which is a valid codeword.
@@ -628,12 +628,13 @@ count, formed once beside the RAM. These 20 bits are triplicated (section
 A segment closes after the value marked ``mapped_last``, or at a ``flush``
 request. Every value accepted before either is coded, mapped values that
 follow are ignored until the next ``start``, and the last word is completed
-with zeros. ``seg_done`` is pulsed in the first cycle in which that word is
-stored in the FIFO, with ``seg_words``, the number of words of the segment
-written into the FIFO, header included. A flush while the header is being
-written lets the constant fields and the error limits already received be
-written, and then closes the segment. A flush while no segment is open is
-ignored.
+with zeros. ``seg_words`` counts the words of the segment written into the
+FIFO from ``start`` on, header included. ``seg_done`` is pulsed in the first
+cycle in which the last word is stored in the FIFO, when the count is final.
+A flush while the header is being written lets the constant fields and the
+error limits already received be written, and then closes the segment. A
+flush is ignored while no segment is open and once the segment has begun to
+close, after ``mapped_last`` or an earlier flush.
 
 The size limit is SIZE_LIMIT / 8 words, latched at ``start``. Bytes below a
 whole word are dropped from it, and a SIZE_LIMIT of 4 MiB or more gives the
@@ -644,8 +645,10 @@ reports exactly the word limit. Words dropped by the size limit or by an
 overflow are never counted in ``seg_words``.
 
 ``clear`` abandons the open segment as a reset does, without ``seg_done``.
-Words already written stay in the output FIFO. Once a segment has begun to
-close, the next ``start`` waits for its ``seg_done``.
+Words already written stay in the output FIFO, and ``seg_words`` keeps their
+count until the next ``start``, a word written in the cycle of the clear
+included. Once a segment has begun to close, the next ``start`` waits for
+its ``seg_done``.
 
 2.10 Raw Mode
 ~~~~~~~~~~~~~
@@ -1304,8 +1307,8 @@ whose fields are below.
 ============  =====  ==========================================================
 Field         Bits   Content
 ============  =====  ==========================================================
-words         19     ``seg_words`` at ``seg_done``, the lane's own count after
-                     a coder time-out, zero when the coder was never started
+words         19     ``seg_words`` at ``seg_done`` or after a coder time-out,
+                     zero when the coder was never started
 frame         26     frame number of the segment's first line
 time_stamp    64     time stamp latched in LATCH
 mode          8      CAMERA_MODE latched in LATCH
@@ -1324,7 +1327,9 @@ the frame labels the segment. The time stamp, mode, lines and samples only
 inform the trailer of their own segment, so they are held once beside the
 copies and loaded in the cycle after the push (section 10.1). The lines and
 samples are formed there from the voted position of the last issue, which is
-the position of the segment's end.
+the position of the segment's end. The init entries step the band count in
+INIT, so a cut in INIT clears it, and a segment cut before its first issue
+has zero lines and samples.
 
 The descriptor of a segment is presented only after every word of the
 segment is in the output FIFO, and no word of the next segment enters the
@@ -2230,6 +2235,18 @@ controller then returns to HUNT and discards input up to the next segment
 boundary. A header word that ended RUN stays in the input FIFO, so that a
 frame jump onto a boundary starts the next segment there.
 
+STOP flushes the coder only when its ``start`` has left. An event in the
+cycle in which START would send the pulse withdraws it, and STOP then goes
+to SETTLE without a flush, so the descriptor has zero words. An event in the
+RUN cycle that would issue the last sample withdraws that issue, and the
+coder, which has not taken ``mapped_last``, is flushed as above.
+
+An event in CLOSE, after the last sample has been issued, sets the truncated
+status bit and its cause bit but does not end CLOSE. The coder closes that
+segment by itself and would ignore a flush (section 2.9), so the controller
+waits for ``seg_done`` as for a complete segment, under the CLOSE time-out,
+and the descriptor carries the coder's size.
+
 ``fault_cause`` pulses once per truncated segment with its cause bits, in the
 cycle after its descriptor is pushed, a cycle before the packetizer sees it. While no segment is open it also
 pulses bit 2 for a double-bit error of any lane RAM and bit 6 for
@@ -2260,17 +2277,20 @@ STOP        idle predictor            goes on and sets status bit 2, because the
                                       count samples that never reached the coder
 CLOSE,      ``seg_done``              pulses ``clear`` to predictor and coder, sets status bits 0 and 2,
 DRAIN                                 and goes to ABANDON
-ABANDON     3 cycles                  takes the size from the lane's own count, then SETTLE
+ABANDON     3 cycles                  takes the size from ``seg_words``, then SETTLE
 SETTLE      idle predictor            goes on
 PUSH        descriptor taken          overwrites the descriptor that was not taken, whose segment then
                                       has no trailer
 ==========  ========================  =====================================================================
 
-After a coder time-out the lane counts the segment's size itself, so that the
-packetizer still finds the segment end. The count is the free words of the
-output FIFO at ``start``, plus the words popped since, less the free words
-now. The trailer then shows status bit 2 and the size 0xFFFFFFFF. The
-supervisor's monitors of section 8.4 bound the clocks and the line sync.
+After a coder time-out the descriptor still carries the segment's size, so
+that the packetizer finds the segment end. ``seg_words`` counts every word
+that the coder wrote into the output FIFO since ``start``, and ``clear``
+stops the writes and keeps the count (section 2.9). ABANDON takes it three
+cycles after the clear, so it also holds the words that wait in the FIFO's
+read pipeline and output stage, which ``fifo_free`` counts as free. The
+trailer then shows status bit 2 and the size 0xFFFFFFFF. The supervisor's
+monitors of section 8.4 bound the clocks and the line sync.
 
 9.4 Double-Bit Errors Left in a RAM
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2301,6 +2321,90 @@ sample finish before it clears the predictor. In the row buffer the sample
 that rewrites the word may follow the truncation, so the predictor sends the
 walk to the failed word, which reads it again, reports it a second time
 within the same segment and writes the zero codeword.
+
+9.5 Lane Event Testbench
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/run.py unit-lane-events`` (in CI) runs one ``hsi_lane`` at NBANDS 16 and
+SEG_LINES 2 with a sensor source, a register file and a packetizer of its
+own. Six lines are sent one line period apart, so the lane codes the
+segments of frames 0, 2 and 4, and every event is aimed at the segment of
+frame 2. A run without an event first gives the cycles of that segment's
+grant, ``start``, init entries, last issue and ``seg_done``. Every later run
+starts from reset at the same phase of both clocks, so these cycles hold in
+it, and a run whose grant moves fails.
+
+Each event is placed in every cycle from four cycles before the last issue
+to two cycles after ``seg_done`` (the close), and in every cycle from the
+grant to three cycles after the last init entry (the start). The events and
+the way the bench makes them are below.
+
+=============  ==============================================================  =====
+Event          Made by                                                         Cause
+=============  ==============================================================  =====
+sensor_lost    the input high for one cycle                                    0
+sync_missing   the input high for one cycle                                    1
+reset_fault    ``rx_rst`` for 8 rx cycles, started so that ``reset_fault``     6
+               arrives in the cycle named. Four early resets measure the
+               delay.
+overflow       the coder's ``overflow`` forced high for one cycle              4
+ram_double     the coder's ``ecc_double`` forced high for one cycle            2
+packet_double  the input high for one cycle, a cycle before the cycle named,   7
+               because the lane registers it (section 5.5)
+limit_hit      the coder's ``limit_hit`` forced high from the cycle named,     3
+               which drops every later word. In the start it begins in the
+               second cycle after ``start``.
+size_limit     SIZE_LIMIT of frame 2 set 1 to 12 words below the segment's     3
+               size and at that size, and at 1 to 8 words, which cut the
+               header or the first words of the body
+coder_timeout  ``seg_done`` held low from four cycles before the last issue    none
+=============  ==============================================================  =====
+
+The bench's packetizer reads words in bursts of 64 while no descriptor is
+shown. Once one is shown it reads every word up to the header word of the
+next segment, or until the output FIFO has been empty for 16 cycles, and
+then pops the descriptor. The words read since the previous segment ended
+are the words that the segment wrote into the output FIFO. A run passes when
+all of the following hold:
+
+- the descriptor of frame 2 is shown within 200 cycles of the event, or in
+  the close within 200 cycles of ``seg_done`` when that comes later, so that
+  no time-out of section 9.3 is reached;
+- every descriptor holds the words read for its segment, zero when no
+  ``start`` was pulsed, the samples issued and the rows begun, status bits 1
+  and 2 are clear, and bit 0 is set exactly when a cause bit is;
+- an event after the grant and before ``seg_done`` truncates the segment with
+  its own cause bit alone. In the grant cycle and from ``seg_done`` on the
+  segment may also stay whole, and an rx reset in the grant cycle may cut it
+  with cause 1 instead, because the rest of its line is lost;
+- a size-limit cut reports exactly the word limit, and a limit equal to the
+  segment's size leaves it whole;
+- the segments of frames 0 and 4 are whole, and frame 4 begins with its
+  header word.
+
+The bound of 200 cycles covers the longest close, which follows an event in
+INIT. STOP waits at most 3 cycles of issue pacing and the 26 cycles of the
+predictor pipeline (section 2.3). The coder then passes its seven stages and
+ends the header, which is complete four cycles after the last limit it
+takes (section 2.7), so at most NBANDS + 4 cycles after the cut. The padded
+last word is stored three cycles later, and SETTLE, PUSH and the shown flag
+add three more, under 100 cycles in all at 16 bands. The coder_timeout case
+instead requires status 5, no cause and the words read, within 200 cycles of
+the CLOSE time-out.
+
+Two top-level scenarios (``tb/run.py top --scenario
+limit-last-word,rx-reset-start``, outside CI) repeat these faults on the
+whole image at 176 bands with two-line segments. limit-last-word sets
+SIZE_LIMIT before the first line to the natural size of the largest first
+segment of any tap less 8 bytes, and to 0x380000 again in line 1. That tap's
+first trailer must carry status 1, cause 0x08 and the limit as its size, and
+its segment of frame 2 must be whole. rx-reset-start writes RESET_CMD[1]
+with edge 56 placed 150 to 350 ns after the line-sync rise of lines 2, 5, 8
+and so on to 23, each time after the previous rx reset has ended. Every tap
+must send a whole segment from each line that follows a reset, found by its
+frame number or its content, frame numbers must rise, and no data packet may
+lack its trailer. The downlink check accepts a truncated segment without a
+sample when its body is empty or a cut header.
 
 10 Triplication
 ---------------
@@ -2522,14 +2626,12 @@ The same set in all three copies in RUN must fail that check.
 The lane inputs reach the three copies unvoted. Those that depend on no
 vote are decoded once, beside the copies: the head word's boundary test
 (a header word with zero line bits, no double-bit error, ``sensor_lost`` and
-``sync_missing`` low), the two room tests of the free count, and the
-segment size offered at a load (``seg_words`` while ``seg_done`` is high,
-the lane's own word count otherwise). The upper part of the frame check,
-the head word's frame above its line bits against ``check_frame`` and the
-abnormal-end bit, is also formed once, and each copy adds the comparison of
-the line bits against its own row. The other lane inputs (FIFO valid, the
-head word's flags and frame, ``seg_done`` and the broadcast band) reach the
-copies as they are.
+``sync_missing`` low) and the two room tests of the free count. The upper
+part of the frame check, the head word's frame above its line bits against
+``check_frame`` and the abnormal-end bit, is also formed once, and each copy
+adds the comparison of the line bits against its own row. The other lane
+inputs (FIFO valid, the head word's flags and frame, ``seg_done``,
+``seg_words`` and the broadcast band) reach the copies as they are.
 
 Every consumer of the lane controller votes the three copies with a voter of
 its own, placed beside it. Each of these voters keeps its hierarchy
@@ -2544,7 +2646,7 @@ Voter               Consumer                                  Bits
 ==================  ========================================  ==========================================
 vote_predictor      predictor, sample, forwarded band,        issue, band, column, row, last, raw,
                     descriptor line and sample counts         init_valid, pred_clear (27)
-vote_coder          coder, own word count                     start, raw, init_valid, flush, clear (5)
+vote_coder          coder                                     start, raw, init_valid, flush, clear (5)
 vote_packetizer     packetizer, single-copy segment           phase, desc_shown, sent, frame number,
                     registers                                 descriptor words, frame, status and
                                                               cause (76)
@@ -2608,7 +2710,7 @@ The lane registers with a single copy are below. An upset in one of them
 spoils at most the segment it hits. The segment registers are loaded from
 the packetizer's vote, in LATCH, in HUNT or at the push, and the descriptor's
 line and sample counts from the predictor's vote of the position, which
-stands still from the last issue until the next LATCH.
+stands still from the segment's end until the next LATCH.
 
 ============================  =====  ========================================================
 Register                      Bits   Reason for a single copy
@@ -2627,8 +2729,6 @@ ahead_word[0..1]              37     SECDED codeword, corrected at the head
 sample                        14     datapath, read only with ``issue``
 table_limit_q, init_limit     6      datapath of the init entries
 init_band                     8      datapath, loaded from the predictor's vote of the band
-balance                       19     read only after a coder time-out (section 9.3), to size
-                                     the abandoned segment
 ============================  =====  ========================================================
 
 The packetizer register with a single copy besides its datapath is below.
@@ -3474,12 +3574,7 @@ No.    Point
        from one release synchronizer (section 8.3). An upset of its last
        stage resets the whole domain, which the packetizer then handles
        as a reset of that domain (section 8.5).
-12     A segment that the coder fails to close takes its word count from
-       the output FIFO's free count (own_words in the lane controller),
-       which counts the up to four words waiting outside the RAM as free.
-       The count is short by those words, and they are charged to the next
-       segment. No testbench scenario abandons a segment this way.
-13     The same bit of the band count upset in two lane controller copies
+12     The same bit of the band count upset in two lane controller copies
        lies outside the single-upset model. It can make the predictor read and write one neighbour-store address in
        one cycle. The predictor reports that collision on ``ecc_double``, so
        the lane truncates the segment with cause 2. The unit testbench case
@@ -3489,12 +3584,12 @@ No.    Point
        meet a write of the same word, which the hardware does not detect and
        on which the simulation stops. Its effect on the downlink was not
        examined.
-14     The packet FIFO takes four DP16KD where section 1.5 plans two,
+13     The packet FIFO takes four DP16KD where section 1.5 plans two,
        because its walk reads and writes back through the core port, which
        makes it a true dual-port RAM of 18-bit words (section 3.4). Reading
        for the walk through the tx port and writing back through the core
        port, with a handshake across the clocks, would keep two.
-15     The triplicated image fills the device. At 160 bands it
+14     The triplicated image fills the device. At 160 bands it
        synthesizes to 76,330 LUT equivalents and packs into 78,524 logic
        cells of the 83,640 of the LFE5U-85F (93.9 %, runs/synth-05-area.md),
        after 99,067 (118 %) before the copies shed the logic that does not
@@ -3502,14 +3597,14 @@ No.    Point
        equivalents, against 850 LUTs a lane that the estimate gives to the
        lane control, voters, ECC codecs and scrubber, and the placer has
        about 6 % of the logic cells to spare.
-16     The record of the open segments at a loss of lock is one copy. It
+15     The record of the open segments at a loss of lock is one copy. It
        offers a closing descriptor only while the lane has given no word
        since the core reset, so an upset of its pending flag in normal
        operation is dropped (Design Review, section 6, finding L1). A
        closing trailer takes the active camera mode, which may be that of
        the next segment in the line in which the mode changes (finding
        L3, section 9.1).
-17     Nine of 518 datapath flips in the lane fault bench spoil more than
+16     Nine of 518 datapath flips in the lane fault bench spoil more than
        the segment they hit (runs/fault-injection.md, sections 10 and 11). A flip
        of a valid flag of the output FIFO's read pipeline or output stage
        (out_valid, ram_valid, raw_valid, spare_valid) or of the coder's

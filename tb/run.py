@@ -7,6 +7,7 @@
 
   python3 tb/run.py unit-secded
   python3 tb/run.py unit-predictor [--case lossless]
+  python3 tb/run.py unit-lane-events [--case reset_fault]
   python3 tb/run.py top --scenario lossless
   python3 tb/run.py io-eye [--seed 2]
   python3 tb/run.py ci | full | list
@@ -212,6 +213,16 @@ def test_coder(args):
     return coder_case.run(args, sys.modules[__name__])
 
 
+def test_lane_events(args):
+    from unit import lane_case
+    return lane_case.run(args, sys.modules[__name__])
+
+
+def test_lane_events_planted(args):
+    from unit import lane_case
+    return lane_case.run_planted(args, sys.modules[__name__])
+
+
 def test_top(args):
     from top import top_case
     return top_case.run(args, sys.modules[__name__])
@@ -250,6 +261,8 @@ TESTS = {
     "unit-predictor-planted": planted(test_predictor, "lossless"),
     "unit-coder": test_coder,
     "unit-coder-planted": planted(test_coder, "lossless"),
+    "unit-lane-events": test_lane_events,
+    "unit-lane-events-planted": test_lane_events_planted,
     "top": test_top,
     "top-planted": test_top_planted,
     "top-handshake-planted": test_top_handshake_planted,
@@ -264,7 +277,8 @@ TESTS = {
 # build the elaborated design. The delay sweep is left out because its two
 # runs take about a minute and a half.
 CI = ["unit-secded", "unit-secded-planted", "unit-predictor", "unit-predictor-planted",
-      "unit-coder", "unit-coder-planted", "unit-lock-record", "unit-lock-record-planted", "top", "top-planted", "top-handshake-planted",
+      "unit-coder", "unit-coder-planted", "unit-lane-events", "unit-lane-events-planted",
+      "unit-lock-record", "unit-lock-record-planted", "top", "top-planted", "top-handshake-planted",
       "top-ports-planted"]
 
 

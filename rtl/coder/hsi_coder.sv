@@ -214,9 +214,11 @@ module hsi_coder #(
   assign fifo_write = word_valid && !at_limit && !fifo_full;
 
   // The word count is cleared at every start before it is compared, so it
-  // has a synchronous clear only.
+  // has a synchronous clear only. A clear keeps it, because the lane sizes
+  // an abandoned segment from it, and a write in the cycle of the clear is
+  // still counted.
   always_ff @(posedge clk) begin
-    if (restart) begin
+    if (start) begin
       words <= '0;
     end else begin
       if (fifo_write)
@@ -224,12 +226,13 @@ module hsi_coder #(
     end
   end
 
+  assign seg_words = words;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       limit_hit <= 1'b0;
       overflow  <= 1'b0;
       seg_done  <= 1'b0;
-      seg_words <= '0;
     end else if (restart) begin
       limit_hit <= 1'b0;
       overflow  <= 1'b0;
@@ -239,8 +242,6 @@ module hsi_coder #(
         limit_hit <= 1'b1;
       overflow <= word_valid && !at_limit && fifo_full;
       seg_done <= word_done;
-      if (word_done)
-        seg_words <= words;
     end
   end
 

@@ -202,7 +202,6 @@ module hsi_lane
     .overflow,
     .fifo_free,
     .coder_double,
-    .out_popped   (out_pop && out_valid),
     .open_valid,
     .open_frame,
     .desc_valid,

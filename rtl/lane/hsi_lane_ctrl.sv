@@ -225,7 +225,7 @@ module hsi_lane_ctrl_copy
   input  logic                                          pred_busy,
   input  logic                                          pred_double,
   input  logic                                          seg_done,
-  input  logic [WORDS_BITS-1:0]                         size_words,
+  input  logic [WORDS_BITS-1:0]                         seg_words,
   input  logic                                          limit_hit,
   input  logic                                          overflow,
   input  logic                                          start_room,
@@ -510,12 +510,15 @@ module hsi_lane_ctrl_copy
       end
 
       // Every sample issued, coder closing
+      // The coder closes by itself after the last sample and takes no flush
+      // then, so an event here only marks the segment, which still ends at
+      // seg_done with the coder's size.
       PHASE_CLOSE: begin
+        if (in.event_cause != '0)
+          n.truncated = 1'b1;
         if (in.seg_done) begin
           n.phase = PHASE_PUSH;
           restart = 1'b1;
-          if (in.event_cause != '0)
-            n.truncated = 1'b1;
         end else if (in.timeout) begin
           n.truncated   = 1'b1;
           n.unknown     = 1'b1;
@@ -553,7 +556,8 @@ module hsi_lane_ctrl_copy
         end
       end
 
-      // Coder hung. The size is taken from the output FIFO occupancy.
+      // Coder hung. Its clear stops the writes and keeps the word count,
+      // which is then taken as the size.
       PHASE_ABANDON: begin
         if (in.pace_done) begin
           n.phase = PHASE_SETTLE;
@@ -607,9 +611,6 @@ module hsi_lane_ctrl_copy
       fault_cause[CAUSE_RAM_DOUBLE] = 1'b1;
     end
 
-    if (v.phase == PHASE_CLOSE && !in.seg_done && in.event_cause != '0)
-      fault_now = 1'b1;
-
     // Causes of the segment
     // Every event from LATCH to SETTLE is kept, and the phase's own fault
     // bits are set only where that phase also truncates.
@@ -620,14 +621,20 @@ module hsi_lane_ctrl_copy
     // Truncation
     // A refused line header has already restarted the wait. It is kept out
     // of the restart below, which would otherwise wait for the frame compare.
+    // A withdrawn start leaves the coder closed, so that STOP flushes no
+    // coder that was never started. A cut in INIT clears the band that the
+    // table entries stepped, because no sample was issued.
     if (fault_now || line_fault) begin
       n.issue      = 1'b0;
       n.last       = 1'b0;
       n.init_valid = 1'b0;
       n.start      = 1'b0;
+      n.coder_open = v.coder_open;
       n.truncated  = 1'b1;
       n.phase      = PHASE_STOP;
       n.pace       = 2'd2;
+      if (v.phase == PHASE_INIT)
+        n.band = '0;
     end
 
     if (fault_now)
@@ -694,7 +701,7 @@ module hsi_lane_ctrl_copy
     if (v.phase == PHASE_LATCH)
       segment_words <= '0;
     else if (in.words_load)
-      segment_words <= size_words;
+      segment_words <= seg_words;
 
 endmodule
 
@@ -764,7 +771,6 @@ module hsi_lane_ctrl
   input  logic                  overflow,
   input  logic [9:0]            fifo_free,
   input  logic                  coder_double,
-  input  logic                  out_popped,
 
   // packetizer
   output logic                  open_valid,
@@ -814,9 +820,6 @@ module hsi_lane_ctrl
   regs_vote_t                               regs;
   logic [71:0]                              segment_time;
   logic [71:0]                              desc_time;
-  logic [WORDS_BITS-1:0]                    balance;
-  logic [WORDS_BITS-1:0]                    own_words;
-  logic [WORDS_BITS-1:0]                    size_words;
   logic [5:0]                               table_limit_q;
 
   ctrl_hold_t                               holds [3];
@@ -853,7 +856,7 @@ module hsi_lane_ctrl
     .clk, .rst, .states,
     .fifo_valid, .rd_data, .rd_head_double, .head_boundary, .head_frame, .fifo_reset,
     .seg_grant, .active_raw (active_mode[0]), .table_band, .settings_changed, .sensor_lost,
-    .sync_missing, .packet_double, .pred_busy, .pred_double, .seg_done, .size_words, .limit_hit,
+    .sync_missing, .packet_double, .pred_busy, .pred_double, .seg_done, .seg_words, .limit_hit,
     .overflow, .start_room, .issue_room, .coder_double, .desc_pop,
     .state_q(states[0]), .hold_q(holds[0]), .desc_q(descs[0])
   );
@@ -863,7 +866,7 @@ module hsi_lane_ctrl
     .clk, .rst, .states,
     .fifo_valid, .rd_data, .rd_head_double, .head_boundary, .head_frame, .fifo_reset,
     .seg_grant, .active_raw (active_mode[0]), .table_band, .settings_changed, .sensor_lost,
-    .sync_missing, .packet_double, .pred_busy, .pred_double, .seg_done, .size_words, .limit_hit,
+    .sync_missing, .packet_double, .pred_busy, .pred_double, .seg_done, .seg_words, .limit_hit,
     .overflow, .start_room, .issue_room, .coder_double, .desc_pop,
     .state_q(states[1]), .hold_q(holds[1]), .desc_q(descs[1])
   );
@@ -873,7 +876,7 @@ module hsi_lane_ctrl
     .clk, .rst, .states,
     .fifo_valid, .rd_data, .rd_head_double, .head_boundary, .head_frame, .fifo_reset,
     .seg_grant, .active_raw (active_mode[0]), .table_band, .settings_changed, .sensor_lost,
-    .sync_missing, .packet_double, .pred_busy, .pred_double, .seg_done, .size_words, .limit_hit,
+    .sync_missing, .packet_double, .pred_busy, .pred_double, .seg_done, .seg_words, .limit_hit,
     .overflow, .start_room, .issue_room, .coder_double, .desc_pop,
     .state_q(states[2]), .hold_q(holds[2]), .desc_q(descs[2])
   );
@@ -950,24 +953,6 @@ module hsi_lane_ctrl
   assign coder_init  = coder.init_valid;
   assign coder_flush = coder.coder_flush;
   assign coder_clear = coder.coder_clear;
-
-  // Output FIFO words written since the coder start
-  // The balance holds the free words at the start plus the pops since, so
-  // the words written are the balance less the free words now. It is read
-  // only when the coder fails to close a segment, so it has a single copy.
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      balance <= '0;
-    else
-      balance <= (coder.start ? WORDS_BITS'(fifo_free) : balance) + WORDS_BITS'(out_popped);
-
-  assign own_words = balance - WORDS_BITS'(fifo_free);
-
-  // Segment size for the copies
-  // The coder's count is taken at seg_done, and the lane's own count three
-  // cycles after a coder time-out, by which time the coder's clear has
-  // lowered seg_done. The choice therefore needs no phase.
-  assign size_words = seg_done ? seg_words : own_words;
 
   // -------------------------------------------------------------------------
   // Packetizer

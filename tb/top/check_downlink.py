@@ -24,7 +24,7 @@ import numpy as np
 ROOT = Path(__file__).resolve().parent.parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
-from hsi_model import coder, packets  # noqa: E402
+from hsi_model import coder, header, packets  # noqa: E402
 
 TRAINING_BYTE = 0xF0
 TRAINING_BYTES = 1024
@@ -360,7 +360,14 @@ def compare_tap(case, tap, groups, expected, frame0, cubes, check):
                 tap, number, trailer["samples"], trailer["lines"]))
         if 0 <= first_line < case["lines"]:
             full = model_segment_coding(case, tap, first_line, cubes)
-            if trailer["status"] & packets.STATUS_UNKNOWN:
+            header_words = -(-header.length(cubes[tap].shape[2]) // 8)
+            if trailer["samples"] == 0 and not trailer["status"] & packets.STATUS_UNKNOWN and (
+                    not body or (len(body) <= 8 * header_words and truncated_prefix_ok(body, full))):
+                # Cut before its first sample: no word when the coder was
+                # never started, else the header fields written before the cut.
+                check.note("tap %d segment %d (frame %d) cut before its first sample, %d bytes"
+                           % (tap, number, trailer["frame"], len(body)))
+            elif trailer["status"] & packets.STATUS_UNKNOWN:
                 if body != full[:len(body)]:
                     check.fail("tap %d segment %d: body of %d bytes before the size became unknown "
                                "is no prefix of the model coding" % (tap, number, len(body)))

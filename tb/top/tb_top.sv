@@ -551,6 +551,10 @@ module tb_top #(
   task automatic first_cycle(int domain, int hint, logic [31:0] size_limit);
     $fatal(1, "TEST FAILED the first-cycle reset needs the RTL");
   endtask
+
+  task automatic reset_at_sync(int domain, int line, int offset);
+    $fatal(1, "TEST FAILED the reset aimed at a line sync needs the RTL");
+  endtask
 `else
   // Clock edges
   realtime osc_edge = 0;
@@ -979,6 +983,58 @@ module tb_top #(
     end
     $display("FIRST after: ID %h, SIZE_LIMIT %h status %h, resets again %0d", identity, data, status, again);
   endtask
+
+  // ---------------------------------------------------------------------------
+  // Domain reset whose command edge follows a line-sync rise
+  // ---------------------------------------------------------------------------
+
+  // Edge 56 of the RESET_CMD write is placed `offset` ns after the rise of
+  // line `line`'s sync, predicted from the sensor's bit clock, and the step
+  // returns once the status shows the domain out of reset again.
+  realtime sync_rise_at = 0;
+
+  always @(posedge sen_sync)
+    sync_rise_at = $realtime;
+
+  task automatic reset_at_sync(int domain, int line, int offset);
+    longint      position;
+    realtime     issued;
+    realtime     measured;
+    logic [7:0]  status;
+    logic [31:0] data;
+    int          bit_of [3];
+    int          reads;
+    bit_of = '{7, 5, 4};
+    wait (sensor.first_word >= 0);
+    position = (sensor.first_word + longint'(line) * sensor.WORDS_PER_LINE) * 14 - sensor.SYNC_LEAD;
+    if (bit_start(position) - $realtime < 7000) begin
+      fail($sformatf("reset aimed at the sync of line %0d comes too late", line));
+      return;
+    end
+    while (bit_start(position) - $realtime > 7000)
+      @(negedge osc_clk);
+    aim[0] = bit_start(position) + offset;
+    spi_aimed(1'b1, REG_RESET, 32'(1) << domain, 100.0, 0, CS_GAP, status, data, issued);
+    wait (sensor.lines_started > line);
+    measured = issued - sync_rise_at;
+    $display("SYNCRESET domain %0d line %0d: edge 56 at %0t ns, %0.1f ns after the line-sync rise",
+             domain, line, $time, measured);
+    if (measured < offset - 5.0 || measured > offset + 5.0)
+      fail($sformatf("reset command edge %0.1f ns after the sync of line %0d, aimed at %0d ns",
+                     measured, line, offset));
+    reads = 0;
+    do begin
+      spi_read(REG_ID, status, data);
+      reads++;
+    end while (!status[bit_of[domain]] && reads < 4);
+    while (status[bit_of[domain]] && reads < 400) begin
+      spi_read(REG_ID, status, data);
+      reads++;
+    end
+    if (status[bit_of[domain]])
+      fail($sformatf("domain %0d still in reset %0d status reads after the command", domain, reads));
+    $display("SYNCRESET domain %0d out of reset at %0t ns", domain, $time);
+  endtask
 `endif
 
   // ---------------------------------------------------------------------------
@@ -1079,6 +1135,10 @@ module tb_top #(
         "first": begin
           void'($fscanf(fd, "%d %d %h", k, n, a));
           first_cycle(k, n, a);
+        end
+        "reset_at_sync": begin
+          void'($fscanf(fd, "%d %d %d", k, n, m));
+          reset_at_sync(k, n, m);
         end
         "delay_reset": begin
           void'($fscanf(fd, "%d %h %d", k, a, n));

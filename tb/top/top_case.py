@@ -33,6 +33,7 @@ SIZE_DEFAULT    = 0x00380000
 # or 1, eleven lines always hold two whole segments.
 SHORT = dict(seg_lines=4, lines=11, lines_max=16, timeout_ms=40)
 FULL = dict(seg_lines=64, lines=128, lines_max=128, timeout_ms=200)
+PAIRS = dict(seg_lines=2, lines=6, lines_max=32, timeout_ms=40)
 
 SKEWS = [0, 3, 7, 13, 1, 9, 5, 11]
 WORDS_PER_LINE = 17857
@@ -88,6 +89,18 @@ SCENARIOS = {
     "reset-tx-first": dict(kind="incompressible", limits="mixed", mode=0x21, ppm=60, lines=15, first=(2, 3),
                            tx_reset=True),
     "reset-spi-first": dict(kind="smooth", limits=2, mode=0x00, ppm=-60, lines=15, first=(3, 3)),
+    # Two-line segments at 176 bands. SIZE_LIMIT is the natural size of the
+    # largest first segment of any tap less one word, so that only its last
+    # word is cut, and it is set back in line 1.
+    "limit-last-word": dict(kind="noisy", limits=0, mode=0x00, ppm=30, nbands=176, size=PAIRS,
+                            last_word_limit=True),
+    # RESET_CMD[1] with its edge 56 150 to 350 ns after the line-sync rise of
+    # lines 2, 5, ..., 23, each the first line of a segment. The two lines
+    # after each reset must form a whole segment.
+    "rx-reset-start": dict(kind="smooth", limits=2, mode=0x00, ppm=-40, nbands=176, size=PAIRS, lines=26,
+                           sync_resets=[(2 + 3 * i, 150 + 200 * i // 7) for i in range(8)], increasing=True,
+                           disturbed=dict(taps=["all"], lines=[2, 10 ** 6], causes=(1 << 1) | (1 << 6),
+                                          may_drop=True, renumber=True)),
 }
 
 CI_SCENARIOS = ["lossless", "mixed", "raw", "incompressible", "broken", "reset-core"]
@@ -122,6 +135,12 @@ def write_script(path, spec, limits, size):
     if "long" in spec:
         steps.append("long %d %d %d" % spec["long"])
     steps.append("lines %d" % size["lines"])
+    if "restore_line" in spec:
+        steps += ["wait_lines %d" % (spec["restore_line"] + 1), "wait 100",
+                  "write %08x %08x" % (REG_SIZE_LIMIT, SIZE_DEFAULT),
+                  "read %08x %08x 00ffffff" % (REG_SIZE_LIMIT, SIZE_DEFAULT)]
+    for line, offset in spec.get("sync_resets", []):
+        steps.append("reset_at_sync 1 %d %d" % (line, offset))
     if "reset" in spec:
         for domain, line in spec["reset"] if isinstance(spec["reset"], list) else [spec["reset"]]:
             steps += ["wait_lines %d" % (line + 1),
@@ -180,6 +199,15 @@ def prepare(folder, name, spec, size, seed):
     np.savetxt(folder / "limits.txt", limits, fmt="%d")
 
     frame = cubes.frame(lines=size["lines_max"], bands=NBANDS, seed=seed, kind=spec["kind"])
+    sizes = None
+    if spec.get("last_word_limit"):
+        from hsi_model import coder
+        lines = size["seg_lines"]
+        sizes = [len(coder.encode_segment(frame[tap, :lines], limits, tap=tap)) for tap in range(TAPS)]
+        limit = max(sizes) - 8
+        spec = dict(spec, size_limit=limit, restore_line=1,
+                    disturbed=dict(taps=[t for t in range(TAPS) if sizes[t] > limit], lines=[0, lines - 1],
+                                   causes=1 << 3))
     cube_files = []
     for tap in range(TAPS):
         path = folder / ("tap%d.npy" % tap)
@@ -195,7 +223,8 @@ def prepare(folder, name, spec, size, seed):
                 tx_reset=spec.get("tx_reset", False), settings=spec.get("settings"),
                 size_limit=spec.get("size_limit", SIZE_DEFAULT),
                 short_lines=[[spec["short"][0], spec["short"][1], WORDS_PER_LINE - SHORT_GAP - 1 - spec["short"][2]]]
-                if "short" in spec else [])
+                if "short" in spec else [],
+                segment_sizes=sizes, sync_resets=spec.get("sync_resets", []))
     (folder / "case.json").write_text(json.dumps(case, indent=1))
 
     plusargs = ["samples=%s" % (folder / "samples.hex"), "capture=%s" % (folder / "capture.txt"),
@@ -234,12 +263,17 @@ def run(args, runner):
         if name not in SCENARIOS:
             raise runner.BenchError("unknown scenario %s (%s)" % (name, ", ".join(SCENARIOS)))
 
-    label = ("top-full" if args.full else "top") + ("" if NBANDS == 160 else "-%d" % NBANDS)
     results = []
     ready = []
     for name in names:
         spec = SCENARIOS[name]
-        defines = {"LINES_MAX": size["lines_max"]}
+        # A scenario may fix its own band count and segment length.
+        NBANDS = spec.get("nbands", args.nbands)
+        scenario_size = spec.get("size", size)
+        label = ("top-full" if args.full and "size" not in spec else "top") \
+            + ("" if NBANDS == 160 else "-%d" % NBANDS) \
+            + ("" if scenario_size["seg_lines"] in (4, 64) else "-seg%d" % scenario_size["seg_lines"])
+        defines = {"LINES_MAX": scenario_size["lines_max"]}
         build = label
         injected = spec.get("inject") or spec.get("header")
         if injected:
@@ -247,11 +281,11 @@ def run(args, runner):
             build = label + "-inject"
         test = "%s/%s" % (label, name)
         folder = runner.build_dir(label) / name
-        run_size = dict(size, lines=min(spec.get("lines", 0), size["lines_max"])) \
-            if "lines" in spec and not args.full else size
+        run_size = dict(scenario_size, lines=min(spec.get("lines", 0), scenario_size["lines_max"])) \
+            if "lines" in spec and (not args.full or "size" in spec) else scenario_size
         try:
             binary = runner.verilate(build, "tb_top", top_sources(runner, args.rtl_root),
-                                     parameters={"NBANDS": NBANDS, "SEG_LINES": size["seg_lines"]},
+                                     parameters={"NBANDS": NBANDS, "SEG_LINES": scenario_size["seg_lines"]},
                                      defines=defines, extra=["--timescale", "1ns/1ps"])
         except runner.BenchError as error:
             results.append((test, False, str(error)))
@@ -262,6 +296,7 @@ def run(args, runner):
             results.append((test, False, "case preparation failed: %s" % error))
             continue
         ready.append((test, folder, binary, plusargs, spec))
+    NBANDS = args.nbands
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         for found in pool.map(lambda item: run_scenario(runner, *item), ready):
@@ -352,6 +387,31 @@ def run_scenario(runner, test, folder, binary, plusargs, spec):
         extra.append((test + "-planted", not missed,
                       "planted first-cycle expectations caught" if not missed
                       else "planted expectations not caught: %s (%s)" % (", ".join(missed), folder / "scenario.log")))
+    elif spec.get("last_word_limit") or "sync_resets" in spec:
+        case = json.loads((folder / "case.json").read_text())
+        if spec.get("last_word_limit"):
+            limit = case["size_limit"]
+            judge = lambda size: limit_problems(case, size)
+            what, true_value, planted_value = "trailer size", limit, limit + 8
+        else:
+            after = [line + 1 for line, _ in case["sync_resets"]]
+            judge = lambda lines: sync_reset_problems(folder, case, text, lines)
+            what, true_value, planted_value = "whole segments from lines", after, after + [case["lines"]]
+        try:
+            problems = judge(true_value)
+            planted = [p for p in judge(planted_value) if p not in problems]
+        except Exception as error:  # a check that cannot run fails
+            problems = ["scenario check could not run: %s: %s" % (type(error).__name__, error)]
+            planted = []
+        (folder / "scenario.log").write_text("\n".join(
+            ["expected %s %s: %s" % (what, true_value, "; ".join(problems) or "no problem"),
+             "planted %s %s, beyond those: %s" % (what, planted_value, "; ".join(planted) or "no problem")])
+            + "\n")
+        if problems:
+            detail.append("scenario: " + "\n    ".join(problems))
+        extra.append((test + "-planted", bool(planted),
+                      "planted %s %s caught: %s" % (what, planted_value, planted[0]) if planted
+                      else "planted %s %s not caught (%s)" % (what, planted_value, folder / "scenario.log")))
     else:
         problems = []
 
@@ -447,6 +507,57 @@ def header_problems(case, text, lane, hit):
             problems.append("segment numbers of tap %d %s differ from tap %d %s" % (
                 lane, sorted(mine), tap, sorted(number for number, _ in items)))
             break
+    return problems
+
+
+def limit_problems(case, size):
+    """The largest first segment, whose last word the size limit cuts.
+
+    Its trailer must come with status 1, cause bit 3 alone and the limit
+    as its size, and the tap's next segment must start at the next
+    boundary and be whole.
+    """
+    from hsi_model import packets
+
+    sizes = case["segment_sizes"]
+    tap = max(range(TAPS), key=lambda t: sizes[t])
+    mine = sorted((fields for _, fields in trailers_by_tap(case).get(tap, [])), key=lambda f: f["frame"])
+    problems = []
+    first = [fields for fields in mine if fields["frame"] == 0]
+    if not first:
+        problems.append("tap %d sent no trailer for frame 0 (natural size %d bytes, limit %d)"
+                        % (tap, sizes[tap], case["size_limit"]))
+    elif first[0]["status"] != packets.STATUS_TRUNCATED or first[0]["cause"] != 1 << 3 \
+            or first[0]["size"] != size:
+        problems.append("tap %d frame 0: status %d cause 0x%02X size %d, expected status 1, cause 0x08 "
+                        "and size %d" % (tap, first[0]["status"], first[0]["cause"], first[0]["size"], size))
+    later = [fields for fields in mine if fields["frame"] > 0]
+    if not later or later[0]["frame"] != case["seg_lines"] or later[0]["status"] != 0:
+        problems.append("tap %d: after the cut segment trailers %s, expected a whole segment of frame %d"
+                        % (tap, [(f["frame"], f["status"], f["cause"]) for f in later[:2]], case["seg_lines"]))
+    return problems
+
+
+def sync_reset_problems(folder, case, text, starts):
+    """rx resets at boundary lines: every tap sends a whole segment from
+    each of the given lines, located by frame number or by content, and
+    no data packet is left without its trailer.
+    """
+    problems = []
+    done = re.findall(r"SYNCRESET domain 1 line (\d+): edge 56 at \d+ ns, ([\d.]+) ns after", text)
+    if len(done) != len(case["sync_resets"]):
+        problems.append("%d of %d resets aimed at a line sync were made" % (len(done), len(case["sync_resets"])))
+    log = (folder / "check.log").read_text()
+    located = set((int(t), int(a)) for t, a in
+                  re.findall(r"tap (\d+) segment \d+ \(frame \d+\) (?:holds|exact,) lines (\d+) to \d+", log))
+    for tap in range(TAPS):
+        missing = [line for line in starts if (tap, line) not in located]
+        if missing:
+            problems.append("tap %d: no whole segment from line%s %s" % (
+                tap, "s" if len(missing) > 1 else "", ", ".join(str(line) for line in missing)))
+    orphans = re.findall(r"tap (\d+): (\d+) data packets of segment (\d+) without a trailer", log)
+    for tap, count, number in orphans:
+        problems.append("tap %s: %s data packets of segment %s without a trailer" % (tap, count, number))
     return problems
 
 

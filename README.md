@@ -112,6 +112,7 @@ Runs outside CI:
 | `python3 tb/fault/run_fault.py` | the default fault-injection set; `--full` flips every triplicated bit four times |
 | `python3 tb/run.py top --scenario first` | each domain reset alone, with an access at every port in the first cycle after it |
 | `python3 tb/run.py top --scenario lock-upset,pll-unlock,stamp-upset` | fault actions at a loss of lock and in the time-stamp codeword |
+| `python3 tb/run.py top --scenario limit-last-word,rx-reset-start` | a size-limit cut of a segment's last word and rx resets at segment starts, 176 bands, two-line segments (specification, section 9.5) |
 | `python3 tb/run.py io-eye` | delay sweep of one tap under jitter, with the calibration checked against the eye |
 | `make release` | all of the above from a clean clone (flow/release.sh) |
 
