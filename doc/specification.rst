@@ -2816,29 +2816,54 @@ more or one group fewer than the netlist.
 ~~~~~~~~~~~~~~
 
 The pre-place script ``flow/floorplan.py`` fixes the cells of each copy to
-sites inside a rectangular region of its own before the placer runs. The
-three copies of a group are stacked vertically in the bands of logic rows
-between the block RAM rows (22, 46, 70 and 82) and the multiplier rows (10,
-34 and 58), so that logic beside a block RAM or multiplier is not kept out
-of its neighbourhood. The regions are below.
+sites inside a rectangular region of its own before the placer runs. Every
+state bit of a copy is read by the voters of all three copies, so each vote
+net crosses every row or column between the first and the last copy of its
+group. Each row or column boundary of a logic tile is crossed by 84 wires
+(V01, V02 and V06, or H01, H02 and H06, both ways). The copies are therefore
+thin slabs, stacked 10 tiles apart across their narrow side, and a group's
+slabs are as long as its votes need. Lanes 0 to 3 with the supervisor and
+frame groups form the upper tier of rows, lanes 4 to 7 with the packetizer
+groups the lower one, and the host copies stand side by side in column
+strips at the right, so that no two of these stacks send the votes between
+their copies across the same tile boundaries. The regions are below.
 
-==========================  ================  ===============================
-Copy                        Rows              Columns
-==========================  ================  ===============================
-Lane i, copy 0, 1, 2        24-33, 48-57,     2 + 12i to 12 + 12i
-                            72-81
-Shared groups, copy 0,      11-21, 35-45,     80 to 124
-1, 2                        59-69
-==========================  ================  ===============================
+==========================  =====================  ===========================
+Copy                        Rows of copy 0, 1, 2   Columns
+==========================  =====================  ===========================
+Lane i, i = 0 to 3          2-8, 19-26, 37-43      2 + 18i to 19 + 18i
+Lane i, i = 4 to 7          50-56, 67-74, 85-91    2 + 17(i - 4) to
+                                                   18 + 17(i - 4)
+Supervisor, receiver frame  2-8, 19-26, 37-43      74 to 89
+Packetizer groups           50-56, 67-74, 85-91    70 to 89
+Host                        12-68                  90-94, 105-109, 120-124
+==========================  =====================  ===========================
 
-A lane region holds the copies of the lane's controller, FIFO pointers and
-walks and of its tap's receiver line state, about 760 LUTs and 340
-flip-flops in 110 tiles. The host, supervisor, frame counter and
-packetizer groups share the regions at the right side, about 2,640 LUTs and
-1,270 flip-flops in 495 tiles. The copies of a lane are 14 rows apart,
-those of the shared groups 13. The band-table block RAM of each register
-file copy is placed on the free block RAM site nearest to its region, which
-is in row 22, 46 or 70 beside it, so the host copies stay 12 rows apart.
+Every slab has seven logic rows, and the middle slab of each tier holds the
+block RAM row 22 or 70. A lane region holds the copies of the lane's
+controller, FIFO pointers and walks and of its tap's receiver line state,
+about 760 LUTs and 340 flip-flops in 119 or 126 tiles. A host strip holds
+1,380 LUTs and 640 flip-flops in 265 tiles, and its band-table block RAM is
+placed on a free block RAM site inside the strip. A group of any other name
+whose copies hold block RAMs or multipliers also takes the host strips,
+because in a slab its block RAM would lie in the rows of a sister copy.
+
+The vote nets of each stack, counted in the packed netlist, and the share of
+the 84 wires per tile boundary that they take where they cross, if spread
+over the length of their regions, are below. ``scripts/report_votes.py``
+counts the same on a placement (placed-before-route.json), over the extent
+of the placed copies, together with the row and column boundaries that the
+most vote nets cross.
+
+==========================  =========  ==========  =========
+Stack                       Votes      Boundary    Share
+==========================  =========  ==========  =========
+Lane, upper tier            764        18 columns  51 %
+Lane, lower tier            764        17 columns  54 %
+Supervisor, receiver frame  529        16 columns  39 %
+Packetizer groups           718        20 columns  43 %
+Host                        2,205      53 rows     50 %
+==========================  =========  ==========  =========
 
 nextpnr-ecp5 places some cells as one cluster: a carry chain, a distributed
 RAM with its write cell, the two LUTs of a LUT5, and a flip-flop with the
@@ -2847,10 +2872,16 @@ the packed netlist and binds each cluster of a copy whole, with user
 strength, to sites of the copy's region. A bind is kept only where the
 architecture accepts the tile, which requires one clock and one LSR signal
 for every flip-flop of a tile and one clock enable for every slice. Clusters
-are taken widest first and then by clock and LSR signal. A tile takes at
-most a quarter more LUTs or flip-flops than the average of its region,
-unless a cluster fits nowhere else, so each copy is spread over its region.
-The script then checks every DI pair and carry link of the fixed cells. The
+are taken widest first and then by clock and LSR signal. A copy's cells
+include those of the modules kept inside it (the select stages of
+``hsi_pkt_select``). A tile takes at most a quarter more LUTs or flip-flops
+than the average of its region, unless a cluster fits nowhere else, so each
+copy is spread over its region. Copy 0 of every group is fixed first, and a
+cluster of copy 1 or 2 first tries the tile in the same place of its region
+as its counterpart, so that a vote net runs straight across the gap. The
+script then checks every DI pair and carry link of the fixed cells, and
+fails on a fixed cell outside its region and on any cell of a copy that is
+not bound, found by its hierarchy or by the instance prefix of its name. The
 static placer places the rest of the image around the fixed copies and may
 use the sites that they leave free. Every copy cell is also constrained to
 its region, because the static legaliser can rip up a bound cell that is not
@@ -3536,8 +3567,10 @@ No.    Point
 7      No image with the copy regions has been routed, so the copies of
        each group are not separated in a routed image. With the copies of
        the reduced image fixed in their regions (section 10.3) it places,
-       but the placer's estimate of core_clk is 27.73 MHz and router1
-       stalls (Place and Route 09). Without the regions neither placer
+       with a placer estimate of 35.96 MHz on core_clk, but neither router
+       converges. Its half-perimeter wirelength is about 70 % of the
+       device's wires in each direction, 0.41 million tiles of it in the
+       vote nets between copies. Without the regions neither placer
        legalises the image at 94 % of the logic cells. The last routed
        image, of commit de9d522 without regions, reached 71.98 MHz on
        core_clk against 75 MHz and 93.89 MHz on rx_sclk against 100 MHz

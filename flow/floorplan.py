@@ -4,7 +4,7 @@
 # ---------------------------------------------------------------------------
 # Run by nextpnr-ecp5 with --pre-place. Every module whose name ends in
 # "_copy" is one copy of a triplicated group, and its instances <group>_0/1/2
-# get three regions stacked vertically, at least ten rows apart. Each copy's
+# get three regions at least ten tiles apart. Each copy's
 # cells are bound to sites inside its region with STRENGTH_USER, one slice
 # cluster at a time, and a bind is kept only where the architecture accepts
 # the tile. The placer then places the rest of the image around the fixed
@@ -21,20 +21,33 @@ import re
 # ---------------------------------------------------------------------------
 # Regions
 # ---------------------------------------------------------------------------
-# Block RAM rows are 22, 46, 70 and 82 and multiplier rows 10, 34 and 58.
-# The regions sit between them, so that logic beside a block RAM or
-# multiplier keeps its neighbourhood. The copies of a lane are 18 rows apart
-# and those of the shared groups 14.
+# Every state bit of a copy is read by the voters of all three copies, so a
+# vote net crosses every row or column between its group's first and last
+# copy. The copies are therefore thin slabs, stacked ten tiles apart across
+# their narrow side and as long as their votes need. Lanes 0 to 3 and the
+# supervisor and frame groups are stacked in the upper tier of rows, lanes 4
+# to 7 and the packetizer in the lower one, and the host copies side by side
+# in columns at the right, so that no two of these stacks send the votes
+# between their copies across the same tile boundaries. Each host copy's column strip holds its band-table
+# block RAM, and any other group with block RAM or multipliers in its copies
+# shares these strips, because a slab would put them in the rows of a sister
+# copy. The strips leave out the rows beside the multiplier row 10 and the
+# block RAM row 70. Starting in row 11, where their first tiles hold the
+# RAM copies of the floorplan self-test, the static placer never spread the
+# voters of those copies.
 
-LANE_LEFT   = 2
-LANE_PITCH  = 12
-LANE_WIDTH  = 11
-LANE_HEIGHT = 10
-LANE_TOPS   = (24, 48, 72)
+TIER_ROWS = (((2, 8), (19, 26), (37, 43)),
+             ((50, 56), (67, 74), (85, 91)))
 
-SHARED_COLUMNS = (80, 124)
-SHARED_HEIGHT  = 11
-SHARED_TOPS    = (11, 35, 59)
+#                   tier  first  last
+LANE_UPPER      = (0,    2,     73)
+LANE_LOWER      = (1,    2,     69)
+CONTROL_COLUMNS = (0,    74,    89)
+PACKET_COLUMNS  = (1,    70,    89)
+LANES_PER_TIER  = 4
+
+HOST_ROWS    = (12, 68)
+HOST_COLUMNS = ((90, 94), (105, 109), (120, 124))
 
 # Bels of a logic tile: z = LC << 2 | type, with eight LCs a tile and the
 # distributed-RAM write cell in LC 4.
@@ -44,14 +57,23 @@ RAMW_LC        = 4
 SPREAD         = 1.25
 
 
-def region_of(path, index):
+def region_of(path, index, hard):
     lane = re.search(r"lane\w*\[(\d)\]|lane_?(\d)\b", path)
     if lane:
-        left = LANE_LEFT + LANE_PITCH * int(lane.group(1) or lane.group(2))
-        top = LANE_TOPS[index]
-        return (left, top, left + LANE_WIDTH - 1, top + LANE_HEIGHT - 1)
-    top = SHARED_TOPS[index]
-    return (SHARED_COLUMNS[0], top, SHARED_COLUMNS[1], top + SHARED_HEIGHT - 1)
+        number = int(lane.group(1) or lane.group(2))
+        tier, first, last = LANE_UPPER if number < LANES_PER_TIER else LANE_LOWER
+        width = (last - first + 1) // LANES_PER_TIER
+        first += width * (number % LANES_PER_TIER)
+        last = first + width - 1
+    elif hard or re.search(r"(^|[/.])host[/.]", path):
+        first, last = HOST_COLUMNS[index]
+        return (first, HOST_ROWS[0], last, HOST_ROWS[1])
+    elif re.search(r"(^|[/.])packetizer[/.]", path):
+        tier, first, last = PACKET_COLUMNS
+    else:
+        tier, first, last = CONTROL_COLUMNS
+    top, bottom = TIER_ROWS[tier][index]
+    return (first, top, last, bottom)
 
 
 cells = {str(kv.first): kv.second for kv in list(ctx.cells)}
@@ -84,11 +106,28 @@ def users(net):
 # Groups
 # ---------------------------------------------------------------------------
 
+hierarchy = {str(kv.first): kv.second for kv in list(ctx.hierarchy)}
+
+
+def is_copy(node):
+    return str(node.type).split("$", 1)[0].endswith("_copy")
+
+
+# A copy's cells include those of the modules kept inside it, such as the
+# select stages of the packetizer copies.
+def cells_within(node):
+    names = [str(c.second) for c in list(node.leaf_cells)]
+    for child in list(node.hier_cells):
+        inner = hierarchy[str(child.second)]
+        if is_copy(inner):
+            raise RuntimeError(f"floorplan: copy {inner.fullpath} lies inside copy {node.fullpath}")
+        names += cells_within(inner)
+    return names
+
+
 copies = {}
-for kv in list(ctx.hierarchy):
-    node = kv.second
-    module = str(node.type).split("$", 1)[0]
-    if not module.endswith("_copy"):
+for node in hierarchy.values():
+    if not is_copy(node):
         continue
     path = str(node.fullpath)
     parent, leaf = path.rsplit("/", 1)
@@ -96,7 +135,7 @@ for kv in list(ctx.hierarchy):
     if not match:
         raise RuntimeError(f"floorplan: copy instance {path} is not named <group>_0/1/2")
     key = (parent, match.group(1))
-    copies.setdefault(key, {})[int(match.group(2))] = [str(c.second) for c in list(node.leaf_cells)]
+    copies.setdefault(key, {})[int(match.group(2))] = cells_within(node)
 if not copies:
     raise RuntimeError("floorplan: no triplicated copy in the netlist")
 
@@ -105,8 +144,10 @@ cell_region = {}
 for (parent, group), members in sorted(copies.items()):
     if sorted(members) != [0, 1, 2]:
         raise RuntimeError(f"floorplan: group {parent}/{group} has copies {sorted(members)}")
+    hard = any(kind(cells[cell]) not in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
+               for names in members.values() for cell in names if cell in cells)
     for index, names in members.items():
-        box = region_of(parent + "/" + group, index)
+        box = region_of(parent + "/" + group, index, hard)
         name = "copy_{}_{}_{}_{}".format(*box)
         regions[name] = box
         for cell in names:
@@ -249,9 +290,11 @@ def sort_key(anchor):
     return (-width, not ramw, clock, lsr, anchor)
 
 
-def try_bind(members, x, y, anchor_lc, usage, limit):
+def try_bind(members, x, y, anchor_lc, usage, limit, last_column):
     wanted = []
     for name, dx, lc, bel_type in members:
+        if x + dx > last_column:
+            return False
         key = (x + dx, y, ((anchor_lc + lc) << LC_SHIFT) | bel_type)
         bel = site.get(key)
         if bel is None or not ctx.checkBelAvail(bel):
@@ -280,16 +323,37 @@ def try_bind(members, x, y, anchor_lc, usage, limit):
 # more LUTs or flip-flops than the region's average, so that the copy is
 # spread over its region and leaves sites for the placer. A cluster that
 # fits nowhere under that limit is placed without it.
+#
+# Copy 0 of every group is bound first. A cluster of copy 1 or 2 then tries
+# first the tile in the same place of its region as its counterpart in copy
+# 0, so that a vote net runs straight down its column.
 by_region = {}
 for anchor, name in unit_region.items():
     by_region.setdefault(name, []).append(anchor)
 
-for name in sorted(regions):
+copy_prefix = {}
+for (parent, group), members in copies.items():
+    for index, names in members.items():
+        dotted = f"{parent}/{group}_{index}.".split("/", 1)[1].replace("/", ".")
+        for cell in names:
+            copy_prefix[cell] = (index, dotted, dotted[: -len(f"{index}.")] + "0.")
+
+region_index = {}
+for cell, region in cell_region.items():
+    if cell in copy_prefix:
+        region_index[region] = copy_prefix[cell][0]
+
+tile_index = {}
+for name in sorted(regions, key=lambda region: (region_index.get(region, 0), region)):
     x0, y0, x1, y1 = regions[name]
     tiles = []
     for y in range(y0, y1 + 1):
-        columns = range(x0, x1 + 1) if (y - y0) % 2 == 0 else range(x1, x0 - 1, -1)
-        tiles += [(x, y) for x in columns if (x, y, 0) in site]
+        columns = range(x0, x1 + 1) if len(tiles) % 2 == 0 else range(x1, x0 - 1, -1)
+        row = [(x, y) for x in columns if (x, y, 0) in site]
+        if row:
+            tiles.append(row)
+    tiles = [tile for row in tiles for tile in row]
+    position = {tile: number for number, tile in enumerate(tiles)}
     anchors = sorted(by_region.get(name, []), key=sort_key)
     combs = sum(1 for a in anchors for *_, t in units[a] if t == COMB)
     flops = sum(1 for a in anchors for *_, t in units[a] if t == FF)
@@ -297,11 +361,20 @@ for name in sorted(regions):
     usage = {}
     for anchor in anchors:
         members = units[anchor]
-        placed = any(try_bind(members, x, y, anchor_lc, usage, cap)
+        preferred = []
+        if anchor in copy_prefix:
+            index, prefix, prefix_0 = copy_prefix[anchor]
+            counterpart = prefix_0 + anchor[len(prefix):] if anchor.startswith(prefix) else None
+            if index > 0 and counterpart in tile_index and tile_index[counterpart] < len(tiles):
+                preferred = [tiles[tile_index[counterpart]]]
+        placed = any(try_bind(members, x, y, anchor_lc, usage, cap, x1)
                      for cap in (limit, None)
-                     for x, y in tiles
+                     for x, y in preferred + tiles
                      for anchor_lc in anchor_lcs[anchor])
-        if not placed:
+        if placed:
+            loc = ctx.getBelLocation(cells[anchor].bel)
+            tile_index[anchor] = position[(loc.x, loc.y)]
+        else:
             raise RuntimeError(f"floorplan: no legal site in {name} for the cluster of {anchor} "
                                f"({len(members)} cells)")
     used = len({(x, y) for (x, y, _) in usage})
@@ -347,12 +420,15 @@ def location(name):
 
 
 problems = []
-for anchor in unit_region:
+for anchor, region in unit_region.items():
+    x0, y0, x1, y1 = regions[region]
     for name, *_ in units[anchor]:
         here = location(name)
         cell = cells[name]
         if here is None:
             problems.append(f"{name} is not bound")
+        elif not (x0 <= here[0] <= x1 and y0 <= here[1] <= y1):
+            problems.append(f"{name} lies outside {region}")
         elif kind(cell) == "TRELLIS_FF":
             source, _ = driver(port_net(cell, "DI"))
             if source and location(source) != here:
@@ -362,10 +438,20 @@ for anchor in unit_region:
             expected = (here[0], here[1], here[2] + 1) if here[2] < 7 else (here[0] + 1, here[1], 0)
             if following and location(following[0]) != expected:
                 problems.append(f"the carry from {name} to {following[0]} is broken")
+
+# Every copy cell fixed
+# check_floorplan.py finds a copy's cells by their name prefix, which also
+# takes the cells that the packer adds to a copy's distributed RAMs.
+prefixes = tuple(f"{parent}/{group}_{index}.".split("/", 1)[1].replace("/", ".")
+                 for (parent, group), members in copies.items() for index in members)
+for name, cell in cells.items():
+    if (name in cell_region or name.startswith(prefixes)) and cell.bel is None:
+        problems.append(f"{name} ({kind(cell)}) of a copy is not bound")
+
 for problem in problems[:20]:
     print(f"floorplan: {problem}")
 if problems:
-    raise RuntimeError(f"floorplan: {len(problems)} cluster layout problems")
+    raise RuntimeError(f"floorplan: {len(problems)} problems in the fixed copies")
 
 print(f"floorplan: {len(copies)} triplicated groups, "
       f"{sum(len(units[a]) for a in unit_region) + len(hard_cells)} cells fixed in {len(regions)} regions")

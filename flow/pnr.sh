@@ -13,7 +13,7 @@ mkdir -p "$out"
 # Results of an earlier run in this folder must not stand for this one.
 rm -f "$out"/{status,checks.txt,summary.txt,util.txt,nextpnr.out,pnr.log,report.json} \
       "$out"/{placed.json,placed-before-route.json,placement.png,hsi_top.config,hsi_top.bit} \
-      "$out"/{crossings.json,hold.json,setup.json,floorplan.txt,cdc.txt,hold.txt,pins.txt}
+      "$out"/{crossings.json,hold.json,setup.json,floorplan.txt,votes.txt,cdc.txt,hold.txt,pins.txt}
 
 # Run settings
 # A sign-off run fixes each triplicated copy in its own region before
@@ -22,12 +22,19 @@ rm -f "$out"/{status,checks.txt,summary.txt,util.txt,nextpnr.out,pnr.log,report.
 # writes its report, netlist and configuration. PNR_REGIONS=0 and
 # PNR_DIAGNOSTIC=1, which adds the option, make a diagnostic run that
 # checks.txt fails. PNR_PLACEMENT routes a placed netlist of an earlier run
-# of the same input again (with PNR_REGIONS=0).
+# of the same input again (with PNR_REGIONS=0). PNR_RESET_GLOBALS=1, in a
+# diagnostic run only, moves the LSR pins of the two largest resets onto
+# globals (flow/promote_resets.py), because flow/post_route.py does not yet
+# follow a path through a DCCA that drives no clock pin.
 regions=${PNR_REGIONS:-1}
 diagnostic=${PNR_DIAGNOSTIC:-0}
 placer=${PNR_PLACER:-static}
 options=(${PNR_OPTIONS:-})
 hooks=(--pre-pack flow/trim_carry_ends.py)
+if [[ "${PNR_RESET_GLOBALS:-0}" == 1 ]]; then
+  [[ "$diagnostic" == 1 ]] || { echo "pnr.sh: PNR_RESET_GLOBALS needs PNR_DIAGNOSTIC=1" >&2; exit 1; }
+  hooks+=(--pre-pack flow/promote_resets.py)
+fi
 if [[ "$regions" == 1 ]]; then
   hooks+=(--pre-place flow/floorplan.py)
 fi
@@ -95,6 +102,8 @@ check utilization util.txt python3 scripts/report_util.py "$out/placed.json"
 placement=$out/placed.json
 [[ -f "$placement" ]] || placement=$out/placed-before-route.json
 check floorplan floorplan.txt python3 scripts/check_floorplan.py "$(dirname "$json")/hsi_top.json" "$placement"
+check votes votes.txt python3 scripts/report_votes.py "$(dirname "$json")/hsi_top.json" \
+  "$out/placed-before-route.json"
 check crossings cdc.txt python3 scripts/check_cdc.py "$out/crossings.json"
 check hold hold.txt python3 scripts/check_hold.py "$out/hold.json"
 check pins pins.txt python3 scripts/check_lpf.py constraints/hsi.lpf "$json" \

@@ -11,7 +11,9 @@ With the copy inputs buffered (flow/buffer_copy_inputs.py) and the floorplan
 the placement must succeed with both placers, every cell of the copies must
 be fixed, the packer's carry cells included, and check_floorplan.py must
 pass. The same holds for three copies that each hold a block RAM and two
-distributed RAMs (tests/cases/floorplan/copies_ram.sv). Without
+distributed RAMs (tests/cases/floorplan/copies_ram.sv), and for three copies
+that each hold a kept select module (tests/cases/floorplan/copies_nested.sv),
+whose cells must be fixed with their copy. Without
 the buffers the floorplan must stop with a cell tied to two regions. Without
 the floorplan check_floorplan.py must fail, because the placer puts the
 copies side by side. flow/lock_placement.py must keep every bel of the
@@ -87,6 +89,29 @@ def main():
             if code != 0:
                 failures.append("check_floorplan fails on the floorplanned RAM copies")
 
+    nested_netlist = OUT / "copies-nested.json"
+    code, _ = run(["yosys", "-q", "-p", "read_slang --keep-hierarchy tests/cases/floorplan/copies_nested.sv "
+                   f"--top copies_nested; synth_ecp5 -nowidelut -top copies_nested -json {nested_netlist}"],
+                  "synth-nested.log")
+    placed = OUT / "placed-nested.json"
+    if code != 0:
+        failures.append("synthesis of the nested copies failed (synth-nested.log)")
+    else:
+        code, text = run(["nextpnr-ecp5"] + DEVICE + ["--json", str(nested_netlist), "--placer", "static",
+                          "--pre-place", floorplan, "--write", str(placed)], "pnr-nested.log")
+        fixed = re.search(r"floorplan: (\d+) triplicated groups, (\d+) cells fixed", text)
+        if code != 0 or not fixed or not placed.is_file():
+            failures.append("placement of the nested copies with the floorplan failed (pnr-nested.log)")
+        else:
+            names = next(iter(json.loads(placed.read_text())["modules"].values()))["cells"]
+            copy_cells = sum(1 for name in names if name.startswith("counter_"))
+            if int(fixed.group(2)) < copy_cells:
+                failures.append(f"{fixed.group(2)} cells fixed, {copy_cells} in the nested copies (pnr-nested.log)")
+            code, _ = run([sys.executable, "scripts/check_floorplan.py", str(nested_netlist), str(placed)],
+                          "check-nested.log")
+            if code != 0:
+                failures.append("check_floorplan fails on the floorplanned nested copies")
+
     code, text = run(["nextpnr-ecp5"] + DEVICE + ["--json", str(netlist), "--pre-place", floorplan],
                      "pnr-unbuffered.log")
     if code == 0 or "is tied to" not in text:
@@ -131,7 +156,8 @@ def main():
         print(failure)
     if failures:
         sys.exit(1)
-    print("floorplan selftest: buffered and floorplanned placement passes, RAM copies pass, the unbuffered one stops, "
+    print("floorplan selftest: buffered and floorplanned placement passes, RAM and nested copies pass, "
+          "the unbuffered one stops, "
           "free placement fails the check, a locked placement keeps every bel and a placement "
           "of another netlist stops")
 

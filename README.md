@@ -71,16 +71,17 @@ section 8.2 and constraints/crossings.txt.
 ## Floorplan
 
 The three copies of every triplicated group are fixed in separate regions
-before placement (flow/floorplan.py, specification section 10.3): three
-stacked bands of 11 x 10 tiles per lane and three bands of 45 x 11 tiles at
-the right side for the register file, supervisor, frame counter and
-packetizer. No placement with these regions has finished routing. The placement of
-the current image with its regions, taken before routing, is drawn in
-runs/pnr-09-placement.png. Every group's copies are at least 12 tiles
-apart there except the packetizer core, whose select stages the floorplan
-script does not yet bind (runs/pnr-09-regions.md).
+before placement (flow/floorplan.py, specification section 10.3). Every
+state bit of a copy is read by the voters of all three copies, so the
+copies are thin slabs 10 tiles apart: two tiers of slabs seven logic rows
+high for the lanes, the supervisor, the frame counter and the packetizer,
+and three column strips at the right side for the register file. No
+placement with these regions has finished routing. The placement of the
+current image with its regions, taken before routing, is drawn in
+runs/pnr-10-placement.png (scripts/plot_placement.py), and every group's
+copies are at least 10 tiles apart there.
 
-![Placement with the copy regions](runs/pnr-09-placement.png)
+![Placement with the copy regions](runs/pnr-10-placement.png)
 
 ## Test Command
 
@@ -184,11 +185,16 @@ Met:
 
 Open (see also section 14 of the specification, the design review and
 tests/known_misses.txt):
-- No clock is known to be met on the triplicated image. With the copies bound to their
-  regions the image places, but the placer's estimate of core_clk is
-  27.73 MHz (rx_sclk 59.18, tx_sclk 53.50 MHz) and router1 stalls with
-  about 322,000 of 345,000 arcs unrouted after 59 minutes. Without regions
-  neither the static nor the heap placer legalises the image at 94 %
+- No clock is known to be met on the triplicated image. With the copies bound to
+  the regions of specification section 10.3 the image places, with placer
+  estimates of 35.96 MHz on core_clk, 55.67 MHz on rx_sclk and 82.24 MHz on
+  tx_sclk, but neither router converges. router2 leaves about 200,000 wires
+  overused after each of its first two iterations, and router1 had 316,000 of
+  345,000 arcs left after 101,000 iterations on seed 2. The placement's half-perimeter
+  wirelength is 1.38 million tiles, about 70 % of the wires that the device
+  offers in each direction, and 0.41 million of it is the 9,564 vote nets
+  between copies. A placement without regions reaches 0.72 million before
+  its legalisation, which does not finish at 94 % with either placer
   (runs/pnr-09-regions.md). So no floorplan, crossing or hold check has
   passed on a routed image. The last routed image, of commit de9d522
   before the voters moved into the copies, reached 71.98 MHz on core_clk
