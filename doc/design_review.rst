@@ -692,3 +692,87 @@ and the 176-band build were read but not worked through.
      - Open. A directed run (bit 45 of tap 5's codeword flipped just before
        a tx reset at line 6) showed the uncorrected stamp, and the downlink
        check, which compares time stamps only of exact segments, passed.
+
+8 Lane Races and Sign-Off Flow
+------------------------------
+
+The faults below were found at commit fe8fae2 by working lane events
+through every cycle of a segment's close and start, by tracing the
+descriptor's word count after a coder time-out, and by reading the
+crossing list and the sign-off targets of the flow. Each row names the test
+that fails on fe8fae2 and passes after the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 30 31
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - B1
+     - Any lane event in CLOSE before ``seg_done`` sent the lane to STOP.
+       The coder, which had taken the last sample, ignored the flush, its
+       ``seg_done`` arrived in STOP and was lost, and the DRAIN time-out
+       closed the segment 874 us later with its size unknown. The lane
+       missed the next boundary. A size limit that cut only the last word
+       did this every time.
+     - major
+     - An event in CLOSE marks the segment truncated with its cause and
+       the lane keeps waiting for ``seg_done`` (section 9.2).
+     - unit-lane-events, close window of every event (CI), and the
+       top-level scenario limit-last-word at 176 bands.
+   * - B2
+     - An event in the START cycle withdrew the start pulse but left
+       ``coder_open`` set, so STOP flushed a coder that was never started.
+       After the DRAIN time-out the descriptor claimed words that were never
+       written, and the packetizer waited for them, stopping every tap.
+     - major
+     - A truncation keeps ``coder_open`` as it was, so such a segment
+       closes at once with zero words (sections 9.2 and 5.5).
+     - unit-lane-events, start window (CI), and the top-level scenario
+       rx-reset-start, eight rx resets 150 to 350 ns after a boundary
+       line sync.
+   * - B3
+     - After a coder time-out the lane's own count (free words at start
+       plus pops, less free words now) missed the up to four words in the
+       output FIFO's read pipeline, which then led the next segment of the
+       lane, misframed with no flag.
+     - major
+     - The descriptor takes the coder's write count, which ``start``
+       clears and ``clear`` keeps (sections 2.9 and 9.3). The lane's
+       balance counter is removed.
+     - unit-lane-events, coder_timeout case (CI).
+   * - B4
+     - A segment cut in INIT reported the band-table entries forwarded as
+       samples and one line.
+     - minor
+     - A cut in INIT clears the band count (section 5.5).
+     - unit-lane-events, start window (CI).
+   * - B5
+     - The crossing list had no spi to core line for the read response
+       register, and the osc to spi reset line missed six reset pins of the
+       command address, so the first routed image would fail its crossing
+       check.
+     - minor
+     - Lines added (constraints/crossings.txt), and ``make crossings``
+       checks every crossing of the packed netlist against the list before
+       any layout (section 11.2).
+     - make crossings (CI) fails the old list on 38 pins and passes the
+       new one.
+   * - B6
+     - The release's seed runs and ``make bitstream`` used the placement
+       without the copy regions.
+     - major
+     - The seed runs and the bitstream use the sign-off run with the
+       regions (section 11.6).
+     - scripts/check_flow.py (check self-test) fails the Makefile, pnr.sh
+       and release.sh of fe8fae2.
+   * - B7
+     - Every place-and-route run, the sign-off runs included, passed
+       ``--timing-allow-fail``.
+     - major
+     - Only a diagnostic run adds it (PNR_DIAGNOSTIC=1), and its checks
+       file fails.
+     - scripts/check_flow.py, as B6.

@@ -187,11 +187,13 @@ With a voter and next-state logic in every copy of the 79 groups of section
 carry or distributed-RAM cell) and packed into 99,067 logic cells, 118 % of
 the device (runs/synth-04-tmr.md). With the logic that does not depend on a
 copy's own vote taken out of the copies, and the carry ends of section 11.5,
-it synthesizes to 76,330 LUTs and 62,043 flip-flops and packs into 78,524
-logic cells, 93.9 % (runs/synth-05-area.md, section 14, point 14). The
-copies and votes take 28,667 of these LUTs, against 850 a lane that the
-estimate gives to the lane control, the voters, the ECC codecs and the
-scrubber. The figures of the current image are kept in the run records
+it synthesized to 76,330 LUTs and packed into 78,524 logic cells
+(runs/synth-05-area.md), of which the copies and votes took 28,667 LUTs,
+against 850 a lane that the estimate gives to the lane control, the voters,
+the ECC codecs and the scrubber. With the lane's own size counter removed
+(runs/lane-races.md) it synthesizes to 75,884 LUTs and 61,739 flip-flops and
+packs into 78,176 logic cells, 93.5 %, and at 176 bands to 76,326 LUTs and
+78,520 logic cells, 93.9 % (section 14, point 14). The figures of the current image are kept in the run records
 under runs/ and in the README.
 
 2 Compression
@@ -2289,8 +2291,11 @@ that the coder wrote into the output FIFO since ``start``, and ``clear``
 stops the writes and keeps the count (section 2.9). ABANDON takes it three
 cycles after the clear, so it also holds the words that wait in the FIFO's
 read pipeline and output stage, which ``fifo_free`` counts as free. The
-trailer then shows status bit 2 and the size 0xFFFFFFFF. The supervisor's
-monitors of section 8.4 bound the clocks and the line sync.
+trailer then shows status bit 2 and the size 0xFFFFFFFF. Outside an upset of
+the coder's word count, no descriptor claims a word that its segment did not
+write, so the packetizer's payload step, which has no time-out of its own,
+finds its words. The
+supervisor's monitors of section 8.4 bound the clocks and the line sync.
 
 9.4 Double-Bit Errors Left in a RAM
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -3567,10 +3572,11 @@ No.    Point
 7      No image with the copy regions has been routed, so the copies of
        each group are not separated in a routed image. With the copies of
        the reduced image fixed in their regions (section 10.3) it places,
-       with a placer estimate of 35.96 MHz on core_clk, but neither router
-       converges. Its half-perimeter wirelength is about 70 % of the
-       device's wires in each direction, 0.41 million tiles of it in the
-       vote nets between copies. Without the regions neither placer
+       with placer estimates of 35 to 40 MHz on core_clk, but neither
+       router converges (runs/pnr-10-slabs.md). Its half-perimeter
+       wirelength is about 70 % of the device's wires in each direction,
+       0.41 million tiles of it in the vote nets between copies, because
+       every copy reads the state of the other two. Without the regions neither placer
        legalises the image at 94 % of the logic cells. The last routed
        image, of commit de9d522 without regions, reached 71.98 MHz on
        core_clk against 75 MHz and 93.89 MHz on rx_sclk against 100 MHz
@@ -3623,13 +3629,14 @@ No.    Point
        for the walk through the tx port and writing back through the core
        port, with a handshake across the clocks, would keep two.
 14     The triplicated image fills the device. At 160 bands it
-       synthesizes to 76,330 LUT equivalents and packs into 78,524 logic
-       cells of the 83,640 of the LFE5U-85F (93.9 %, runs/synth-05-area.md),
-       after 99,067 (118 %) before the copies shed the logic that does not
-       depend on their vote. The copies and votes still take 28,667 LUT
-       equivalents, against 850 LUTs a lane that the estimate gives to the
-       lane control, voters, ECC codecs and scrubber, and the placer has
-       about 6 % of the logic cells to spare.
+       synthesizes to 75,884 LUT equivalents and packs into 78,176 logic
+       cells of the 83,640 of the LFE5U-85F (93.5 %, runs/lane-races.md),
+       and at 176 bands into 78,520 (93.9 %), after 99,067 (118 %) before
+       the copies shed the logic that does not depend on their vote. The
+       copies and votes took 28,667 LUT equivalents in
+       runs/synth-05-area.md, against 850 LUTs a lane that the estimate
+       gives to the lane control, voters, ECC codecs and scrubber, and the
+       placer has about 6 % of the logic cells to spare.
 15     The record of the open segments at a loss of lock is one copy. It
        offers a closing descriptor only while the lane has given no word
        since the core reset, so an upset of its pending flag in normal
@@ -3637,15 +3644,17 @@ No.    Point
        closing trailer takes the active camera mode, which may be that of
        the next segment in the line in which the mode changes (finding
        L3, section 9.1).
-16     Nine of 518 datapath flips in the lane fault bench spoil more than
-       the segment they hit (runs/fault-injection.md, sections 10 and 11). A flip
-       of a valid flag of the output FIFO's read pipeline or output stage
-       (out_valid, ram_valid, raw_valid, spare_valid) or of the coder's
-       word count puts the word stream out of step with the descriptors,
-       so every later segment is misframed with no flag. A flip of the
-       coder's close step or open flag stops the coder, and the lane waits
-       for the 65,535-cycle time-out before it resumes. A flip of the input
-       FIFO's fetching or repair_pending flag puts a stale word into a line,
-       and an extra truncated segment follows the one hit. These registers
-       are control state with a single copy.
+16     Eight of 516 datapath flips in the lane fault bench spoil more than
+       the segment they hit (runs/fault-injection.md, sections 10 to 12). A
+       flip of a valid flag of the output FIFO's read pipeline or output
+       stage (out_valid, ram_valid, raw_valid, spare_valid) or of the
+       coder's word count puts the word stream out of step with the
+       descriptors, so every later segment is misframed with no flag. A
+       flip of the coder's close step or open flag, or of the predictor's
+       last flag in context stage 20, stops or closes the coder in
+       mid-segment, and the lane waits for the 65,535-cycle time-out before
+       it resumes. A flip of the input FIFO's fetching or repair_pending
+       flag can put a stale word into a line, and an extra truncated
+       segment then follows the one hit (point 3). These registers are
+       control state with a single copy.
 =====  ======================================================================

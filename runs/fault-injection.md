@@ -343,3 +343,33 @@ The datapath list grew with the new single registers, so the two input FIFO
 flags of the known misses are now drawn as datapath-1472 (``fetching``) and
 datapath-1655 (``repair_pending``). Their failures are those of before, an
 extra truncated segment labelled frame 0. The `--full` set was not run.
+
+## 12 Run on the Lane Race Fixes
+
+Commit 586c4af removed the lane's balance counter and the coder's separate
+`seg_words` register (runs/lane-races.md), and the datapath list was drawn
+again from the RTL, which renumbers every datapath run after them and moves
+its injection cycle. The default set (`run_fault.py --jobs 4`, 3,998 runs)
+gave 3,988 passes and 10 failures, all listed misses, in 25 minutes beside
+the full-segment runs and four place-and-route runs:
+
+| Bench | Runs | Failed |
+|---|---:|---:|
+| lane | 1,496 | 1 (lane-ram2-outfifo_tail) |
+| host | 732 | 1 (host-table2-voted-flagged) |
+| supervisor | 182 | 0 |
+| receiver | 120 | 0 |
+| packetizer | 950 | 0 |
+| datapath | 518 | 8 |
+
+The coder word count is now datapath-1157, with the same failure as
+datapath-1176 before. The two input FIFO flags pass at their new numbers
+(datapath-1434 and -1617) and cycles, so they left the known misses, but
+the flips of the old cycles fail as before on both RTLs, and the weakness
+stays in section 14, point 3 of the specification. datapath-10545, a flip
+of the predictor's last flag in context stage 20, closes the coder in
+mid-segment and leaves the lane waiting for the time-out, like
+datapath-349. It fails the same way on fe8fae2 at that cycle. The time-out
+now sizes such a segment exactly (review finding B3), but the runs are
+shorter than the time-out, so the bench still counts them as failures.
+The `--full` set was not run.

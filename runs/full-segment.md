@@ -91,3 +91,11 @@ All three scenarios passed with the same packet counts, 16 exact segments
 each and no truncation (lossless 12,034, raw 44,816, incompressible 46,442
 packets), in 77 minutes of wall time beside syntheses, place-and-route,
 fault-injection and testbench runs.
+## Run on commit 586c4af
+
+The lane controller's close, start and size-count changes
+(runs/lane-races.md) touch every segment end, so `tb/run.py full --jobs 3`
+was run again on the RTL of commit 586c4af. All three scenarios passed with
+the same packet counts as before, 16 exact segments each and no truncation
+(lossless 12,034, raw 44,816, incompressible 46,442 packets), in 45 minutes of wall time (01:40 to 02:25) beside CI, the
+fault-injection set and place-and-route runs.
