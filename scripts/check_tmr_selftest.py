@@ -9,9 +9,9 @@ is the expected one.
 The lane controller is synthesized three ways: with the copies kept, with
 keep_hierarchy removed so that synth_ecp5 flattens the copies and opt_merge
 merges them, and with read_slang flattening at elaboration. The merged
-netlist must also have lost more than one copy's worth of flip-flops, so
-that the check is seen to fail on copies that really merged. Each copy's own
-wait count, and the next state that its time-out reaches, cannot merge.
+netlist must also have lost at least one copy's worth of flip-flops apart
+from that copy's own wait count, so that the check is seen to fail on copies
+that really merged. Each copy's own wait count cannot merge.
 """
 import json
 import os
@@ -27,6 +27,7 @@ SOURCES = [ROOT / "rtl" / "common" / "hsi_pkg.sv",
            ROOT / "rtl" / "common" / "hsi_copy_reg.sv",
            ROOT / "rtl" / "lane" / "hsi_lane_ctrl.sv"]
 TOP = "hsi_lane_ctrl"
+WAIT_BITS = 17
 
 failures = []
 
@@ -155,8 +156,10 @@ def main():
     kept_flops = total_flops(kept)
     merged_flops = total_flops(merged)
     copy_flops = sum(1 for cell in cells.values() if cell["type"] == "TRELLIS_FF") + 1
-    print(f"     flip-flops kept {kept_flops}, merged {merged_flops}, one copy {copy_flops}")
-    expect("merged netlist lost more than a copy", kept_flops - merged_flops > copy_flops)
+    print(f"     flip-flops kept {kept_flops}, merged {merged_flops}, one copy {copy_flops}, "
+          f"wait count {WAIT_BITS}")
+    expect("merged netlist lost a copy apart from its wait count",
+           kept_flops - merged_flops >= copy_flops - WAIT_BITS)
 
     # Hierarchy dropped by read_slang
     elaborated = synthesize(work, "elaborated", "", [])
