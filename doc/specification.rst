@@ -3115,6 +3115,8 @@ timing        ``scripts/report_pnr.py`` finds nextpnr's exit status 0, no
               error in its log and every clock of its report met
 utilization   ``scripts/report_util.py`` reads the placed netlist
 floorplan     ``scripts/check_floorplan.py`` passes (section 10.3)
+votes         ``scripts/report_votes.py`` counts the vote nets of the
+              placement before routing (section 10.3)
 crossings     ``scripts/check_cdc.py`` passes (section 11.2)
 hold          ``scripts/check_hold.py`` passes (section 11.3)
 pins          ``scripts/check_lpf.py`` passes (section 12)

@@ -18,7 +18,8 @@ import re
 import sys
 from pathlib import Path
 
-CHECKS = ["regions", "sign-off", "nextpnr", "timing", "utilization", "floorplan", "crossings",
+CHECKS = ["regions", "sign-off", "nextpnr", "timing", "utilization", "floorplan", "votes",
+          "crossings",
           "hold", "pins"]
 
 
