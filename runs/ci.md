@@ -53,3 +53,23 @@ added), tb ci 50 of 50 (the lock-record bench and its planted twin and the
 coder case ecc-free added), check_tmr found 79 groups, pack passed with
 78,524 logic cells (93.9 %) and is no longer a listed miss, and all 6
 mutants were caught.
+
+## Runs on the Lane Race Fixes
+
+Three clean-clone runs of `.ci/run` with an empty HOME failed before the
+last one passed, each on a check that the round's changes had left behind:
+
+| Commit | Result | Cause and fix |
+|---|---|---|
+| 2679200 | fail, 952 s | check_tmr_selftest: the merged lane controller lost 155 flip-flops, one copy's 172 less its 17-bit wait count, where the test required more than 172; it had passed by one flip-flop on fe8fae2 (85679a3) |
+| 85679a3 | fail, 1,006 s | plant_bugs: mutant 8 not planted, because the coder's word count moved from line 222 to 224 (f61cbed) |
+| f61cbed | stopped | superseded by report_seeds.py learning the votes line (23e76ae) |
+| 23e76ae | pass, 890 s | |
+
+On 23e76ae check-selftest ran 35 checks (check_flow, the packed crossing
+cases and the report_pnr and report_seeds cases added), tb ci 60 of 60 (the
+lane event bench, nine cases and its planted twin, added), check_tmr found
+79 groups, pack passed with 78,078 logic cells (93.4 %, without the copy
+input buffers that pnr.sh adds), the new crossings check passed on the
+packed netlist, and all 6 mutants were caught. The machine was shared with
+the netlist smoke test and a four-state run.

@@ -122,3 +122,11 @@ segments, 8 truncated at the end of the run) and caught its planted byte:
 The machine was shared with place-and-route, CI and full-segment runs.
 The carry-end hook acts only inside nextpnr, so this netlist has its carry
 ends still connected, and the trimmed netlist was not simulated.
+
+## Run on Commit 586c4af
+
+`make smoke` on the RTL of 586c4af (the lane race fixes) passed: 1,136
+packets, 16 exact segments and 8 truncated at the end of the run, and the
+planted byte was caught. Synthesis took 608 s, the Verilog netlist 7 s, the
+Verilator build 2,454 s and the simulation 741 s, beside CI, the top-level
+scenarios and place-and-route runs.

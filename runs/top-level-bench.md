@@ -197,3 +197,29 @@ MISMATCH tap 5: time stamps 38259 (segment 0) and 105553116367200 (segment 1) di
 and nothing for tap 3 or for the counter flip. On 6e93ccd, the same RTL, lock-upset
 (1,136 packets, 16 exact), pll-unlock (881 packets, 8 exact, 16 truncated)
 and reset-rx-first with its planted twin pass.
+
+## All Scenarios on the Lane Race Fixes
+
+`tb/run.py top --scenario all --jobs 3` was run on the RTL of 586c4af (the
+lane's close, start and size-count fixes, runs/lane-races.md). All 36 runs
+passed in 55 minutes, the 24 scenarios at 160 bands, their planted twins
+and the two new scenarios at 176 bands with two-line segments:
+
+| Scenario | Packets | Exact | Truncated |
+|---|---:|---:|---:|
+| lossless | 1,136 | 16 | 8 |
+| size-limit | 792 | 0 | 24 |
+| broken | 2,508 | 14 | 10 |
+| reset-rx | 617 | 16 | 16 |
+| lock-upset | 1,136 | 16 | 8 |
+| stamp-upset | 1,137 | 16 | 8 |
+| pll-unlock | 881 | 8 | 16 |
+| ram-double | 2,315 | 15 | 9 |
+| reset-rx-first | 594 | 8 | 16 |
+| reset-tx-first | 4,978 | 16 | 13 |
+| limit-last-word | 1,464 | 23 | 1 |
+| rx-reset-start | 1,491 | 72 | 64 |
+
+The packet counts of the scenarios that ran before are those of earlier
+runs (lossless, lock-upset, stamp-upset, pll-unlock, reset-rx-first). Only seed 1
+was run.
