@@ -121,10 +121,11 @@ Runs outside CI:
 
 Figures are from the commits named in each record under runs/. The list
 below gives the state of the main branch as of the commit that last changed
-this file. The RTL figures of this round come from commit 9ad75d5
-(runs/synth-05-area.md, runs/fault-injection.md section 11,
-runs/full-segment.md, runs/pnr-09-regions.md); the commits after it change
-only testbenches, flow scripts and documents.
+this file. The RTL was last changed in commit 586c4af (the lane's close,
+start and size-count fixes); its figures are in runs/lane-races.md,
+runs/full-segment.md, runs/fault-injection.md section 12 and
+runs/pnr-10-slabs.md. Commits after it change only the floorplan script,
+documents and run records.
 
 Met:
 - The model codes and decodes every synthetic cube within its band limits,
@@ -140,29 +141,31 @@ Met:
 - Every block RAM has a triplicated scrub walk with corrected write-back
   (specification, section 3.4). The time stamp reaches the trailer as a
   SECDED codeword, and its counter is held in the supervisor copies.
-- The image fits the device. At 160 bands it synthesizes to 76,330 LUTs,
-  62,043 flip-flops, 183 block RAMs and 104 multipliers and packs into
-  78,524 logic cells (93.9 %); at 176 bands 76,883 LUTs and 79,077 logic
-  cells (94.5 %). The copies shed the logic that did not depend on their
-  own vote, and the flow no longer lets the packer add a CCU2C at each end
-  of every carry chain (runs/synth-05-area.md, from 99,067 cells, 118 %).
-- The default fault-injection set passes 3,989 of 4,000 runs with the 11
-  listed misses: every bit of one copy of every group, one-cycle forces of
-  the votes inside the copies, the registers that left the copies, the
-  walks in every step, single and double RAM bits, and 518 datapath flips
-  (runs/fault-injection.md, section 11).
+- The image fits the device. At 160 bands it synthesizes to 75,884 LUTs,
+  61,739 flip-flops, 183 block RAMs and 104 multipliers and packs into
+  78,176 logic cells (93.5 %); at 176 bands 76,326 LUTs and 78,520 logic
+  cells (93.9 %) (runs/lane-races.md).
+- The lane event testbench (unit-lane-events, in CI, 16 bands) places
+  every lane event in every cycle of a segment's close and start, and each
+  ends its segment within 39 cycles with its cause and the exact size, a
+  segment cut before its first sample with no samples (review findings B1
+  to B4). The top-level scenarios limit-last-word and rx-reset-start pass
+  at 176 bands (runs/lane-races.md).
+- The default fault-injection set passes 3,988 of 3,998 runs with the 10
+  listed misses (runs/fault-injection.md, section 12).
 - Full 64-line segments of all eight taps match the model byte for byte in
   the lossless, raw and incompressible runs at the full line rate on commit
-  9ad75d5, with the same packet counts as before (runs/full-segment.md).
+  586c4af, with the same packet counts as before (runs/full-segment.md).
 - The top-level bench matches the model on all eight taps in every short
-  scenario, 50 of 50 CI tests on commit 9ad75d5, with the handshake and
-  port monitors in every run. Outside CI, lock-upset, pll-unlock,
-  reset-rx-first and its planted twin pass on that RTL, and stamp-upset
-  passes: a single flip of a lane's time codeword is corrected in the
-  trailer, a double flip sends that trailer with a complemented CRC and
-  again marked, and a counter flip in one supervisor copy is masked (runs/top-level-bench.md). A core reset in any of the eight
-  cycles after the pop of a closing trailer no longer sends it twice
-  (unit-lock-record, in CI; review finding L2).
+  scenario, all 36 runs of `tb/run.py top --scenario all` on the RTL of 586c4af,
+  with the handshake and port monitors in every run: the resets of each
+  domain with a port access in the first cycle after them, the losses of
+  lock, the time-stamp upsets, the RAM and header double errors, and the
+  two new lane race scenarios (runs/top-level-bench.md).
+- Every clock crossing of the packed netlist is covered by a line of
+  constraints/crossings.txt (`make crossings`, in CI), and the sign-off
+  runs place with the copy regions and without `--timing-allow-fail`,
+  which scripts/check_flow.py checks (review findings B5 to B7).
 - The segments open at a PLL loss of lock get a closing trailer with cause
   5, frame and segment numbers keep rising through rx resets, and no port
   accepts a transfer while the logic behind it is in reset, with an access
@@ -173,32 +176,34 @@ Met:
   425 ps inside the model eye on commit 9ad75d5 (runs/io-eye.md).
 - The packet ordering and replay protocol passes its model check on commit
   9ad75d5 (runs/model-check.md, section 8).
-- `.ci/run` passes from a clean clone with an empty HOME in 1,559 s on
-  commit 7323a24, over the twenty-minute aim because synthesis of the whole
-  image takes most of it; pack now passes (runs/ci.md).
-- The lossless scenario passes on the synthesized netlist of the reduced
-  image, and its planted byte is caught (`make smoke`,
-  runs/netlist-smoke.md).
+- `.ci/run` passes from a clean clone with an empty HOME in 890 s on
+  commit 23e76ae, within the twenty-minute aim (runs/ci.md).
+- The lossless scenario passes on the synthesized netlist of 586c4af, and
+  its planted byte is caught (`make smoke`, runs/netlist-smoke.md).
 - The four-state run (`tb/run.py top-x`) shows no unknown on a control
-  output after reset on the RTL of 9ad75d5 (45,411 output samples), and
+  output after reset on the RTL of 586c4af (45,411 output samples), and
   its planted unknown is caught (runs/four-state.md).
 
 Open (see also section 14 of the specification, the design review and
 tests/known_misses.txt):
-- No clock is known to be met on the triplicated image. With the copies bound to
-  the regions of specification section 10.3 the image places, with placer
-  estimates of 35.96 MHz on core_clk, 55.67 MHz on rx_sclk and 82.24 MHz on
-  tx_sclk, but neither router converges. router2 leaves about 200,000 wires
-  overused after each of its first two iterations, and router1 had 316,000 of
-  345,000 arcs left after 101,000 iterations on seed 2. The placement's half-perimeter
-  wirelength is 1.38 million tiles, about 70 % of the wires that the device
-  offers in each direction, and 0.41 million of it is the 9,564 vote nets
-  between copies. A placement without regions reaches 0.72 million before
-  its legalisation, which does not finish at 94 % with either placer
-  (runs/pnr-09-regions.md). So no floorplan, crossing or hold check has
-  passed on a routed image. The last routed image, of commit de9d522
-  before the voters moved into the copies, reached 71.98 MHz on core_clk
-  and 93.89 MHz on rx_sclk without regions (runs/pnr-07-room.md).
+- The triplicated image does not route, so no clock, hold, crossing delay
+  or floorplan check has passed on a routed image and there is no
+  bitstream. This is the third layout with the copy regions that does not
+  route (runs/pnr-08-regions.md at 76 % of the logic cells,
+  runs/pnr-09-regions.md and runs/pnr-10-slabs.md at 94 %). On the RTL of
+  586c4af the sign-off run (`make pnr-seeds`) places every seed with every
+  pair of copies at least 10 tiles apart, with placer estimates of 35 to
+  40 MHz on core_clk against 75, 58.20 MHz on rx_sclk and 82.24 MHz on
+  tx_sclk against 100, but router1 does not converge: after 66 minutes seeds 1 and 2 had about
+  285,000 of 345,000 arcs left, and the runs were stopped (runs/pnr-10-slabs.md). Every copy
+  reads the state of the other two, so the vote nets take about 0.41 of
+  the 1.35 million tiles of wire that the placement needs, about 70 % of
+  the device's wires in each direction, twice the wire of a placement
+  without regions; router2's overuse stays near 200,000 wires. The image
+  needs fewer vote nets between copies or a lower fill. The last routed
+  image, of commit de9d522 before the voters moved into the copies,
+  reached 71.98 MHz on core_clk and 93.89 MHz on rx_sclk without regions
+  (runs/pnr-07-room.md).
 - The predictor alone routes at 85.26 and 98.38 MHz out of context on seeds
   1 and 2 against the 100 MHz aim, and meets 75 MHz (runs/predictor-ooc.md,
   run 21).
@@ -207,14 +212,16 @@ tests/known_misses.txt):
   lane-ram2-outfifo_tail). A double-bit error in all three band-table
   copies of one word, outside the single-upset model, is neither reported
   nor repaired (listed miss host-table2-voted-flagged).
-- Nine of 518 datapath flips of the lane spoil more than the segment they
+- Eight of 516 datapath flips of the lane spoil more than the segment they
   hit: the output FIFO's read-pipeline valid flags and the coder's word
-  count misframe later segments without a flag, two coder flags stall the
-  lane until the time-out, and two input FIFO flags add a truncated segment
-  (runs/fault-injection.md, sections 10 and 11; listed misses datapath-*).
-- The review of this round (design review, section 7) leaves finding A2
-  open: the trailer of a segment that lost a packet at a tx reset does not
-  correct a single upset of its time word.
+  count misframe later segments without a flag, and two coder flags and the
+  predictor's last flag stall the coder until the time-out
+  (runs/fault-injection.md, section 12; listed misses datapath-*). The
+  input FIFO head flags can add a truncated segment (specification,
+  section 14, point 3).
+- Finding A2 of the design review, section 7, stays open: the trailer of a
+  segment that lost a packet at a tx reset does not correct a single upset
+  of its time word.
 - Each consumer vote is a single point for its consumer, and a few control
   registers remain single copies (specification, section 14, points 2, 3
   and 10, and the single-copy tables of section 10.1). The lane
@@ -223,7 +230,10 @@ tests/known_misses.txt):
 - The I/O budgets rest on assumed figures: a DELAYF step of 25 ps for
   which no data sheet figure was found, the sensor's edge spread and
   jitter, the board skews and the drift.
-- Not run on the current RTL: coverage and `run_fault.py --full`.
+- Not run on the RTL of 586c4af: coverage, `run_fault.py --full`, the
+  delay sweep (`tb/run.py io-eye`, receiver unchanged since 9ad75d5), the
+  protocol model check (`make model`, packetizer unchanged since 9ad75d5)
+  and the predictor out of context (`make ooc-pred`).
 
 ## Known Issues
 

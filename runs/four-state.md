@@ -16,6 +16,7 @@ and must fail.
 | 8215544 | fail | 45,412 | 45,412 | unknown | not run | about 28 min |
 | 11dec86 with the bench fix | pass | 45,411 | 0 | 0x48534901 | 45,411 errors, caught | about 15 and 25 min |
 | 013c054 | pass | 45,411 | 0 | 0x48534901 | caught | 14 min 30 s |
+| 586c4af (RTL of the lane race fixes) | pass | 45,411 | 0 | checked by the bench, not printed | caught | 25 min, beside CI and the netlist smoke test |
 
 The first run failed on every sample for two reasons in the bench. Icarus 13
 gives `$isunknown` of a concatenation as 1 even when every bit is known,
